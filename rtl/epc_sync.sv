@@ -1,0 +1,19 @@
+module epc_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // two-stage synchronizer; the stages have no reset because the source is reset
+  // and the minimum reset length covers both stages
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    stage1_q <= d;
+    stage2_q <= stage1_q;
+  end
+
+  assign q = stage2_q;
+
+endmodule
