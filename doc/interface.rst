@@ -417,7 +417,7 @@ Where requests meet
    * - A ``CTRL`` write while contexts are ageing
      - The new limit applies from the next comparison. Ages already above it abandon their contexts at the next tick.
    * - A core reset during a ring access to a core register
-     - The response has status ``CORE_RESET``. The register is then at its reset value.
+     - The response has status ``CORE_RESET``, or, when the core had already acknowledged the access, the status and read data of the completed access. The register is then at its reset value.
 
 Resets
 ------
@@ -440,9 +440,9 @@ Both resets are asserted asynchronously and released synchronously inside the bl
      - Ring node, ``SCRATCH``, ``DESC_LO``, ring side of the crossing
      - Descriptors, ``CTRL``, counters, all traffic
 
-While ``rst_core_n`` is low, ``rxN_credit`` and ``txN_valid`` are 0 and flits on the receive ports are ignored. After its release the core sweeps the 256 rows of each descriptor copy to invalid, one row a cycle, and then each port returns its eight initial credits. The first initial credit is returned at most 272 ``clk_core`` cycles after the first rising edge of ``clk_core`` at which ``rst_core_n`` is high, so the sender's counter may be released up to 256 cycles after ``rst_core_n`` without losing a credit. Ring accesses to core registers answer ``CORE_RESET`` until the sweep has ended, and ``STATUS`` bit 0 shows when it has.
+Flits on the receive ports are ignored from the fall of ``rst_core_n``. ``rxN_credit`` and ``txN_valid`` are 0 from the third rising edge of ``clk_core`` after ``rst_core_n`` falls until the release, because the reset passes two synchronizer stages before it acts. Up to and including that edge an egress flit can still be transferred and a credit returned. After its release the core sweeps the 256 rows of each descriptor copy to invalid, one row a cycle, and then each port returns its eight initial credits. The first initial credit is returned at most 272 ``clk_core`` cycles after the first rising edge of ``clk_core`` at which ``rst_core_n`` is high, so the sender's counter may be released up to 256 cycles after ``rst_core_n`` without losing a credit. Ring accesses to core registers answer ``CORE_RESET`` until the sweep has ended, and ``STATUS`` bit 0 shows when it has.
 
-While ``rst_ring_n`` is low, ``ring_out_valid`` is 0 and ring words are ignored. A ring access in progress when ``rst_ring_n`` falls is abandoned on both sides. The core keeps running on the descriptors it holds, and an access that had already reached the core may have taken effect. Words that arrive up to the fifth rising edge of ``clk_ring`` after ``rst_ring_n`` rises are ignored. From the sixth edge on the node handles every word.
+From the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls until the release, ``ring_out_valid`` is 0 and ring words are ignored. A ring access in progress when ``rst_ring_n`` falls is abandoned on both sides. The core keeps running on the descriptors it holds, and an access that had already reached the core may have taken effect. Words that arrive up to the fifth rising edge of ``clk_ring`` after ``rst_ring_n`` rises are ignored. From the sixth edge on the node handles every word.
 
 Contract on the issuing side
 ----------------------------
