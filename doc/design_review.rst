@@ -1,0 +1,136 @@
+Lakelet-EPC design review
+=========================
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The in-flight limit counted samples, not embeddings. Two tables with 17 samples on one slice allocate all 32 contexts at half their contributions. The 33rd first flit then blocks the slice input with the completing flits behind it, and every port stops.
+     - serious
+     - The contract allows at most 32 embeddings (table and sample pairs) for each slice until their last egress flit, and no pair is sent again before its embedding has left.
+     - contract_edge, protocol models
+   * - DR-02
+     - Nothing stored a flit behind a stall. A repeat hit held the slice while the crossbar kept sending, and the next flit overwrote the slice input register. At egress, ``txN_ready`` low had to stop four registered stages combinationally.
+     - serious
+     - Credit-based link from the crossbar to each slice with an input FIFO sized to the credit loop. Two-entry skid buffers at every registered egress stage, where every ready comes from a flop.
+     - egress_stall, sum_lockstep, assertions on the slice input and the egress flit
+   * - DR-03
+     - A repeat hit stalled the in-order slice. Four shards in lockstep send one granule of a sample, giving four dependent adds of 3 to 5 cycles each, and the slice fell to 0.25 to 0.4 granule a cycle.
+     - serious
+     - Adder result forwarded to the adder input, a four-entry side queue for waiting contributions, runs of up to eight flits of one table and sample kept on one port. Latency re-derived and the repeat-hit chain stated separately.
+     - sum_lockstep, latency, protocol models
+   * - DR-04
+     - A core reset alone assumed the fabric was reset at the same moment. With five credits unspent, the block discards three buffered flits and grants eight more, 13 credits against nine slots. A fabric counter released late misses the first credit.
+     - serious
+     - The fabric's counter is cleared by the same reset. Initial credits come only after the descriptor sweep, a fixed delay after the release.
+     - core_reset (sender released at skews up to the allowed 256 cycles), both_resets
+   * - DR-05
+     - The top's cell estimate was too low. The credit buffers alone are 4 x 8 x 544 = 17,408 flops, and the top holds about 24,500 flops, 36,600 to 44,000 cells against 30,000.
+     - serious
+     - Top re-estimated at about 40,000 cells, top scan raised to 12 chains on ``clk_core`` and one on ``clk_ring`` (45 scan ports). The 30,000 stays the stated figure until the first synthesis counts the cells.
+     - First synthesis cell count (see runs/)
+   * - DR-06
+     - The north band, the south band and the descriptor SRAMs did not fit a 350 um outline. Four 16.72 x 84 um SRAMs do not fit a 60 um spine in one row, the north band needs about 54 um for the buffers, and ``tx0`` spread over the west half needs about 12 um of east-west tracks.
+     - serious
+     - Descriptor SRAMs in two columns of two with the buses over them on M5 to M7, egress pins centred on the spine, outline derived from the bands, the spine and the slices.
+     - Floorplan script and its check, global route overflow at the top
+   * - DR-07
+     - A completed context still matched its tag. A late or repeated flit in the readout window was added into the row being read out, or counted past the expected count.
+     - moderate
+     - A context is closed at completion. A flit that matches a closed context is dropped and counted, and the context is freed after its last read.
+     - errors
+   * - DR-08
+     - Concatenate duplicates counted toward completion and staging rows were never cleared. A duplicate completed the embedding, and a position never written was read out with another sample's data.
+     - moderate
+     - Written bit for each context and position. Duplicates are dropped and counted, sum mode uses the bit to select write or add, and unwritten positions read out as zero.
+     - errors, fp_special (odd granule counts, unwritten positions)
+   * - DR-09
+     - Accumulate reads and readout reads met on a bank's single read port. Embedding X is read out while embedding Y's contributions read the same bank.
+     - moderate
+     - The accumulate read has priority. The readout takes whichever bank is free and pairs the granules.
+     - sum_lockstep, workload, assertion of one read for each bank a cycle
+   * - DR-10
+     - Lost or extra flits leaked contexts. A lost contribution left its context waiting, and enough leaks blocked every port.
+     - moderate
+     - The age limit frees a context that never completes and counts it. Occupancy and counts are readable on the ring.
+     - errors
+   * - DR-11
+     - A granule outside the column map aliased onto another position. With column map {0, 4}, granule 5 of shard 1 wrapped to position 1, and shard 9 of a four-shard table read an unused map entry.
+     - moderate
+     - The receive port checks the shard against the shard count and the position against the granule count, and drops, counts and returns the credit.
+     - errors
+   * - DR-12
+     - The descriptor SRAMs kept their power-up contents. A flit for an unloaded table read a random descriptor, and its context never completed.
+     - moderate
+     - All 256 rows are swept to invalid after a core reset before any credit is granted. Invalid descriptors are dropped and counted.
+     - core_reset (first flit after the sweep), errors, four-state reset simulation
+   * - DR-13
+     - A core reset could tear a core-to-ring read. The ring sampled the acknowledge just before the reset cleared the response register, and captured zero with a good status.
+     - moderate
+     - Reset acts on the request and acknowledge flops of the crossing, never on its data registers.
+     - core_reset (reset at each point of a counter read)
+   * - DR-14
+     - Synchronous reset did not reach flops behind a closed clock gate. Context tags behind gates enabled only at allocation kept stale values after a reset.
+     - moderate
+     - Every clock-gate wrapper ORs the synchronized reset into its enable.
+     - core_reset (reset mid-traffic), four-state reset simulation
+   * - DR-15
+     - Single-FIFO credit buffers blocked at the head of line. Uniformly random slice targets gave 2.62 granules a cycle, and ``tx0_ready`` low stopped ``tx1`` too.
+     - moderate
+     - Each port offers its oldest flit for every slice (virtual output queues sharing the eight credits), with the descriptor looked up on entry. The random-target rate is stated.
+     - random_targets, egress_stall (one port held)
+   * - DR-16
+     - The kit's SRAM simulation models were wrong for this design. They OR the write data into the row, and the 1R1W model has single-port pins that do not match its LEF.
+     - minor
+     - The project's own models stand behind both wrappers, with the LEF's pins and plain overwrite.
+     - Gate-level simulation of both levels
+   * - DR-17
+     - Subnormals passed through rows with a single contribution. FP32 0x007FFFFF placed in concatenate mode became BF16 0x0080, while the same value in a sum was flushed.
+     - minor
+     - Every staging write flushes subnormals.
+     - fp_special
+   * - DR-18
+     - The spine's vertical tracks were nearly full. About 2,200 bus wires in a 60 um spine used about 90% of the usable tracks.
+     - minor
+     - The spine is sized from its track count.
+     - Global route overflow at the top
+   * - DR-19
+     - Completion could be released while earlier contributions to the same position waited in the side queue. Sum mode, two granules, four shards, expected count 8, with granule 1 of shards 0 to 2 already written. Granule 0 of all four shards forms a dependent chain on row 0, and granule 1 of shard 3, the last counted flit, goes to row 1, overtakes the chain and completes the count. The readout then sends row 0 without shards 2 and 3, and their late write-backs can land in a reallocated context.
+     - serious
+     - A count of outstanding write-backs for each context. Completion is released only when the expected count is reached and nothing of the context remains in the side queue or the adder.
+     - sum_lockstep, protocol models, assertion that a context is freed with nothing outstanding
+   * - DR-20
+     - A descriptor write during traffic took the lookup cycle of a flit that could not be stalled. The held flit in the input register was replaced by the next one, which the fabric may send every cycle. The held flit got no lookup or another flit's descriptor, and its embedding came out wrong without an error.
+     - serious
+     - Lookups are made from the credit buffer with a lookup pointer of their own, and a held lookup waits there with the flits behind it. A flit is offered to the crossbar only after its lookup.
+     - ring (descriptor loads while every port carries traffic each cycle)
+   * - DR-21
+     - An embedding freed by the age limit was never retired at the issuing side. Nothing left the egress port and the counter did not name the sample. The issuing side kept the slot occupied, and after 32 such losses on one slice it stopped sending to it.
+     - serious
+     - A context freed by age sends one egress flit with its table and sample, the last flag and an error bit. That flit ends the embedding.
+     - errors (lost contributions, error flit checked at egress)
+   * - DR-22
+     - The asynchronous reset assertion reached synchronous-reset flops. With ``tx0`` streaming, a reset falling just before an edge cleared part of the data and tag at that edge and the valid flop only at the next, and one partly cleared flit was sent as valid. The same edge could break the setup of clock-gate enables. Neither RTL simulation nor timing analysis shows it.
+     - serious
+     - Two further stages without asynchronous clear in each reset synchronizer, whose output alone drives synchronous resets and clock-gate enables. The minimum reset length includes them.
+     - Timing sign-off of the reset as a synchronous path, the crossing check of the reset synchronizers, core_reset and both_resets at a random phase
+   * - DR-23
+     - A descriptor written just after a core reset was acknowledged and then erased by the sweep. Software wrote table 200 at once, the write landed near sweep row 60, and the sweep cleared row 200 about 140 cycles later. Every flit of that table was then dropped.
+     - moderate
+     - The core is reported not ready to the ring until the sweep has cleared row 255, and earlier core accesses answer ``CORE_RESET``.
+     - core_reset (descriptor written during and just after the sweep)
+   * - DR-24
+     - The reset term in the clock gates changed crossing data that reset is meant to keep. During a counter read the ring's synchronizer had captured the acknowledge when a core reset opened the gate of the read-data register, which then loaded the cleared counters, and the ring returned zero or mixed bits with a good status.
+     - moderate
+     - The crossing's data registers are exempt from the gate rule. They are plain flops with a hold multiplexer and load only out of reset.
+     - core_reset (reset at each point of a counter read)
+
+One further point was examined and is not a fault. Clock insertion delay seemed to consume the 430 ps and 350 ps port budgets. Port budgets are counted from the mean clock arrival at the port registers, so only the spread of those registers' arrivals counts, and the clock tree keeps them within 30 ps of their mean at every corner.

@@ -1,0 +1,565 @@
+Lakelet-EPC specification
+=========================
+
+Lakelet-EPC is the column-shard pooling combiner of one quadrant of the recommendation training chip. Column shards return partial pooled vectors as flits of one granule (16 FP32 columns) in any order. The block steers each flit by its sample to one of four identical slices, where the granules of an embedding are summed or placed in a staging memory. When every expected contribution has arrived, the slice rounds the embedding to BF16 and the block sends it on one of two egress ports. The block is built on ASAP7 with RVT and LVT cells only, at 1.15 GHz at the SS corner (0.63 V, 100 C).
+
+What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how the design meets it and derives its sizes and budgets. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/).
+
+Levels
+------
+
+The design has two levels. The slice is hardened once and placed four times at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - Macros
+   * - Top
+     - ``epc_top``
+     - 1
+     - Receive ports, descriptor table, crossbar, merger, register ring, resets
+     - About 40,000 own cells (the requirements state 30,000 until the first synthesis counts them)
+     - 4 ``fakeram_256x128``
+   * - Slice
+     - ``epc_slice``
+     - ``u_slice0`` (NW), ``u_slice1`` (NE), ``u_slice2`` (SW), ``u_slice3`` (SE)
+     - Slice input, context matcher, accumulate datapath, staging memory, readout
+     - 65,000
+     - 16 ``fakeregfile_128x64``
+
+The sizing parameter is ``LANES`` in the package ``epc_pkg``. Only ``LANES`` = 16 is built, and every figure in this document is for that value.
+
+Data flow
+---------
+
+A flit sampled on receive port N is held in the port's input register and written into the port's credit buffer of eight flits. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
+
+In the slice, the flit passes the slice input register and its FIFO, and the context matcher finds or allocates the context of its table and sample. The matcher decides whether the flit is written, added or dropped, and issues an operation to the accumulate datapath. The datapath reads the staging row when it adds, passes the operands through 16 FP32 adders and writes the row back. When a context has received its expected contributions and every write-back of that context is done, the matcher releases it to the readout. The readout reads the embedding from the two staging banks, rounds each column to BF16, packs 32 columns a flit and frees the context after its last read.
+
+The merger takes the flits of slices 0 and 2 to egress port 0 and those of slices 1 and 3 to egress port 1, one whole embedding at a time.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Level
+     - Function
+   * - ``epc_rx_port``
+     - ``u_rx0`` to ``u_rx3``
+     - top
+     - Input register, credit buffer of eight flits, descriptor copy and lookup, checks, one request for each slice, credit return
+   * - ``epc_xbar``
+     - ``u_xbar``
+     - top
+     - 4x4 allocator, credit counter for each slice, output register for each slice
+   * - ``epc_merger``
+     - ``u_merger``
+     - top
+     - Two slices to each egress port, switched between embeddings, skid buffers at every stage
+   * - ``epc_ring_node``
+     - ``u_ring_node``
+     - top (``clk_ring``)
+     - Ring protocol, ring registers (``ID``, ``STATUS``, ``SCRATCH``, ``DESC_LO``)
+   * - ``epc_ring_cdc``
+     - ``u_ring_cdc``
+     - top
+     - Handshake crossing between ``clk_ring`` and ``clk_core``
+   * - ``epc_regs``
+     - ``u_regs``
+     - top
+     - Core registers (``CTRL``, counters, occupancy), descriptor write port, descriptor sweep
+   * - ``epc_reset_sync``
+     - ``u_core_rst_sync``, ``u_ring_rst_sync``
+     - top
+     - Reset synchronizer of each clock domain
+   * - ``epc_slice_in``
+     - ``u_in``
+     - slice
+     - Input register and FIFO, credit return to the crossbar
+   * - ``epc_ctx_match``
+     - ``u_match``
+     - slice
+     - 32 contexts, match, allocation, counts, written bits, age limit, release and free
+   * - ``epc_accum``
+     - ``u_accum``
+     - slice
+     - 16 FP32 adders, forwarding, side queue, staging read and write-back
+   * - ``epc_staging``
+     - ``u_staging``
+     - slice
+     - Two banks of eight ``fakeregfile_128x64``, read arbitration
+   * - ``epc_readout``
+     - ``u_readout``
+     - slice
+     - Completion queue, paired bank reads, BF16 rounding, output register
+
+The SRAMs, clock gates and synchronizers stand behind wrappers: ``epc_sram_desc`` (``fakeram_256x128``), ``epc_sram_stage`` (``fakeregfile_128x64``), ``epc_clock_gate`` (``ICGx1_ASAP7_75t_R``), ``epc_sync`` (two-stage synchronizer) and ``epc_reset_sync``. The FP32 adder (``epc_fp32_add``) and the BF16 rounding (``epc_bf16_round``) are modules of their own. The simulation models of both SRAMs are the project's own (tb/models/), with the pins of the LEF views and plain overwrite on a write.
+
+Pipeline and latency
+--------------------
+
+The table gives the uncontended path of the last contribution of an embedding, as the RTL is built. A cycle number is the ``clk_core`` edge at which the stage's register captures its result, counted from the edge that samples the flit on the receive pins. The latency run of the top testbench measures the figure (see runs/), and the limit is stated in Lakelet-EPC interface, Rates and latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Register
+   * - 0
+     - Flit sampled on the receive pins
+     - Input register (``epc_rx_port``)
+   * - 1
+     - Descriptor read straight from the input register (buffer empty), flit written into a buffer slot
+     - Descriptor SRAM address, buffer slot, lookup slot
+   * - 2
+     - Checks, position, expected and granule count stored with the slot
+     - Request register of the flit's slice
+   * - 3
+     - Allocation (one match of ports to slices)
+     - Grant (``epc_xbar`` select, ``epc_rx_port`` send slot)
+   * - 4
+     - Buffer read and crossbar multiplexer
+     - Crossbar output register in the spine
+   * - 5
+     - Slice input (FIFO bypassed when empty)
+     - Slice input register (``epc_slice_in``)
+   * - 6
+     - Tag compare against the 32 contexts
+     - Match register (``epc_ctx_match``)
+   * - 7
+     - Hit or allocation, count and written-bit update, write or add or drop
+     - Operation register (``epc_ctx_match``)
+   * - 8
+     - Staging read (sum mode add), or issue without a read
+     - Staging macro address, adder input register
+   * - 9 to 11
+     - FP32 add, three stages
+     - Adder stage registers (``epc_fp32_add``)
+   * - 12
+     - Write-back, completion released in the same cycle
+     - Staging macro write, completion register (``epc_ctx_match``)
+   * - 13
+     - Readout reads positions 0 and 1 from both banks
+     - Staging macro address, read stage (``epc_readout``)
+   * - 14
+     - BF16 rounding, packing
+     - Slice output register
+   * - 15
+     - Merger input
+     - Merger input register in the spine
+   * - 16
+     - Egress
+     - Egress output register, flit on the pins
+
+The first egress flit is on the pins 16 cycles after the last contribution was sampled. The plan's budget was 15 cycles. The RTL adds one cycle at the top, where the allocation is registered before the granted slot is read (cycles 3 and 4), and one in the matcher, where the tag compare has a register of its own (cycle 6). It saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule. A spine pipeline register, if timing needs one, would add a cycle between cycles 4 and 5.
+
+A write (the first contribution to a position, or a placement in concatenate mode) passes through the adder with -0 as the other operand. Writes and adds therefore have the same latency, and the subnormal flush and the NaN rule apply to every value written.
+
+Repeat hits on one position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A contribution to a position whose earlier contribution is still in the adder waits for that result. It issues when the earlier operation is in the last adder stage and takes the result from the write-back register one cycle later, so dependent operations on one position issue three cycles apart.
+
+Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 7 to 10. The first, a write, issues in cycle 8 and writes back in cycle 12. The second waits in the side queue, issues in cycle 11 with the forwarded result and writes back in cycle 15, and the third and fourth write back in cycles 18 and 21. Completion follows the last write-back, and the first egress flit leaves in cycle 25, the uncontended 16 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
+
+Receive port
+~~~~~~~~~~~~
+
+Each receive port holds eight slots. A flit is written into a free slot in the cycle after it is sampled. Slot entries sit behind clock gates and have no hold multiplexers. A slot is looked up in arrival order by a lookup pointer of its own, and the lookup reads the descriptor SRAM straight from the input register when no earlier slot waits. A descriptor write from the ring takes the SRAM's single port for one cycle, and the lookup then waits in its slot together with any flits behind it. A flit is never offered to the crossbar before its own lookup, and no flit can be overwritten while a lookup is held.
+
+The checks of Lakelet-EPC interface, Descriptor checks, take one cycle after the read. A failing flit frees its slot and returns its credit, and the port counts it. A passing flit stores its position, mode, expected count and granule count with its slot. For each slice the port keeps a registered request that names the oldest checked slot for that slice. When the crossbar grants a slice, the next oldest checked slot for that slice takes its place in the same edge.
+
+The credit flop returns one credit a cycle. Credits for granted and dropped flits queue in a small counter, and the eight initial credits wait there until the core is ready after a reset. A flit that arrives with every slot occupied is dropped and counted.
+
+Crossbar
+~~~~~~~~
+
+The allocator first keeps runs. A port that was granted a slice keeps it while its next flit for that slice continues the same table and sample, up to eight flits. The remaining ports and slices are matched by a wavefront over the 4x4 request matrix whose first diagonal rotates every cycle. Each port sends at most one flit a cycle and each slice takes at most one.
+
+The crossbar holds a credit counter for each slice, reset to ``SLICE_CREDITS`` (6). It sends only with a credit, and the slice returns one credit for each flit that leaves its input register or FIFO toward the matcher. The credit loop is five cycles (the grant in cycle 3, the output register, the slice input register, the slice's credit flop and the counter in cycle 7), and a credit spent at one grant serves the grant five cycles later. Six credits sustain one flit a cycle, with one to spare. A spine pipeline register would lengthen the loop by one cycle and would need ``SLICE_CREDITS`` raised to 7, with one more FIFO entry in the slice.
+
+Slice input
+~~~~~~~~~~~
+
+The slice input register captures the flit from the crossbar. A FIFO of five entries stands behind it and is bypassed when empty. The register and the FIFO together hold exactly the six flits that the crossbar's credits allow. The matcher stalls the input when it cannot accept a flit, either because the accumulate datapath's side queue is full or because no context is free.
+
+Contexts
+~~~~~~~~
+
+The matcher holds 32 contexts. Each context holds its tag (table and sample), the contributions still expected, the granule count, the written bit of each of the eight positions, the count of its operations not yet written back (outstanding), a closed bit, an aged bit, a released bit and an age.
+
+The tag of the flit entering the matcher is compared with every context in one cycle, and the decision is taken in the next. The match register of a flit that follows the allocating flit of the same table and sample names the newly allocated context, and the count and written bits are updated in the decision cycle. A flit of the same embedding in the next cycle sees the new state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Sum mode
+     - Concatenate mode
+   * - No context matches, one is free
+     - Lowest free context allocated, write, written bit set, counted
+     - Lowest free context allocated, write, written bit set, counted
+   * - No context matches, none is free
+     - Stall
+     - Stall
+   * - Matches, position not written
+     - Write, written bit set, counted
+     - Write, written bit set, counted
+   * - Matches, position written
+     - Add, counted
+     - Dropped and counted in ``DROPN``, not counted toward completion
+   * - Matches a closed context
+     - Dropped and counted in ``DROPN``
+     - Dropped and counted in ``DROPN``
+
+A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
+
+A global tick comes every 256 cycles. Each context's age counts ticks and clears at every accepted contribution. When the age reaches ``age_limit`` (``CTRL``, non-zero) and the context is neither closed nor already aged, the context is marked aged at that tick, stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The accumulate datapath receives one operation a cycle from the matcher: write or add, context, position and granule. An operation issues as soon as the matcher offers it, unless its row is busy or a queue entry issues in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Earlier operation on the same row
+     - Add issues
+   * - None between issue and write-back
+     - Yes, with a staging read
+   * - In the first or second adder stage
+     - No, waits in the side queue
+   * - In the third adder stage
+     - Yes, without a read, forwarded from the write-back register
+   * - In the write-back cycle only
+     - No, waits one cycle, then reads the written row
+
+A write does not read its row and is always ready. An operation that cannot issue steps into a side queue of four entries, where it waits while operations to other rows keep issuing. A ready queue entry issues ahead of an arriving operation, which then steps into the queue, and the oldest ready entry goes first. An entry never issues ahead of an older entry for the same row, and an arriving operation for a row that already has a queue entry joins the queue, so contributions to one row are added in the order in which the matcher issued them. The datapath refuses operations only when all four queue entries are occupied.
+
+Each write-back sends the context number back to the matcher. Completion waits for the last of these. A context is therefore never read out while one of its contributions is still in the side queue or the adder, and a late write-back can never reach a context that has been freed and allocated again.
+
+Staging memory
+~~~~~~~~~~~~~~
+
+Each slice stages 32 contexts of eight positions, one granule (512 bits) a position. Staging row ``context * 8 + position`` is held in bank ``position[0]`` at row ``{context, position[2:1]}`` (7 bits) of that bank. A bank is eight ``fakeregfile_128x64`` macros side by side, macro k holding bits ``64k`` to ``64k + 63`` of the granule, which are lanes ``2k`` and ``2k + 1``. The write mask of every macro is tied high.
+
+Each bank has one read port and one write port. Writes come only from the accumulate datapath, at most one a cycle. On the read port the accumulate read has priority, and the readout's request for that bank is granted in the same cycle only when the accumulate datapath does not read it. Read data appears in the next cycle. A row is never read and written in the same cycle. The accumulate datapath ensures this for its own reads, and the readout reads only released contexts, whose write-backs are done.
+
+In sum mode each contribution after the first to a position costs one accumulate read, and each output granule costs one readout read. An embedding of E contributions and G granules costs (E - G) + G = E reads, one for each contribution. At one granule a cycle the two read ports are half loaded, and the readout's lower priority costs latency but not throughput. In concatenate mode the accumulate datapath never reads.
+
+Readout
+~~~~~~~
+
+Completions wait in a queue of four. For each completion the readout reads the positions in pairs, position ``2k`` from bank 0 and ``2k + 1`` from bank 1, both in one cycle when both banks are granted. It keeps the first half of a pair in a hold register until its partner arrives. A position whose written bit is 0 reads as zero without an access, and an odd granule count leaves the upper half of the last flit zero. Each FP32 column is rounded to BF16 and 32 columns are packed into a flit. The slice output register is a two-entry skid buffer, which lets the merger's ready reach only flops. The readout reads a pair only when it holds a free flit slot (three slots: the hold register and the two skid entries), so read data never has to wait. It frees the context in the cycle after its last read. An aged completion sends its error flit without reading.
+
+Merger and egress
+~~~~~~~~~~~~~~~~~
+
+The merger has a two-entry input stage for each slice and a two-entry output stage for each egress port. Every ready comes from a flop, and ``txN_ready`` reaches only flops and a little logic. Each egress port serves its two slices round-robin and switches only after a flit with the last flag, which keeps the flits of an embedding together.
+
+Throughput
+----------
+
+A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3) through the credit flop, a sender that answers in the next cycle, the input register, the lookup and the checks to the next possible grant, six cycles, which eight credits cover. The crossbar's loop to a slice is five cycles against six credits.
+
+Concatenate mode. A 128-column embedding is eight granules. The four slices absorb four granules a cycle and complete one embedding every 8 / 4 = 2.0 cycles. Each embedding leaves as four flits, and the two egress ports send two flits a cycle, which is again one embedding every 2.0 cycles. Each slice emits half a flit a cycle and each egress port serves two slices, which fills the egress ports exactly. This needs the four ports' flits spread evenly over the slices, which the workload run provides by offsetting the shards' sample streams, as shards produce them. The workload run measures the figure (see runs/).
+
+Sum mode. With a run of up to eight flits kept on one port, the contributions of one shard to one sample reach the slice back to back, and contributions from different shards to one position arrive G cycles apart for an embedding of G granules. For G of three or more they never wait for the adder. For narrower embeddings in lockstep the side queue lets other rows issue while a row waits. The sum_lockstep run measures the rate (see runs/).
+
+Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its six-cycle loop. At x granules a cycle a port has 8 - 6x flits on offer, about three at x = 0.85. With three flits of random target a port requests a given slice with probability 1 - (3/4)^3 = 0.58. Counted over the request patterns, a maximal match of four such ports averages 3.5 grants a cycle. A cycle-by-cycle count of the RTL's single wavefront, which misses the larger match when a request on its first diagonal is absent, gives about 3.3. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
+
+The plan's figure of about 3.7, which Lakelet-EPC interface, Rates and latency, states, assumed about four flits on offer (a four-cycle loop) and a match of the largest size. The RTL's loop is longer by the registered request and the registered grant. The random_targets run measures the rate (see runs/).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function period
+     - Shift period
+     - Domain
+   * - ``clk_core``
+     - 869.56 ps (1.15 GHz)
+     - 10 ns
+     - Everything but the ring node and the ring side of the crossing
+   * - ``clk_ring``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - Ring node, ring side of the crossing, asynchronous to ``clk_core``
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held inactive by case analysis.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has one ``epc_reset_sync``. Its first two stages are cleared asynchronously by the reset pin and released through two clean edges. Two further stages without asynchronous clear follow, and only their output (``core_rst``, ``ring_rst``, active high) drives synchronous resets and clock-gate enables.
+
+The two further stages keep the asynchronous assertion edge away from the thousands of synchronously reset flops and from the clock-gate enables. If that edge reached them directly, it would arrive at an arbitrary time within a cycle. Some flops of a register (an egress flit's data and tag, say) could then be cleared at one edge and its valid flop at the next, which would send a valid flit with partly cleared contents, and the clock-gate enables could miss their setup. With the two stages, every flop of the domain takes its reset value at the same edge, and the reset is timed like any other synchronous signal. The cost is two cycles of assertion delay, which the minimum reset length includes.
+
+Every other flop resets synchronously from the domain's reset, or has no reset because a valid bit that resets qualifies its contents. The stages of the two-flop synchronizers and of the reset path itself have no reset either, because their sources are reset or are the reset.
+
+Slice reset
+~~~~~~~~~~~
+
+The top drives each slice's ``rst_core_n`` from a flop (``~core_rst``). The slice registers it twice at its pin edge before use, so the reset tree inside the slice starts from a local flop and the path across the slice boundary is an ordinary register-to-register path. The slices therefore enter and leave reset three cycles after the top's own logic. No flit can cross in that time, because no credit has been granted to the fabric before the sweep ends, and a slice's flits toward a merger in reset are discarded.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the receive buffers, the crossbar, the slices, the merger, ``CTRL`` and the counters. The ring node and the ring registers keep running. After the release the core sweeps the descriptor table (below), then each port grants its initial credits. While the core is in reset or sweeping, the ring node answers accesses to core registers with ``CORE_RESET``.
+
+The assertion takes effect as follows, counted in ``clk_core`` edges after ``rst_core_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - 1, 2
+     - Stages without asynchronous clear, ``core_rst`` rises after edge 2
+   * - 3
+     - Every top flop at its reset value: ``txN_valid``, ``rxN_credit`` and ``core_ready`` are 0, the slices' reset flop is asserted
+   * - 4, 5
+     - The slice's two reset registers
+   * - 6
+     - Every slice flop at its reset value
+
+Up to and including edge 3 an egress flit can still be transferred and a credit returned, because the logic behind those ports is not yet in reset. Flits sampled at edges 1 and 2 are discarded at edge 3.
+
+On the release, ``core_rst`` falls after the fourth edge (two clean stages and the two further stages), and the sweep starts at the fifth.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears the ring node, ``SCRATCH``, ``DESC_LO`` and the ring side of the crossing. The core keeps running on the descriptors it holds, and traffic is not affected. An access that had reached the core may have taken effect. The node ignores ring words until it leaves reset, one edge after ``ring_rst`` falls.
+
+Both resets
+~~~~~~~~~~~
+
+Because each side of the crossing carries the other side's synchronized state (``core_ready`` to the ring, the ring's ready flop to the core), the resets may be asserted and released in any order and overlap in any way. After power-up both must be asserted, with both clocks running.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths are stated in Lakelet-EPC interface, Resets. They follow from the stages that each reset must clear while the pin is still asserted, plus one cycle because the asynchronous edge can fall just after a clock edge.
+
+``rst_core_n``. The assertion reaches the last core flop at the sixth ``clk_core`` edge (table above), and seven cycles clear the whole core domain. The handshake with the ring needs no more, because ``core_ready`` stays 0 through the sweep, 256 cycles or about 22 ring cycles, which is far longer than the ring side's synchronizer. The sender's credit counter is cleared by the same reset, and it must stay cleared past the third edge, when the block's credit flop is cleared, through whatever reset synchronizer the fabric uses. The specified 16 cycles cover the seven with nine cycles of margin for that synchronizer and for reset registers that timing closure may add to the reset distribution at either level (each adds one edge).
+
+``rst_ring_n``. The assertion reaches the ring flops at the third ``clk_ring`` edge, which drops the crossing's request and the ring's ready flop. Within about three ``clk_core`` cycles, well inside the next ring cycle, the core side sees both, ends any access without an acknowledge, and drops an acknowledge it had raised. The ring side's two-stage synchronizer shows the acknowledge low by the sixth edge, so the ring side leaves reset with a settled view of the core. Six edges and one cycle for the phase of the fall give seven cycles, and the specified eight leave one cycle of margin.
+
+When both resets are asserted together, each must meet its own minimum, and the ring's 80 ns binds.
+
+Descriptor sweep and initial credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``core_rst`` falls, ``epc_regs`` writes zero (invalid) into rows 0 to 255 of all four descriptor copies, one row a cycle through the descriptor write port. ``core_ready`` rises at the edge that writes the last row, 256 cycles after the sweep starts, and only then do the receive ports accept flits and the crossing accept core accesses. Each port returns its eight initial credits in the eight cycles after that. Counted from the first edge at which ``rst_core_n`` is high, the first credit comes after about 261 cycles, which sets the release skew allowed between the block and the fabric's credit counter (see Lakelet-EPC interface, Resets).
+
+Because ``core_ready`` is 0 until the last row is written, a descriptor write that reaches the ring node during the sweep is answered with ``CORE_RESET`` and cannot be erased by the sweep afterwards. ``STATUS`` bit 0 is ``core_ready`` as synchronized to ``clk_ring``.
+
+Ring and core crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node and the core registers meet through a four-phase handshake in ``epc_ring_cdc``. Each control flop is synchronized by two flops (``epc_sync``) in the other domain.
+
+#. The ring side loads the request (write flag, address, write data and ``DESC_LO``) into its held registers and raises the request, provided the core's synchronized ready is 1 and the acknowledge is low. If the core is not ready it answers ``CORE_RESET`` at once.
+#. The core side sees the request, copies the held registers and issues the access to ``epc_regs`` for one cycle, provided it is idle, the ring's ready flop reads 1 and the core is ready.
+#. The core side loads the status and read data and raises the acknowledge, provided the request is still up and the ring is not in reset.
+#. The ring side sees the acknowledge, captures status and read data, answers the ring and drops the request. The core side then drops the acknowledge, and the ring side returns to idle once it sees that.
+
+A ring side that waits for an acknowledge while the core's ready falls abandons the access with ``CORE_RESET``. A core side whose access is cut by a ring reset finishes it without an acknowledge. After a core reset the core side waits for the request to fall before it accepts another, so an access that the ring has already abandoned is never performed.
+
+Reset acts on the request, acknowledge and ready flops and on the state of each side, but never on the held data registers. Each data register loads only at its own step of the handshake and only out of reset, and the other side captures it only after seeing the control flop through two stages. A reset of one side cannot change a word that the other side is about to capture. The core's status and read-data registers are plain flops with a hold multiplexer and no clock gate, because a gate whose enable includes the reset would load them during a core reset while the ring side may still be capturing. The data paths of the crossing are bounded to one ``clk_core`` period (see Timing budgets).
+
+Clock gates
+~~~~~~~~~~~
+
+Wide registers that load rarely (buffer slots, FIFO entries, side-queue entries, hold and skid registers, context tags) sit behind ``epc_clock_gate`` and need no hold multiplexer. The wrapper ORs the domain's reset into the enable, which lets a synchronous reset reach flops behind a closed gate, and it drives the ICG's SE pin from ``scan_en``. The crossing's data registers are the exception described above.
+
+DFT
+---
+
+The block has full scan. Every flop except the two asynchronously cleared stages of each reset synchronizer is a scan flop (ASAP7 has no scan flop with an asynchronous clear). Every clock gate is an ICG cell with its SE pin on ``scan_en``, which opens it for every shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Flops a chain
+   * - Slice
+     - 8 on ``clk_core``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - About 1,600 (about 13,000 flops, estimate)
+   * - Top
+     - 12 on ``clk_core``, 1 on ``clk_ring``
+     - ``scan_in[44:32]``, ``scan_out[44:32]``
+     - About 2,000 on ``clk_core`` (about 24,500 flops, estimate)
+
+The top brings each slice's chains to its own ports unchanged, 4 x 8 + 13 = 45 chains in all, numbered as in Lakelet-EPC interface, Scan. Chains never mix clocks and need no lockup latches, and no chain ends on the first stage of a synchronizer. The RTL ties the scan outputs to 0. The chains are stitched by location in each level's layout after the first global placement. A slice chain holds at most 2,000 flops. At 100 MHz the longest chain loads in about 20 us.
+
+Technology view
+---------------
+
+A build-time script (scripts/techview.py) derives from the installed ASAP7 kit a view with RVT and LVT cells only, under build/kit/. It copies the Liberty files of each corner and the cell LEF and GDS files with every SLVT and SRAM-flavour cell removed, logic, clock gates and scan flops alike, and adds the technology LEF, the two SRAM macros and a Tcl file that lists the view for the other steps. Synthesis, repair and clock-tree synthesis read only this view. The project's list of cells that are never used (flow/dont_use.txt) bars further cells, such as flops without a scan twin, falling-edge flops and latches. A Vt report of each level's final netlist (scripts/vt_report.py) must show zero SLVT instances.
+
+Floorplan
+---------
+
+The outlines below are derived from estimates and are fixed at RTL freeze, when the first synthesis gives the cell areas.
+
+Slice
+~~~~~
+
+The slice holds about 13,000 flops, at 0.36 um2 for a scan flop (``SDFHx1``) about 4,700 um2, and about as much again in logic, about 9,000 um2 of cells in all after the scan swap (estimate). Repair buffers, the clock tree and the taps are allowed 8% of the synthesized cell area, about 600 um2. The 16 macros take 16 x 8.36 x 33.6 = 4,494 um2. At 66% utilization (standard cells and macros over the core) the core is (9,000 + 600 + 4,494) / 0.66 = 21,400 um2.
+
+The macros stand in four columns of four, each column as tall as the core, which leaves no short rows above, below or between them. The core height is four macros, 498 rows of 0.27 um (134.46 um), and the width follows from the area, about 159 um. With a margin of 2.16 um on each side the slice is about 164 x 139 um. The floorplan script computes the outline from the synthesized netlist by the same rule.
+
+From the edge opposite the pins, the columns hold bank 0 of macros 0 to 3, bank 1 of macros 0 to 3, bank 0 of macros 4 to 7 and bank 1 of macros 4 to 7. Lanes 0 to 7 (the adders, forwarding multiplexers and side-queue bits of macros 0 to 3) sit between the first two columns, and lanes 8 to 15 between the last two. Macro k of each bank sits beside lanes ``2k`` and ``2k + 1``, in the same row, and each 64-bit part of a granule stays within its row. The bank-0 columns are mirrored so that the pins of both columns (on one edge, on M4) face the lanes between them. The two lane channels share about 62% of the cells, and the control channel between the last column and the pins holds the input FIFO, the matcher and the readout's control.
+
+All slice pins are on the edge that faces the spine (the east edge in the slice's own orientation), on M4 and M6. Seen from the north end of that edge, the input flit pins come first, then the clock, reset, scan, configuration and counter pins, then the egress pins, each group in a stretch in proportion to its pin count.
+
+Top
+~~~
+
+The top's logic forms an I: an ingress band along the north edge, a vertical spine through the middle and an egress band along the south edge. The slices sit 2x2 around the spine, ``u_slice0`` (NW) and ``u_slice2`` (SW) in R0, ``u_slice1`` (NE) and ``u_slice3`` (SE) mirrored (MY), so that every slice's pins face the spine. The plain channel between the north and south slices is at most 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their input registers and buffers
+   * - South
+     - Egress ports centred on the spine, ``tx0`` west and ``tx1`` east of the centre line, under the merger
+   * - East
+     - Register ring, in the north band beside the ring node
+   * - West
+     - Clocks, resets and scan
+
+The four descriptor SRAMs (16.72 x 84 um each) stand at the spine's north end in two columns of two, their pins facing the spine's centre line, where the lookup logic sits. Their obstructions stop at M4, and the spine's buses pass over them on M5 to M7. Below them are the crossbar, the crossbar outputs to the slices and the slice outputs to the merger.
+
+Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the bands and the channel.
+
+Spine width. About 2,200 bus wires run along the spine beside the north slices: over the SRAMs the four receive buses on their way to the crossbar (4 x 566 wires with requests and grants), and below the crossbar the two crossbar outputs to the south slices and the two north slices' outputs to the merger (2 x 556 + 2 x 546). The vertical layers have these pitches in the kit's technology LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+   * - M3
+     - 36 nm
+     - 27.8
+   * - M5
+     - 48 nm
+     - 20.8
+   * - M7
+     - 64 nm
+     - 15.6
+
+Over the SRAMs only M5 and M7 are free, 36.5 tracks per um. With 80% of those tracks used, the spine needs 2,200 / (0.8 x 36.5) = 75 um, and it is taken as 76 um. Beside the north slices below the SRAMs, M3 adds capacity, but its lower tracks are shared with the cells' pin access. The SRAM stretch therefore binds. The two SRAM columns take 33.4 um of the width, which leaves about 42 um between them for the lookup logic.
+
+North band. The four receive ports hold about 20,100 flops (eight slots of about 560 bits and an input register of 544 bits each), about 7,300 um2 as scan flops, and with their read multiplexers about 8,800 um2 of cells (estimate). The band must also turn two receive buses (about 1,110 wires) toward the spine on each side on M4 and M6 (20.8 + 15.6 tracks per um), about 30 um of horizontal tracks. Over the 328 um of the band outside the spine, 55 um gives the cells a density of about 50% and leaves the buses about 55% of the horizontal tracks. The band is taken as 55 um.
+
+South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,090 egress pins take about 60 um of the south edge on M5 and M7 at every second track.
+
+Outline. The top is 164 + 76 + 164 = 404 um wide and 55 + 139 + 10 + 139 + 25 = 368 um tall, about 405 x 370 um. The plan's first estimate of 370 x 380 um assumed square slices of 145 um.
+
+Layers and power grid
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power
+   * - Slice
+     - M1 to M6
+     - Rails on M1 and M2, straps on M5 and M6, power pins on M6
+   * - Top
+     - M1 to M7 (M7 vertical only over the slices)
+     - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
+
+The top grid is fed at bump positions on M9, 40 um apart for each rail, about 93 bumps a rail over the outline. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+
+Timing budgets
+--------------
+
+The functional clock is 869.56 ps with an uncertainty of 26 ps for setup and 8 ps for hold in every mode. On-chip variation is a 5% derate, early and late, on cells and nets. The SRAMs have only typical views (0.7 V, 25 C), and their instances carry a 10% derate. Every figure that depends on an SRAM's timing is an estimate until real views exist.
+
+.. list-table:: SRAM timing (typical view, estimate)
+   :header-rows: 1
+
+   * - Arc
+     - View
+     - With the 10% derate
+   * - Clock to read data
+     - 218 ps
+     - 240 ps
+   * - Setup of address, enable and data
+     - 50 ps
+     - 55 ps
+
+A stage that starts at an SRAM's read data (the staging read into the first adder stage, the descriptor read into the checks) has about 869.56 - 26 - 240 - 25 = 580 ps for its logic, taking 25 ps for the capturing flop's setup. Every other stage is budgeted at about 22 LVT gate levels.
+
+Port budgets count from the mean clock arrival at the port registers. The top's clock tree keeps the registers on port paths within 30 ps of their mean at every corner, and is balanced to the slices' insertion delay, because the spine registers talk to the slices' boundary flops over short wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - Top
+     - Receive (``rxN_*``)
+     - 430 ps
+     - 430 ps
+     - ``clk_core``
+   * - Top
+     - Egress (``txN_*``)
+     - 350 ps
+     - 350 ps
+     - ``clk_core``
+   * - Top
+     - Register ring (``ring_*``, chain 44)
+     - 4.5 ns
+     - 4.5 ns
+     - ``clk_ring``
+   * - Top
+     - Scan, other chains
+     - 430 ps
+     - 430 ps
+     - ``clk_core``
+   * - Slice
+     - Every port
+     - 450 ps
+     - 450 ps
+     - ``clk_core``
+   * - Both
+     - Every port, shift mode
+     - 3 ns
+     - 3 ns
+     - 10 ns
+
+The receive credit has the same flight across the die as the flits and takes the receive ports' budget. Every slice port meets a spine register of the top just outside the slice's pin edge. Of the 843.56 ps left after uncertainty, 450 ps on each side belong to the top (the spine register's clock-to-output, its wire and repeaters to the pin, and the clock skew between the two levels), which leaves the slice about 390 ps from its pin to its first register or from its last register to its pin. Every slice output comes from a flop and every slice input goes to a flop after at most a little logic, which makes 390 ps ample.
+
+The two clocks are asynchronous. Every path between them ends at the first stage of a synchronizer or carries the held data of the handshake crossing, which is stable for at least two cycles of the capturing clock before it is captured. These paths are bounded by a maximum delay of one ``clk_core`` period, with clock latency ignored, in both directions, and hold is not checked across the clocks. Each reset pin is bounded by one period of its own clock to its synchronizer, and hold is not checked on it.
