@@ -280,12 +280,12 @@ module epc_accum #(
 
   assign issue_hit = (add1_valid & (add1_key == issue_key)) | (add2_valid & (add2_key == issue_key)) | (add3_valid & (add3_key == issue_key)) | (write_valid & (write_key == issue_key));
 
-  a_read_after_write_back: assert property (@(posedge clk) disable iff (rst) acc_rd_en |-> !issue_hit);
-  a_forward_source: assert property (@(posedge clk) disable iff (rst) (issue_valid & issue_forward) |-> (add3_valid & (add3_key == issue_key)));
-  a_single_issue: assert property (@(posedge clk) disable iff (rst) $onehot0({queue_pick, incoming_issue}));
-  a_accept_once: assert property (@(posedge clk) disable iff (rst) op_accept |-> (incoming_issue ^ incoming_enqueue));
-  a_queue_overflow: assert property (@(posedge clk) disable iff (rst) incoming_enqueue |-> ((queue_load != '0) & ((queue_load & queue_valid) == '0)));
-  a_pick_valid: assert property (@(posedge clk) disable iff (rst) (queue_pick & ~queue_valid) == '0);
-  a_ready_stable: assert property (@(posedge clk) disable iff (rst) (op_valid & !op_ready) |=> op_valid);
+  a_read_after_write_back: assert property (@(posedge clk) disable iff (rst !== 1'b0) acc_rd_en |-> !issue_hit);
+  a_forward_source: assert property (@(posedge clk) disable iff (rst !== 1'b0) (issue_valid & issue_forward) |-> (add3_valid & (add3_key == issue_key)));
+  a_single_issue: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({queue_pick, incoming_issue}));
+  a_accept_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) op_accept |-> (incoming_issue ^ incoming_enqueue));
+  a_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) incoming_enqueue |-> ((queue_load != '0) & ((queue_load & queue_valid) == '0)));
+  a_pick_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) (queue_pick & ~queue_valid) == '0);
+  a_ready_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0) (op_valid & !op_ready) |=> op_valid);
 
 endmodule

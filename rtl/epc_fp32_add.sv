@@ -156,8 +156,8 @@ module epc_fp32_add (
 
   logic        near;
   logic [4:0]  leading_zeros;
-  logic [24:0] near_shifted;
-  logic [9:0]  near_exponent;
+  logic [22:0] near_fraction;
+  logic [8:0]  near_exponent;
   logic        near_exact_zero;
   logic        near_underflow;
 
@@ -172,10 +172,10 @@ module epc_fp32_add (
     end
   end
 
-  assign near_shifted = norm_sum[24:0] << leading_zeros;
-  assign near_exponent = {2'b00, norm_exponent} - 10'd2 - {5'd0, leading_zeros};
+  assign near_fraction = norm_sum[23:1] << leading_zeros;
+  assign near_exponent = {1'b0, norm_exponent} - 9'd2 - {4'd0, leading_zeros};
   assign near_exact_zero = norm_sum[24:0] == 25'd0;
-  assign near_underflow = near_exponent[9] | (near_exponent[7:0] == 8'd0);
+  assign near_underflow = near_exponent[8] | (near_exponent[7:0] == 8'd0);
 
   logic [31:0] result;
 
@@ -188,7 +188,7 @@ module epc_fp32_add (
       end else if (near_underflow) begin
         result = {norm_sign, 31'd0};
       end else begin
-        result = {norm_sign, near_exponent[7:0], near_shifted[23:1]};
+        result = {norm_sign, near_exponent[7:0], near_fraction};
       end
     end else if (round_overflow) begin
       result = {norm_sign, 8'hff, 23'd0};

@@ -57,8 +57,8 @@ module epc_staging #(
       );
     end
 
-    a_one_read: assert property (@(posedge clk) disable iff (rst) !(acc_read[bank] & rd_gnt[bank]));
-    a_no_read_during_write: assert property (@(posedge clk) disable iff (rst) !(bank_rd_en[bank] & bank_wr_en[bank] & (bank_rd_row[bank] == acc_wr_row)));
+    a_one_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(acc_read[bank] & rd_gnt[bank]));
+    a_no_read_during_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bank_rd_en[bank] & bank_wr_en[bank] & (bank_rd_row[bank] == acc_wr_row)));
   end
 
   assign rdata0 = bank_rdata[0];
