@@ -1,0 +1,7 @@
+source build/kit/kit.tcl
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -width 1200 $::env(PICTURE)
