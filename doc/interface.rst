@@ -293,9 +293,13 @@ The ring is a chain of nodes on ``clk_ring``. The block is one node. A ring word
      - ``address``
      - Register address
 
-A request packet with ``response`` = 0 and ``hops`` = 0 is addressed to the node. The node performs the access and sends a response packet in place of the request: the header with ``response`` = 1 and the status set, and the payload holding the read data for a read or the write data for a write. A request with ``hops`` above 0 is forwarded with ``hops`` decremented by one. A response is forwarded unchanged. A forwarded word leaves on ``ring_out`` one ``clk_ring`` cycle after it arrives. A response leaves at least two cycles after its request; an access to a core register takes several cycles more for the crossing to ``clk_core``.
+A word that arrives in the cycle after a header is that header's payload. Any other word is a header.
 
-The ring master sends a packet only after the response to its previous packet has returned. Words that arrive while the node holds a request are forwarded unchanged and are not answered.
+A request packet with ``response`` = 0 and ``hops`` = 0 is addressed to the node. The node performs the access and sends a response packet in place of the request. Its header is the request header with ``response`` = 1 and the status set. Its payload holds the write data for a write, and for a read the read data, or zero when the status is not ``OK``. A request with ``hops`` above 0 is forwarded with ``hops`` decremented by one. A response is forwarded unchanged. A forwarded word leaves on ``ring_out`` one ``clk_ring`` cycle after it arrives, so that the next node samples it one edge after this node.
+
+Counted the same way, the response header leaves two cycles after the request header, in the cycle after the request payload arrives, when the node answers by itself: for a ring register, for an address or access type with no register, and for a core register while ``STATUS`` bit 0 is 0. An access that crosses to ``clk_core`` answers seven cycles after the request header, or eight when a synchronizer resolves late. The response payload follows its header in the next cycle.
+
+The ring master sends a packet only after the response to its previous packet has returned. The node holds a request from its header until its response payload has left. A request addressed to the node that arrives in that time is forwarded unchanged and not answered, so the master receives it back with ``response`` = 0. Other words are forwarded as usual. A response header waits for a cycle in which no forwarded word leaves. A word that arrives in the cycle in which the response payload leaves, and every word that follows it without a gap, leaves two cycles after it arrives instead of one. A request header for the node that is not followed by a payload in the next cycle is dropped without an answer.
 
 .. list-table:: Status
    :header-rows: 1
@@ -308,7 +312,7 @@ The ring master sends a packet only after the response to its previous packet ha
      - Access done
    * - 1
      - ``CORE_RESET``
-     - The core was in reset or sweeping, or was reset during the access; nothing was done
+     - The core was in reset or sweeping, or was reset during the access. The access was not done, or was undone by the reset.
    * - 2
      - ``BAD_ADDRESS``
      - No register at the address, or the access type is not allowed there
@@ -316,7 +320,7 @@ The ring master sends a packet only after the response to its previous packet ha
 Register map
 ~~~~~~~~~~~~
 
-Registers are 64 bits. Unlisted bits read as zero and are ignored on a write. Core registers are on ``clk_core`` and answer ``CORE_RESET`` while the core is in reset or sweeping. Ring registers answer at any time outside a ring reset.
+Registers are 64 bits. Unlisted bits read as zero and are ignored on a write. Core registers are on ``clk_core`` and answer ``CORE_RESET`` while the core is in reset or sweeping. Ring registers answer at any time outside a ring reset, and so does ``BAD_ADDRESS`` for an address or access type with no register. ``STATUS`` bit 0 reaches the ring through a synchronizer and follows the core's state up to three ``clk_ring`` cycles late.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +446,7 @@ Both resets are asserted asynchronously and released synchronously inside the bl
 
 Flits on the receive ports are ignored from the fall of ``rst_core_n``. ``rxN_credit`` and ``txN_valid`` are 0 from the third rising edge of ``clk_core`` after ``rst_core_n`` falls until the release, because the reset passes two synchronizer stages before it acts. Up to and including that edge an egress flit can still be transferred and a credit returned. After its release the core sweeps the 256 rows of each descriptor copy to invalid, one row a cycle, and then each port returns its eight initial credits. The first initial credit is returned at most 272 ``clk_core`` cycles after the first rising edge of ``clk_core`` at which ``rst_core_n`` is high, so the sender's counter may be released up to 256 cycles after ``rst_core_n`` without losing a credit. Ring accesses to core registers answer ``CORE_RESET`` until the sweep has ended, and ``STATUS`` bit 0 shows when it has.
 
-From the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls until the release, ``ring_out_valid`` is 0 and ring words are ignored. A ring access in progress when ``rst_ring_n`` falls is abandoned on both sides. The core keeps running on the descriptors it holds, and an access that had already reached the core may have taken effect. Words that arrive up to the fifth rising edge of ``clk_ring`` after ``rst_ring_n`` rises are ignored. From the sixth edge on the node handles every word.
+From the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls until the release, ``ring_out_valid`` is 0 and ring words are ignored. A ring access in progress when ``rst_ring_n`` falls is abandoned on both sides. It gets no response, unless its response header has already left, and then its payload may be cut. The core keeps running on the descriptors it holds, and an access that had already reached the core may have taken effect, once at most. Counting as edge 1 the first rising edge of ``clk_ring`` that samples ``rst_ring_n`` high, words that arrive up to edge 5 are ignored, and from edge 6 on the node handles every word.
 
 Contract on the issuing side
 ----------------------------
