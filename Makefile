@@ -22,7 +22,7 @@ export FLOW_CORNER := $(CORNER)
 # tool commands
 include tools/tools.mk
 
-.PHONY: all kit synth cellcount floorplan place picture check vt-report model FORCE
+.PHONY: all kit synth cellcount floorplan place picture check vt-report designs model FORCE
 all: place
 
 # technology view
@@ -41,7 +41,7 @@ $(OUT)/rtl_files.txt: FORCE
 	@python3 scripts/rtl_files.py --top $(LEVEL) $(addprefix --blackbox ,$(BLACKBOXES)) -o $@
 
 $(OUT)/synth.inputs: $(OUT)/rtl_files.txt $(KIT)/kit.tcl FORCE
-	@python3 scripts/stage_inputs.py $@ @$(OUT)/rtl_files.txt $(SDC_FUNC) $(SYNTH_SCRIPT) $(KIT)/manifest.tsv $(KIT)/dont_use.txt blackboxes=$(BLACKBOXES)
+	@python3 scripts/stage_inputs.py $@ @$(OUT)/rtl_files.txt $(SDC_FUNC) $(SYNTH_SCRIPT) $(KIT)/manifest.tsv $(KIT)/dont_use.txt $(SYNTH_EXTRA_LIBS) blackboxes=$(BLACKBOXES)
 
 $(OUT)/synth.v: $(OUT)/synth.inputs
 	@mkdir -p $(OUT)/logs
@@ -60,6 +60,22 @@ LAYOUT_COMMON := flow/load.tcl $(SETTINGS) $(SDC_FUNC) $(KIT)/manifest.tsv
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl
 place_inputs := $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 
+# the top places the slice's abstract, times it by its views and has a floorplan of its own
+ifeq ($(LEVEL),epc_top)
+SLICE ?= build/epc_slice
+SLICE_VIEWS := $(SLICE)/epc_slice.lef $(foreach corner,ss tt ff,$(SLICE)/epc_slice_$(corner).lib)
+SYNTH_EXTRA_LIBS := $(SLICE)/epc_slice_ss.lib
+LAYOUT_COMMON += $(SLICE_VIEWS)
+floorplan_script := flow/top_floorplan.tcl
+floorplan_inputs += flow/top_floorplan.tcl flow/epc_top.bumps.toml
+export FLOW_SLICE := $(SLICE)
+
+$(OUT)/synth.inputs: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: FORCE
+	$(MAKE) LEVEL=epc_slice OUT=$(SLICE) NETLIST=$(SLICE)/synth.v abstract
+endif
+
 define layout_stage
 $(1): $(OUT)/$(1).odb
 
@@ -72,6 +88,23 @@ $(OUT)/$(1).odb: $(OUT)/$(1).inputs
 endef
 $(foreach stage,floorplan place,$(eval $(call layout_stage,$(stage))))
 
+# abstract and timing views of a hardened level, from its newest layout database
+ABSTRACT_FROM ?= $(lastword place $(foreach stage,cts route final,$(if $(wildcard $(OUT)/$(stage).odb),$(stage))))
+export FLOW_ABSTRACT_FROM := $(ABSTRACT_FROM)
+
+.PHONY: abstract
+abstract: $(OUT)/$(LEVEL).lef $(foreach corner,ss tt ff,$(OUT)/$(LEVEL)_$(corner).lib)
+
+$(OUT)/abstract_%.inputs: $(OUT)/$(ABSTRACT_FROM).odb $(KIT)/kit.tcl FORCE
+	@python3 scripts/stage_inputs.py $@ $(OUT)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(LAYOUT_COMMON) corner=$*
+
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/abstract_%.inputs
+	@mkdir -p $(OUT)/logs
+	$(call abstract,$*)
+
+# the slow corner's session writes the LEF too
+$(OUT)/$(LEVEL).lef: $(OUT)/$(LEVEL)_ss.lib
+
 # checks and pictures of the placed design
 check: $(OUT)/place.odb
 	openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
@@ -82,6 +115,9 @@ picture: $(OUT)/place.odb
 
 vt-report: $(OUT)/place.odb
 	python3 scripts/vt_report.py $(OUT)/place.def
+
+designs:
+	python3 scripts/design_json.py $(LEVEL)
 
 model:
 	$(MAKE) -C model

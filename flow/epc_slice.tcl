@@ -29,12 +29,14 @@ set staging_columns {
 set staging_rows 4
 set macro_halo 2.16
 
-# Share of the cell area that sits in the lanes (adders, forwarding and side queue), from
-# the first hierarchical synthesis; the two lane channels split it, the control channel
-# by the east edge takes the rest.
-set lane_share 0.5
+# Share of the cell area that sits in the lanes, that of the accumulate unit in the first
+# hierarchical synthesis (3,075 of 6,627 um2); the two lane channels split it, and the
+# control channel by the pins takes the rest.
+set lane_share 0.46
 
 # pins, all on the spine-facing edge; input flits to the north, egress to the south
+# Within a group the data bits follow the rows of their lanes, north to south, so each
+# bit's pin lies level with the lanes that use it (pin_lanes: bits a lane per bus).
 set pin_edge right
 set pin_layers {M4 M6}
 set pin_groups {
@@ -42,6 +44,8 @@ set pin_groups {
     {clk_core rst_core_n scan_en scan_in* scan_out* cfg_age_limit* stat_*}
     {out_ready out_valid out_tag* out_data*}
 }
+set pin_lanes {in_data 32 out_data 16}
+set lanes 16
 
 # power grid, supply pins on M6 for the straps of M7 above
 set pdn_pin_layer M6

@@ -109,25 +109,35 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # pins
 # Groups run from north to south in the order of the settings, each in a stretch of the
-# edge in proportion to its pin count, and in bit order within the group.
+# edge in proportion to its pin count. place_pins lays a group out from south to north,
+# so each list is reversed.
 set groups {}
 set total 0
 foreach group $pin_groups {
     set names {}
     foreach pattern $group {
-        foreach port [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]] {
-            lappend names $port
+        set ports [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+        if {[regexp {^(\w+)\*$} $pattern -> bus] && [dict exists $pin_lanes $bus]} {
+            set width [dict get $pin_lanes $bus]
+            set keyed {}
+            foreach port $ports {
+                regexp {\[(\d+)\]} $port -> bit
+                set lane [expr {($bit / $width) % $lanes}]
+                set row [expr {($lane % ($lanes / 2)) / 2 % $staging_rows}]
+                lappend keyed [list $row $lane $bit $port]
+            }
+            set ports [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }]
         }
+        lappend names {*}$ports
     }
     lappend groups $names
     incr total [llength $names]
 }
 set top [expr {$core_margin + $core_height}]
-set span [expr {$core_height}]
 foreach names $groups {
-    set length [expr {$span * [llength $names] / $total}]
+    set length [expr {$core_height * [llength $names] / $total}]
     set bottom [expr {$top - $length}]
-    set_io_pin_constraint -pin_names $names -region $pin_edge:[format %.3f $bottom]-[format %.3f $top] -group -order
+    set_io_pin_constraint -pin_names [lreverse $names] -region $pin_edge:[format %.3f $bottom]-[format %.3f $top] -group -order
     set top $bottom
 }
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks

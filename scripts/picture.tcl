@@ -4,4 +4,6 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1200 $::env(PICTURE)
+
+# cells and macros, without the supply straps over them
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

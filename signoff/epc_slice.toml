@@ -1,0 +1,43 @@
+include = "signoff/epc_slice.limits.toml"
+design = "designs/epc_slice.json"
+
+[files]
+synth = "build/epc_slice/synth.v"
+def = "build/epc_slice/final.def"
+gds = "build/epc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epc_slice.shift.sdc"]
+
+# the slice's own budgets: the spine registers of the top sit just beyond the pin edge
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift at 100 MHz, 30% of the period on each side of the pins
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"

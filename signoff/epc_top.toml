@@ -1,0 +1,60 @@
+include = "signoff/epc_top.limits.toml"
+design = "designs/epc_top.json"
+
+[files]
+synth = "build/epc_top/synth.v"
+def = "build/epc_top/final.def"
+gds = "build/epc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epc_top.shift.sdc"]
+
+# scan ports are idle in functional operation and take the receive ports' budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift at 100 MHz, 30% of the period on each side of the pins
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "epc_slice"
+lef = "build/epc_slice/epc_slice.lef"
+gds = "build/epc_slice/final.gds"
+lib = { slow = "build/epc_slice/epc_slice_ss.lib", typical = "build/epc_slice/epc_slice_tt.lib", fast = "build/epc_slice/epc_slice_ff.lib" }
+
+# both resets are asynchronous pins that reach only their reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a reset synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"
