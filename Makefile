@@ -95,6 +95,7 @@ export FLOW_ABSTRACT_FROM := $(ABSTRACT_FROM)
 .PHONY: abstract
 abstract: $(OUT)/$(LEVEL).lef $(foreach corner,ss tt ff,$(OUT)/$(LEVEL)_$(corner).lib)
 
+.PRECIOUS: $(OUT)/abstract_%.inputs
 $(OUT)/abstract_%.inputs: $(OUT)/$(ABSTRACT_FROM).odb $(KIT)/kit.tcl FORCE
 	@python3 scripts/stage_inputs.py $@ $(OUT)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(LAYOUT_COMMON) corner=$*
 
