@@ -407,9 +407,9 @@ The block has full scan. Every flop except the two asynchronously cleared stages
    * - Top
      - 12 on ``clk_core``, 1 on ``clk_ring``
      - ``scan_in[44:32]``, ``scan_out[44:32]``
-     - About 2,000 on ``clk_core`` (about 24,500 flops, estimate)
+     - About 2,100 on ``clk_core`` (about 25,000 flops, estimate)
 
-The top brings each slice's chains to its own ports unchanged, 4 x 8 + 13 = 45 chains in all, numbered as in Lakelet-EPC interface, Scan. Chains never mix clocks and need no lockup latches, and no chain ends on the first stage of a synchronizer. The RTL ties the scan outputs to 0. The chains are stitched by location in each level's layout after the first global placement. A slice chain holds at most 2,000 flops. At 100 MHz the longest chain loads in about 20 us.
+The top brings each slice's chains to its own ports unchanged, 4 x 8 + 13 = 45 chains in all, numbered as in Lakelet-EPC interface, Scan. Chains never mix clocks and need no lockup latches, and no chain ends on the first stage of a synchronizer. The RTL ties the scan outputs to 0. The chains are stitched by location in each level's layout after the first global placement. A slice chain holds at most 2,000 flops. At 100 MHz the longest chain loads in about 21 us.
 
 Technology view
 ---------------
@@ -424,13 +424,13 @@ The outlines below are derived from estimates and are fixed at RTL freeze, when 
 Slice
 ~~~~~
 
-The slice holds about 13,000 flops, at 0.36 um2 for a scan flop (``SDFHx1``) about 4,700 um2, and about as much again in logic, about 9,000 um2 of cells in all after the scan swap (estimate). Repair buffers, the clock tree and the taps are allowed 8% of the synthesized cell area, about 600 um2. The 16 macros take 16 x 8.36 x 33.6 = 4,494 um2. At 66% utilization (standard cells and macros over the core) the core is (9,000 + 600 + 4,494) / 0.66 = 21,400 um2.
+The slice holds about 13,000 flops, at 0.36 um2 for a scan flop (``SDFHx1``) about 4,700 um2, and about as much again in logic, repair buffers and the clock tree, about 9,000 um2 of cells in all (estimate). The 16 macros take 16 x 8.36 x 33.6 = 4,494 um2. At 66% utilization (standard cells and macros over the core) the core is (9,000 + 4,494) / 0.66 = 20,400 um2.
 
-The macros stand in four columns of four, each column as tall as the core, which leaves no short rows above, below or between them. The core height is four macros, 498 rows of 0.27 um (134.46 um), and the width follows from the area, about 159 um. With a margin of 2.16 um on each side the slice is about 164 x 139 um. The floorplan script computes the outline from the synthesized netlist by the same rule.
+The macros stand in four columns of four, each column as tall as the core, which leaves no short rows above, below or between them. The core height is four macros, 498 rows of 0.27 um (134.46 um), and the width follows from the area, about 152 um. With a margin of 2.16 um on each side the slice is about 156 x 139 um. The floorplan script computes the outline by the same rule from the synthesized netlist, with the scan flops counted exactly and an allowance for repair and the clock tree, and the outline it gives is in the run records (see runs/).
 
-From the edge opposite the pins, the columns hold bank 0 of macros 0 to 3, bank 1 of macros 0 to 3, bank 0 of macros 4 to 7 and bank 1 of macros 4 to 7. Lanes 0 to 7 (the adders, forwarding multiplexers and side-queue bits of macros 0 to 3) sit between the first two columns, and lanes 8 to 15 between the last two. Macro k of each bank sits beside lanes ``2k`` and ``2k + 1``, in the same row, and each 64-bit part of a granule stays within its row. The bank-0 columns are mirrored so that the pins of both columns (on one edge, on M4) face the lanes between them. The two lane channels share about 62% of the cells, and the control channel between the last column and the pins holds the input FIFO, the matcher and the readout's control.
+From the edge opposite the pins, the columns hold bank 0 of macros 0 to 3, bank 1 of macros 0 to 3, bank 0 of macros 4 to 7 and bank 1 of macros 4 to 7. Lanes 0 to 7 (the adders, forwarding multiplexers and side-queue bits of macros 0 to 3) sit between the first two columns, and lanes 8 to 15 between the last two. Macro k of each bank sits beside lanes ``2k`` and ``2k + 1``, in the same row, and each 64-bit part of a granule stays within its row. The bank-0 columns are mirrored so that the pins of both columns (on one edge, on M4) face the lanes between them. The two lane channels hold the accumulate unit's cells, and the control channel between the last column and the pins holds the input FIFO, the matcher and the readout.
 
-All slice pins are on the edge that faces the spine (the east edge in the slice's own orientation), on M4 and M6. Seen from the north end of that edge, the input flit pins come first, then the clock, reset, scan, configuration and counter pins, then the egress pins, each group in a stretch in proportion to its pin count.
+All slice pins are on the edge that faces the spine (the east edge in the slice's own orientation), on M4 and M6. Seen from the north end of that edge, the input flit pins come first, then the clock, reset, scan, configuration and counter pins, then the egress pins, each group in a stretch in proportion to its pin count. Within a group the data bits follow the rows of their lanes, so each bit's pin lies level with the lanes that use it.
 
 Top
 ~~~
@@ -475,11 +475,11 @@ Spine width. About 2,200 bus wires run along the spine beside the north slices: 
 
 Over the SRAMs only M5 and M7 are free, 36.5 tracks per um. With 80% of those tracks used, the spine needs 2,200 / (0.8 x 36.5) = 75 um, and it is taken as 76 um. Beside the north slices below the SRAMs, M3 adds capacity, but its lower tracks are shared with the cells' pin access. The SRAM stretch therefore binds. The two SRAM columns take 33.4 um of the width, which leaves about 42 um between them for the lookup logic.
 
-North band. The four receive ports hold about 20,100 flops (eight slots of about 560 bits and an input register of 544 bits each), about 7,300 um2 as scan flops, and with their read multiplexers about 8,800 um2 of cells (estimate). The band must also turn two receive buses (about 1,110 wires) toward the spine on each side on M4 and M6 (20.8 + 15.6 tracks per um), about 30 um of horizontal tracks. Over the 328 um of the band outside the spine, 55 um gives the cells a density of about 50% and leaves the buses about 55% of the horizontal tracks. The band is taken as 55 um.
+North band. The four receive ports hold about 20,100 flops (eight slots of about 560 bits and an input register of 544 bits each), about 7,300 um2 as scan flops, and with their read multiplexers about 8,800 um2 of cells (estimate). The band must also turn two receive buses (about 1,110 wires) toward the spine on each side on M4 and M6 (20.8 + 15.6 tracks per um), about 30 um of horizontal tracks. Over the 312 um of the band outside the spine, 55 um gives the cells a density of about 50% and leaves the buses about 55% of the horizontal tracks. The band is taken as 55 um.
 
-South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,090 egress pins take about 60 um of the south edge on M5 and M7 at every second track.
+South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there.
 
-Outline. The top is 164 + 76 + 164 = 404 um wide and 55 + 139 + 10 + 139 + 25 = 368 um tall, about 405 x 370 um. The plan's first estimate of 370 x 380 um assumed square slices of 145 um.
+Outline. The top is 156 + 76 + 156 = 388 um wide and 55 + 139 + 10 + 139 + 25 = 368 um tall, about 390 x 370 um. The plan's first estimate of 370 x 380 um assumed square slices of 145 um. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
 
 Layers and power grid
 ---------------------
@@ -497,7 +497,7 @@ Layers and power grid
      - M1 to M7 (M7 vertical only over the slices)
      - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
 
-The top grid is fed at bump positions on M9, 40 um apart for each rail, about 93 bumps a rail over the outline. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, about 90 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array, and an M9 strap runs through every bump column. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
 
 Timing budgets
 --------------
