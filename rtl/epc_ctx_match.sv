@@ -157,18 +157,17 @@ module epc_ctx_match
 
   logic [7:0]          tick_count;
   logic                tick;
-  logic [7:0]          age_threshold;
   logic [CONTEXTS-1:0] expire;
 
-  assign age_threshold = age_limit - 8'd1;
-
-  // A context that the flit in the match stage hits is not expired in that cycle,
-  // so a contribution and its abandonment never meet. It expires at the next tick
-  // if the flit was dropped.
+  // The age is compared before the tick counts, so a context expires only after
+  // age_limit whole tick periods without a contribution, 256 * age_limit + 1 to
+  // 256 * (age_limit + 1) cycles after its last one. A context that the flit in the
+  // match stage hits is not expired in that cycle, so a contribution and its
+  // abandonment never meet.
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       expire[i] = tick & (age_limit != 8'd0) & ctx_valid[i] & ~ctx_closed[i] & ~ctx_aged[i]
-                & ~(match_valid & match_hit[i]) & (ctx_age[i] >= age_threshold);
+                & ~(match_valid & match_hit[i]) & (ctx_age[i] >= age_limit);
     end
   end
 

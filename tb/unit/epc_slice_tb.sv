@@ -374,6 +374,12 @@ module epc_slice_tb;
       if (!tag.last || data != '0) begin
         fail($sformatf("error flit of %06h not last or not zero", key));
       end
+      // the upper bound holds only while the egress takes every flit
+      if (cycle - current.last_sample <= 256 * cfg_age_limit
+          || (ready_low_percent == 0 && cycle - current.last_sample > 256 * (cfg_age_limit + 1) + 32)) begin
+        fail($sformatf("embedding %06h abandoned %0d cycles after its last contribution, limit %0d",
+                       key, cycle - current.last_sample, cfg_age_limit));
+      end
       current.state = ABANDONED;
       error_flits++;
       in_flight--;
@@ -616,6 +622,16 @@ module epc_slice_tb;
         break;
       end
     end
+
+    // one contribution in each tick period is enough at the smallest limit
+    @(negedge clk) cfg_age_limit = 8'd1;
+    slow = new_embedding(1'b1, 8, 5);
+    start(slow);
+    for (int i = 0; i < 5; i++) begin
+      send_queue.push_back(new_flit(slow, i, random_granule()));
+      repeat (250) @(posedge clk);
+    end
+    @(negedge clk) cfg_age_limit = 8'd2;
 
     late = new_embedding(1'b1, 4, 4);
     late.key = embedding.key;
