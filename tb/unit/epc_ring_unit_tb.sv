@@ -1007,6 +1007,56 @@ module epc_ring_unit_tb;
     model_desc_lo = '0;
   endtask
 
+  // a ring reset acts at the third edge after its fall
+  task automatic test_ring_assert();
+    int          fall_label;
+    int          first;
+    int          last_label;
+    bit          found;
+    logic [63:0] data;
+    int          out_label;
+
+    $display("test: ring reset assertion during a stream");
+    for (int offset = 0; offset < 3; offset++) begin
+      @(posedge clk_ring);
+      #100;
+      first = ring_edge;
+      fork
+        begin
+          for (int k = 0; k < 12; k++) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = {1'b1, 63'(k)};
+            @(posedge clk_ring);
+            #100;
+          end
+          ring_in_valid = 1'b0;
+        end
+        begin
+          repeat (4 + offset) @(posedge clk_ring);
+          #(1000 + 2000 * offset);
+          fall_label = ring_edge;
+          rst_ring_n = 1'b0;
+        end
+      join
+      repeat (RING_RESET_CYCLES) @(posedge clk_ring);
+      #100;
+      rst_ring_n = 1'b1;
+      last_label = -1;
+      do begin
+        get_word(2, found, data, out_label);
+        if (found) begin
+          check(data == {1'b1, 63'(out_label - first - 1)}, "stream word before the ring reset");
+          last_label = out_label;
+        end
+      end while (found);
+      check(last_label == fall_label + 2, $sformatf("last word out at %0d, reset fell after %0d", last_label,
+                                                   fall_label));
+      ring_idle(8);
+    end
+    model_scratch = '0;
+    model_desc_lo = '0;
+  endtask
+
   // ring reset alone keeps the core, core reset alone keeps the ring
   task automatic test_reset_domains();
     logic [63:0] rdata;
@@ -1119,6 +1169,7 @@ module epc_ring_unit_tb;
     test_latency();
     test_reset_domains();
     test_ring_release();
+    test_ring_assert();
     test_access_after_core_reset();
     test_core_reset_sweep(1'b0);
     test_core_reset_sweep(1'b1);
