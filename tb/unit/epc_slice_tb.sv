@@ -5,10 +5,17 @@ module epc_slice_tb;
   import epc_pkg::*;
   import epc_fp_reference::*;
 
-  logic clk = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic    clk = 1'b0;
+  logic    rst_core_n = 1'b0;
+  realtime half_period = 0.5;
 
-  always #0.5 clk = ~clk;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period = period_ns / 2.0;
+    end
+    forever #(half_period) clk = ~clk;
+  end
 
   // design under test
 
@@ -742,7 +749,7 @@ module epc_slice_tb;
   end
 
   initial begin
-    #2000000;
+    repeat (2000000) @(posedge clk);
     $display("BENCH FAIL (watchdog)");
     $finish;
   end
