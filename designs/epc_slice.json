@@ -26,7 +26,44 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "epc_tb",
+    "files": [
+      "rtl/epc_merger.sv",
+      "rtl/epc_regs.sv",
+      "rtl/epc_reset_sync.sv",
+      "rtl/epc_ring_cdc.sv",
+      "rtl/epc_ring_node.sv",
+      "rtl/epc_rx_port.sv",
+      "rtl/epc_sram_desc.sv",
+      "rtl/epc_sync.sv",
+      "rtl/epc_top.sv",
+      "rtl/epc_xbar.sv",
+      "tb/models/fakeram_256x128.v",
+      "tb/epc_ref_pkg.sv",
+      "tb/epc_bench_pkg.sv",
+      "tb/epc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=sum_lockstep",
+      "+test=random_targets",
+      "+test=egress_stall",
+      "+test=errors",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=contract_edge",
+      "+test=fp_special"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [
