@@ -108,7 +108,7 @@ The counters ``RX_ERRN``, ``DROPN`` and ``AGEDN`` count what the block discarded
 Scan
 ----
 
-The block has 45 scan chains, numbered as in Lakelet-EPC interface, Scan: chains 0 to 31 belong to the four slices, 32 to 43 to the top's ``clk_core`` logic and 44 to the ring node on ``clk_ring``. The longest chain holds about 2,100 flops and shifts in about 21 us at 100 MHz. In shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held high. The scan flops have an inverting output only. Every stage of a chain inverts, and test patterns must allow for that. ``scan_en`` must be 0 in functional operation.
+The block has 45 scan chains, numbered as in Lakelet-EPC interface, Scan: chains 0 to 31 belong to the four slices, 32 to 43 to the top's ``clk_core`` logic and 44 to the ring node on ``clk_ring``. The longest chain holds about 2,200 flops and shifts in about 22 us at 100 MHz. In shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both resets are held high. The scan flops have an inverting output only. Every stage of a chain inverts, and test patterns must allow for that. ``scan_en`` must be 0 in functional operation.
 
 Power
 -----

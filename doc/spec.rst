@@ -37,7 +37,7 @@ The sizing parameter is ``LANES`` in the package ``epc_pkg``. Only ``LANES`` = 1
 Data flow
 ---------
 
-A flit sampled on receive port N is held in the port's input register and written into the port's credit buffer of eight flits. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
+A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
 
 In the slice, the flit passes the slice input register and its FIFO, and the context matcher finds or allocates the context of its table and sample. The matcher decides whether the flit is written, added or dropped, and issues an operation to the accumulate datapath. The datapath reads the staging row when it adds, passes the operands through 16 FP32 adders and writes the row back. When a context has received its expected contributions and every write-back of that context is done, the matcher releases it to the readout. The readout reads the embedding from the two staging banks, rounds each column to BF16, packs 32 columns a flit and frees the context after its last read.
 
@@ -116,52 +116,55 @@ The table gives the uncontended path of the last contribution of an embedding, a
      - Stage
      - Register
    * - 0
-     - Flit sampled on the receive pins
-     - Input register (``epc_rx_port``)
+     - Flit sampled on the receive pins into a free buffer slot chosen a cycle ahead
+     - Buffer slot (``epc_rx_port``)
    * - 1
-     - Descriptor read straight from the input register (buffer empty), flit written into a buffer slot
-     - Descriptor SRAM address, buffer slot, lookup slot
+     - Descriptor read, header registered beside the address with the shard decoded
+     - Descriptor SRAM address, check register
    * - 2
-     - Checks, position, expected and granule count stored with the slot
+     - Checks, position, expected and granule count stored with the slot, slot queued for its slice
      - Request register of the flit's slice
    * - 3
      - Allocation (one match of ports to slices)
-     - Grant (``epc_xbar`` select, ``epc_rx_port`` send slot)
+     - Grant register (``epc_xbar``, ``epc_rx_port``)
    * - 4
+     - Granted slot selected
+     - Send register (``epc_rx_port``), crossbar select
+   * - 5
      - Buffer read and crossbar multiplexer
      - Crossbar output register in the spine
-   * - 5
+   * - 6
      - Slice input (FIFO bypassed when empty)
      - Slice input register (``epc_slice_in``)
-   * - 6
+   * - 7
      - Tag compare against the 32 contexts
      - Match register (``epc_ctx_match``)
-   * - 7
+   * - 8
      - Hit or allocation, count and written-bit update, write or add or drop
      - Operation register (``epc_ctx_match``)
-   * - 8
+   * - 9
      - Staging read (sum mode add), or issue without a read
      - Staging macro address, adder input register
-   * - 9 to 11
+   * - 10 to 12
      - FP32 add, three stages
      - Adder stage registers (``epc_fp32_add``)
-   * - 12
+   * - 13
      - Write-back, completion released in the same cycle
      - Staging macro write, completion register (``epc_ctx_match``)
-   * - 13
+   * - 14
      - Readout reads positions 0 and 1 from both banks
      - Staging macro address, read stage (``epc_readout``)
-   * - 14
+   * - 15
      - BF16 rounding, packing
      - Slice output register
-   * - 15
+   * - 16
      - Merger input
      - Merger input register in the spine
-   * - 16
+   * - 17
      - Egress
      - Egress output register, flit on the pins
 
-The first egress flit is on the pins 16 cycles after the last contribution was sampled. The plan's budget was 15 cycles. The RTL adds one cycle at the top, where the allocation is registered before the granted slot is read (cycles 3 and 4), and one in the matcher, where the tag compare has a register of its own (cycle 6). It saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule. A spine pipeline register, if timing needs one, would add a cycle between cycles 4 and 5.
+The first egress flit is on the pins 17 cycles after the last contribution was sampled. The plan's budget was 15 cycles. The RTL adds two cycles at the top, where the grant is registered in the crossbar (cycle 3) and again in the port before the granted slot is read (cycle 4), and one in the matcher, where the tag compare has a register of its own (cycle 7). It saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule. A spine pipeline register, if timing needs one, would add a cycle between cycles 5 and 6 and reach the limit of 18.
 
 A write (the first contribution to a position, or a placement in concatenate mode) passes through the adder with -0 as the other operand. Writes and adds therefore have the same latency, and the subnormal flush and the NaN rule apply to every value written.
 
@@ -170,23 +173,23 @@ Repeat hits on one position
 
 A contribution to a position whose earlier contribution is still in the adder waits for that result. It issues when the earlier operation is in the last adder stage and takes the result from the write-back register one cycle later, so dependent operations on one position issue three cycles apart.
 
-Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 7 to 10. The first, a write, issues in cycle 8 and writes back in cycle 12. The second waits in the side queue, issues in cycle 11 with the forwarded result and writes back in cycle 15, and the third and fourth write back in cycles 18 and 21. Completion follows the last write-back, and the first egress flit leaves in cycle 25, the uncontended 16 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
+Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 8 to 11. The first, a write, issues in cycle 9 and writes back in cycle 13. The second waits in the side queue, issues in cycle 12 with the forwarded result and writes back in cycle 16, and the third and fourth write back in cycles 19 and 22. Completion follows the last write-back, and the first egress flit leaves in cycle 26, the uncontended 17 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
 
 Receive port
 ~~~~~~~~~~~~
 
-Each receive port holds eight slots. A flit is written into a free slot in the cycle after it is sampled. Slot entries sit behind clock gates and have no hold multiplexers. A slot is looked up in arrival order by a lookup pointer of its own, and the lookup reads the descriptor SRAM straight from the input register when no earlier slot waits. A descriptor write from the ring takes the SRAM's single port for one cycle, and the lookup then waits in its slot together with any flits behind it. A flit is never offered to the crossbar before its own lookup, and no flit can be overwritten while a lookup is held.
+Each receive port holds eight slots and has no separate input register. The port chooses a free slot one cycle ahead, and a flit is written into it straight from the pins at the edge that samples it. Slot entries sit behind clock gates and have no hold multiplexers. Lookups follow arrival order through a queue of slot numbers, which acts as the lookup pointer. A descriptor write from the ring takes the SRAM's single port for one cycle, and the lookup then waits in its slot together with any flits behind it. A flit is never offered to the crossbar before its own lookup, and no flit can be overwritten while a lookup is held.
 
-The checks of Lakelet-EPC interface, Descriptor checks, take one cycle after the read. A failing flit frees its slot and returns its credit, and the port counts it. A passing flit stores its position, mode, expected count and granule count with its slot. For each slice the port keeps a registered request that names the oldest checked slot for that slice. When the crossbar grants a slice, the next oldest checked slot for that slice takes its place in the same edge.
+The flit's header is registered beside the SRAM address with the shard already decoded, so only a short path follows the macro's read data. The checks of Lakelet-EPC interface, Descriptor checks, take the cycle after the read. A failing flit frees its slot and returns its credit, and the port counts it. A passing flit stores its position, mode, expected count and granule count with its slot, and joins a queue of checked slots for its slice, oldest first, with a flag that tells whether it continues the run of the flit before it. For each slice the port offers the crossbar two registered flags, one for the oldest checked slot and one for the next. The port applies a grant one cycle after the match, and the crossbar reads the second flag when it granted the same port and slice at the last edge, so one port can be granted one slice in consecutive cycles.
 
-The credit flop returns one credit a cycle. Credits for granted and dropped flits queue in a small counter, and the eight initial credits wait there until the core is ready after a reset. A flit that arrives with every slot occupied is dropped and counted.
+The credit flop returns one credit a cycle, counted when the port applies a grant or drops a flit. Credits queue in a small counter, and the eight initial credits wait there until the core is ready after a reset. The port accepts flits from the cycle after the core is ready. A flit that arrives with every slot occupied is dropped and counted.
 
 Crossbar
 ~~~~~~~~
 
-The allocator first keeps runs. A port that was granted a slice keeps it while its next flit for that slice continues the same table and sample, up to eight flits. The remaining ports and slices are matched by a wavefront over the 4x4 request matrix whose first diagonal rotates every cycle. Each port sends at most one flit a cycle and each slice takes at most one.
+The allocator first keeps runs. A port that was granted a slice keeps it while its next flit for that slice continues the same table and sample, up to eight flits. The remaining ports and slices are matched by a wavefront over the 4x4 request matrix whose first diagonal rotates every cycle. Each port sends at most one flit a cycle and each slice takes at most one. The grant is registered in the crossbar (cycle 3), selects the port's flit at the next edge (cycle 4) and drives the slice from the output register (cycle 5), which holds the complement of the flit because the library's flops have only an inverted output.
 
-The crossbar holds a credit counter for each slice, reset to ``SLICE_CREDITS`` (6). It sends only with a credit, and the slice returns one credit for each flit that leaves its input register or FIFO toward the matcher. The credit loop is five cycles (the grant in cycle 3, the output register, the slice input register, the slice's credit flop and the counter in cycle 7), and a credit spent at one grant serves the grant five cycles later. Six credits sustain one flit a cycle, with one to spare. A spine pipeline register would lengthen the loop by one cycle and would need ``SLICE_CREDITS`` raised to 7, with one more FIFO entry in the slice.
+The crossbar holds a credit counter for each slice, reset to ``SLICE_CREDITS`` (6), and a registered flag that tells the next match whether a credit is left. It sends only with a credit, and the slice returns one credit for each flit that leaves its input register or FIFO toward the matcher. The credit loop is six cycles (the grant in cycle 3, the select, the output register, the slice input register, the slice's credit flop, and the counter and flag in cycle 8), and a credit spent at one grant serves the grant six cycles later. Six credits sustain one flit a cycle with none to spare. A spine pipeline register would lengthen the loop by one cycle and would need ``SLICE_CREDITS`` raised to 7, with one more FIFO entry in the slice.
 
 Slice input
 ~~~~~~~~~~~
@@ -271,7 +274,7 @@ The merger has a two-entry input stage for each slice and a two-entry output sta
 Throughput
 ----------
 
-A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3) through the credit flop, a sender that answers in the next cycle, the input register, the lookup and the checks to the next possible grant, six cycles, which eight credits cover. The crossbar's loop to a slice is five cycles against six credits.
+A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3) through the credit flop, a sender that answers in the next cycle, the slot write, the lookup and the checks to the next possible grant, six cycles, which eight credits cover. The crossbar's loop to a slice is six cycles against six credits.
 
 Concatenate mode. A 128-column embedding is eight granules. The four slices absorb four granules a cycle and complete one embedding every 8 / 4 = 2.0 cycles. Each embedding leaves as four flits, and the two egress ports send two flits a cycle, which is again one embedding every 2.0 cycles. Each slice emits half a flit a cycle and each egress port serves two slices, which fills the egress ports exactly. This needs the four ports' flits spread evenly over the slices, which the workload run provides by offsetting the shards' sample streams, as shards produce them. The workload run measures the figure (see runs/).
 
@@ -279,7 +282,7 @@ Sum mode. With a run of up to eight flits kept on one port, the contributions of
 
 Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its six-cycle loop. At x granules a cycle a port has 8 - 6x flits on offer, about three at x = 0.85. With three flits of random target a port requests a given slice with probability 1 - (3/4)^3 = 0.58. Counted over the request patterns, a maximal match of four such ports averages 3.5 grants a cycle. A cycle-by-cycle count of the RTL's single wavefront, which misses the larger match when a request on its first diagonal is absent, gives about 3.3. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
 
-The plan's figure of about 3.7, which Lakelet-EPC interface, Rates and latency, states, assumed about four flits on offer (a four-cycle loop) and a match of the largest size. The RTL's loop is longer by the registered request and the registered grant. The random_targets run measures the rate (see runs/).
+The plan's figure of about 3.7, which Lakelet-EPC interface, Rates and latency, states, assumed about four flits on offer (a four-cycle loop) and a match of the largest size. The RTL's loop is longer by the registered request and the registered grant, and its wavefront does not search for the largest match. The random_targets run measures the rate (see runs/).
 
 Clocks, resets and modes
 ------------------------
@@ -337,7 +340,7 @@ The assertion takes effect as follows, counted in ``clk_core`` edges after ``rst
    * - 6
      - Every slice flop at its reset value
 
-Up to and including edge 3 an egress flit can still be transferred and a credit returned, because the logic behind those ports is not yet in reset. Flits sampled at edges 1 and 2 are discarded at edge 3.
+Up to and including edge 3 an egress flit can still be transferred and a credit returned, because the logic behind those ports is not yet in reset. Flits sampled up to edge 3 are discarded by the reset.
 
 On the release, ``core_rst`` falls after the fourth edge (two clean stages and the two further stages), and the sweep starts at the fifth.
 
@@ -365,7 +368,7 @@ When both resets are asserted together, each must meet its own minimum, and the 
 Descriptor sweep and initial credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``core_rst`` falls, ``epc_regs`` writes zero (invalid) into rows 0 to 255 of all four descriptor copies, one row a cycle through the descriptor write port. ``core_ready`` rises at the edge that writes the last row, 256 cycles after the sweep starts, and only then do the receive ports accept flits and the crossing accept core accesses. Each port returns its eight initial credits in the eight cycles after that. Counted from the first edge at which ``rst_core_n`` is high, the first credit comes after about 261 cycles, which sets the release skew allowed between the block and the fabric's credit counter (see Lakelet-EPC interface, Resets).
+After ``core_rst`` falls, ``epc_regs`` writes zero (invalid) into rows 0 to 255 of all four descriptor copies, one row a cycle through the descriptor write port. ``core_ready`` rises at the edge that writes the last row, 256 cycles after the sweep starts, and only then does the crossing accept core accesses. The receive ports accept flits from the next cycle and return their eight initial credits in the eight cycles after that. Counted from the first edge at which ``rst_core_n`` is high, the first credit comes after about 262 cycles, which sets the release skew allowed between the block and the fabric's credit counter (see Lakelet-EPC interface, Resets).
 
 Because ``core_ready`` is 0 until the last row is written, a descriptor write that reaches the ring node during the sweep is answered with ``CORE_RESET`` and cannot be erased by the sweep afterwards. ``STATUS`` bit 0 is ``core_ready`` as synchronized to ``clk_ring``.
 
@@ -407,9 +410,9 @@ The block has full scan. Every flop except the two asynchronously cleared stages
    * - Top
      - 12 on ``clk_core``, 1 on ``clk_ring``
      - ``scan_in[44:32]``, ``scan_out[44:32]``
-     - About 2,100 on ``clk_core`` (about 25,000 flops, estimate)
+     - About 2,200 on ``clk_core`` (about 26,000 flops, estimate)
 
-The top brings each slice's chains to its own ports unchanged, 4 x 8 + 13 = 45 chains in all, numbered as in Lakelet-EPC interface, Scan. Chains never mix clocks and need no lockup latches, and no chain ends on the first stage of a synchronizer. The RTL ties the scan outputs to 0. The chains are stitched by location in each level's layout after the first global placement. A slice chain holds at most 2,000 flops. At 100 MHz the longest chain loads in about 21 us.
+The top brings each slice's chains to its own ports unchanged, 4 x 8 + 13 = 45 chains in all, numbered as in Lakelet-EPC interface, Scan. Chains never mix clocks and need no lockup latches, and no chain ends on the first stage of a synchronizer. The RTL ties the scan outputs to 0. The chains are stitched by location in each level's layout after the first global placement. A slice chain holds at most 2,000 flops. At 100 MHz the longest chain loads in about 22 us.
 
 Technology view
 ---------------
@@ -443,7 +446,7 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - Edge
      - Pins
    * - North
-     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their input registers and buffers
+     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their buffers
    * - South
      - Egress ports centred on the spine, ``tx0`` west and ``tx1`` east of the centre line, under the merger
    * - East
@@ -475,7 +478,7 @@ Spine width. About 2,200 bus wires run along the spine beside the north slices: 
 
 Over the SRAMs only M5 and M7 are free, 36.5 tracks per um. With 80% of those tracks used, the spine needs 2,200 / (0.8 x 36.5) = 75 um, and it is taken as 76 um. Beside the north slices below the SRAMs, M3 adds capacity, but its lower tracks are shared with the cells' pin access. The SRAM stretch therefore binds. The two SRAM columns take 33.4 um of the width, which leaves about 42 um between them for the lookup logic.
 
-North band. The four receive ports hold about 20,100 flops (eight slots of about 560 bits and an input register of 544 bits each), about 7,300 um2 as scan flops, and with their read multiplexers about 8,800 um2 of cells (estimate). The band must also turn two receive buses (about 1,110 wires) toward the spine on each side on M4 and M6 (20.8 + 15.6 tracks per um), about 30 um of horizontal tracks. Over the 312 um of the band outside the spine, 55 um gives the cells a density of about 50% and leaves the buses about 55% of the horizontal tracks. The band is taken as 55 um.
+North band. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers and checks about 8,000 um2 of cells (estimate). The band must also turn two receive buses (about 1,110 wires) toward the spine on each side on M4 and M6 (20.8 + 15.6 tracks per um), about 30 um of horizontal tracks. Over the 312 um of the band outside the spine, 55 um gives the cells a density of about 47% and leaves the buses about 55% of the horizontal tracks. The band is taken as 55 um.
 
 South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there.
 
