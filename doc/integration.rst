@@ -6,37 +6,45 @@ Lakelet-EPC is delivered as the hardened block ``epc_top``, which contains four 
 Hand-off views
 --------------
 
-Every view comes from one clean build of both levels. Make writes each level's outputs under build/ (build/epc_slice/ and build/epc_top/), and the technology view under build/kit/. Generated views are never committed.
+Every view comes from one clean build of both levels. Make writes each level's outputs under build/LEVEL/ (``LEVEL`` is ``epc_slice`` or ``epc_top``, given as ``make TARGET LEVEL=...``) and the technology view under build/kit/. Generated views are never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Level
-     - Where
-   * - GDS, with the slices merged in
-     - Top
-     - build/epc_top/
+     - Target
+     - File
+   * - GDS, with the cells' layouts merged in
+     - Top (and slice)
+     - ``finish``
+     - build/LEVEL/final.gds
    * - LEF abstract
      - Slice
-     - build/epc_slice/
-   * - Liberty timing model, one a corner (slow, typical, fast)
+     - ``abstract``
+     - build/epc_slice/epc_slice.lef
+   * - Liberty timing model, one a corner
      - Slice
-     - build/epc_slice/
-   * - Final netlist
+     - ``abstract``
+     - build/epc_slice/epc_slice_ss.lib, ``_tt.lib``, ``_ff.lib``
+   * - Synthesized netlist
      - Both
-     - build/epc_top/, build/epc_slice/
-   * - SPEF, one a corner
+     - ``synth``
+     - build/LEVEL/synth.v
+   * - Final netlist and SPEF
      - Both
-     - build/epc_top/, build/epc_slice/
+     - ``flat-timing`` (top), which exports both levels
+     - build/LEVEL/checks/layout.v, build/LEVEL/checks/layout.spef
    * - SDC, by mode (``func``, ``shift``)
      - Both
-     - constraints/ (committed), ``LEVEL.MODE.sdc``
-   * - Technology set-up script
+     - committed
+     - constraints/LEVEL.func.sdc, constraints/LEVEL.shift.sdc
+   * - Technology set-up
      - Both
-     - scripts/techview.py, which writes the RVT and LVT view of the installed ASAP7 kit into build/kit/
+     - ``kit``
+     - scripts/techview.py writes the RVT and LVT view of the installed ASAP7 kit into build/kit/, with build/kit/kit.tcl listing its files
 
-For flat timing of the block, read the top's netlist and SPEF with the slice's netlist and SPEF under each instance path (``u_slice0`` to ``u_slice3``). The SRAM views are typical only, so every timing figure that involves an SRAM is an estimate.
+Each Liberty model is written in a session with its corner alone, from a copy of the functional SDC without the driving cell, so every model keeps its own clock-to-output and counts no driver on the clock port. For flat timing of the block, read the top's netlist and SPEF with the slice's netlist and SPEF under each instance path (``u_slice0`` to ``u_slice3``). The SRAM views are typical only, so every timing figure that involves an SRAM is an estimate.
 
 Instantiating the block
 -----------------------
