@@ -227,7 +227,7 @@ The tag of the flit entering the matcher is compared with every context in one c
 
 A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
 
-A global tick comes every 256 cycles. Each context's age counts ticks and clears at every accepted contribution. When the age reaches ``age_limit`` (``CTRL``, non-zero) and the context is neither closed nor already aged, the context is marked aged at that tick, stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
+A global tick comes every 256 cycles. Each context's age counts ticks and clears at every accepted contribution. At a tick, a context whose age has already reached ``age_limit`` (``CTRL``, non-zero) before that tick counts, and which is neither closed nor already aged, is marked aged. A context is therefore abandoned between 256 x ``age_limit`` + 1 and 256 x (``age_limit`` + 1) cycles after its last contribution. An aged context stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
