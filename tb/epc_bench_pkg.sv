@@ -72,6 +72,7 @@ package epc_bench_pkg;
     int model_ctrl = 0;
     logic [63:0] model_scratch = '0;
     int completions = 0;
+    int slice_completions[4];
     int latency_of[int];
     int age_earliest[int];
     int age_latest[int];
@@ -154,6 +155,7 @@ package epc_bench_pkg;
         model_drop[p] = 0;
         model_aged[p] = 0;
         sent_flits[p] = 0;
+        slice_completions[p] = 0;
         starved_cycles[p] = 0;
         blocked_cycles[p] = 0;
         drive_valid[p] = 1'b0;
@@ -326,6 +328,7 @@ package epc_bench_pkg;
       e.next_index++;
       if (e.next_index >= e.flits()) begin
         completions++;
+        slice_completions[e.slice()]++;
         latency_of[key] = e.first_valid_cycle - e.complete_edge;
         port_current[q] = -1;
         retire(e);
@@ -486,6 +489,23 @@ package epc_bench_pkg;
         lost_keys[key] = 1'b1;
       else
         lost_keys.delete(key);
+    endfunction
+
+    function void unreserve(int table_id, int sample);
+      int key = key_of(table_id, sample);
+      if (reserved.exists(key)) begin
+        reserved.delete(key);
+        planned[sample & 3]--;
+      end
+      lost_keys.delete(key);
+    endfunction
+
+    function bit half_sent();
+      for (int q = 0; q < 2; q++)
+        if (port_current[q] >= 0 && live.exists(port_current[q]) && live[port_current[q]].flits() == 4 &&
+            live[port_current[q]].next_index == 2)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function int room_slice(int mask);

@@ -520,16 +520,76 @@ module epc_tb;
   task automatic test_sum_lockstep();
     table_config early_rows = b.new_table(1'b0, 2, '{0, 0, 0, 0}, '{2});
     table_config lockstep_table = b.new_table(1'b0, 8, '{0, 0, 0, 0}, '{8});
+    table_config overtaken = b.new_table(1'b0, 2, '{0, 0}, '{2, 1});
+    table_config pairs = b.new_table(1'b0, 2, '{0, 0}, '{2});
+    table_config row_zero = b.new_table(1'b0, 1, '{0, 0, 0, 0}, '{1});
+    table_config wide = b.new_table(1'b1, 8, '{0, 2, 4, 6}, '{2});
     int sample;
+    int other;
     int port;
     int start_cycle;
     int start_count;
     int count;
     real rate;
+    logic [63:0] value;
+    contribution_t held[$];
 
     start_block();
     load_table(21, early_rows);
     load_table(22, lockstep_table);
+    load_table(23, overtaken);
+    load_table(24, pairs);
+    load_table(25, row_zero);
+    load_table(26, wide);
+
+    // two adds to position 0 and then the write to position 1 that completes the count
+    for (int i = 0; i < 8; i++) begin
+      sample = b.free_sample(23, i % 4);
+      b.make_contributions(overtaken, VALUES_NORMAL);
+      b.reserve(23, sample, 1'b0);
+      b.queue_flit(i % 4, 23, sample, b.made[b.find_made(0, 0)]);
+      b.queue_flit(i % 4, 23, sample, b.made[b.find_made(1, 0)]);
+      b.queue_flit(i % 4, 23, sample, b.made[b.find_made(0, 1)]);
+      wait_gone(b.key_of(23, sample), 400);
+    end
+
+    // Adds of one embedding read bank 0 around the readout's first read of another embedding
+    // of the same slice, one cycle later each time.
+    for (int offset = 0; offset < 16; offset++) begin
+      sample = b.free_sample(24, offset % 4);
+      other = b.free_sample(25, offset % 4);
+      b.make_contributions(row_zero, VALUES_NORMAL);
+      b.reserve(25, other, 1'b0);
+      held = b.made;
+      b.queue_flit(1, 25, other, held[0]);
+      b.make_contributions(pairs, VALUES_NORMAL);
+      b.reserve(24, sample, 1'b0);
+      for (int k = 0; k < 3; k++)
+        b.queue_flit(0, 24, sample, b.made[k]);
+      wait_cycles(40);
+      b.queue_flit(0, 24, sample, b.made[3]);
+      wait_cycles(offset);
+      for (int k = 1; k < 4; k++)
+        b.queue_flit(1, 25, other, held[k]);
+      wait_gone(b.key_of(24, sample), 400);
+      wait_gone(b.key_of(25, other), 400);
+    end
+
+    // the second flit of a new embedding follows the one that allocates its context
+    for (int i = 0; i < 4; i++) begin
+      sample = b.free_sample(26, i);
+      b.make_contributions(wide, VALUES_NORMAL);
+      b.reserve(26, sample, 1'b0);
+      b.queue_flit(i, 26, sample, b.made[0]);
+      b.queue_flit(i, 26, sample, b.made[1]);
+      wait_cycles(30);
+      ring_read(ADDR_OCCUPANCY + i, value);
+      if (value !== 64'd1)
+        b.fail($sformatf("OCCUPANCY%0d reads %0d with one embedding open", i, value));
+      for (int k = 2; k < b.made.size(); k++)
+        b.queue_flit((i + k) % 4, 26, sample, b.made[k]);
+      wait_gone(b.key_of(26, sample), 400);
+    end
 
     // Row 1 holds three shards when row 0 takes four dependent adds back to back and
     // the last counted flit goes to row 1: completion must wait for row 0's chain.
@@ -613,6 +673,8 @@ module epc_tb;
     int start_cycle;
     int start_flits;
     real rate;
+    int samples[2];
+    flit_t last[2];
 
     start_block();
     load_table(14, wide);
@@ -646,6 +708,25 @@ module epc_tb;
     wait_cycles(800);
     b.release_ports();
     drain(4000);
+
+    // slices 0 and 2 complete four-flit embeddings in the same cycle, tx0_ready toggling
+    b.ready_percent[0] = 50;
+    for (int i = 0; i < 10; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        samples[s] = b.free_sample(14, 2 * s);
+        b.make_contributions(wide, VALUES_NORMAL);
+        b.reserve(14, samples[s], 1'b0);
+        for (int k = 0; k < 7; k++)
+          b.queue_flit(2 * s + k % 2, 14, samples[s], b.made[k]);
+        last[s] = b.flit_of(14, samples[s], b.made[7]);
+      end
+      wait_cycles(40);
+      b.port_queue[0].push_back(last[0]);
+      b.port_queue[3].push_back(last[1]);
+      wait_gone(b.key_of(14, samples[0]), 400);
+      wait_gone(b.key_of(14, samples[1]), 400);
+    end
+    b.release_ports();
     check_counters();
   endtask
 
@@ -677,6 +758,8 @@ module epc_tb;
     table_config wide = b.new_table(1'b1, 8, '{0, 2, 4, 6}, '{2});
     table_config deep = b.new_table(1'b0, 2, '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}, '{2});
     table_config edge_map = b.new_table(1'b1, 8, '{0, 7}, '{7, 1});
+    table_config pair = b.new_table(1'b0, 1, '{0, 0}, '{1});
+    table_config chain = b.new_table(1'b0, 1, '{0, 0, 0}, '{1});
     table_config broken[5];
     int sample;
     int key;
@@ -693,6 +776,8 @@ module epc_tb;
     load_table(51, wide);
     load_table(52, deep);
     load_table(53, edge_map);
+    load_table(59, pair);
+    load_table(60, chain);
     for (int i = 0; i < 5; i++) begin
       broken[i] = b.new_table(1'b0, 4, '{0, 0}, '{4});
       case (i)
@@ -766,21 +851,58 @@ module epc_tb;
     b.ready_hold[1] = 1'b0;
     drain(2000);
 
-    // age limit: one lost contribution each, then the late contribution opens a context that ages too
-    write_ctrl(2);
+    // age limit of one tick: the second contribution comes after the error flit of the first,
+    // so it opens a context that ages in turn
+    write_ctrl(1);
     for (int s = 0; s < 4; s++) begin
-      sample = b.free_sample(50, s);
+      sample = b.free_sample(59, s);
       lost_samples.push_back(sample);
-      b.send_embedding(50, sample, PORTS_RANDOM, VALUES_NORMAL, 1'b1, 5);
-      late.push_back(b.flit_of(50, sample, b.made[5]));
-      late_port.push_back(s);
+      b.send_embedding(59, sample, PORTS_RANDOM, VALUES_NORMAL, 1'b0, 1);
+      late.push_back(b.flit_of(59, sample, b.made[1]));
+      late_port.push_back(3 - s);
     end
-    drain(3 * 2 * TICK + 500);
+    drain(2 * 2 * TICK + 500);
     foreach (late[i]) begin
-      b.reserve(50, lost_samples[i], 1'b1);
+      b.reserve(59, lost_samples[i], 1'b1);
       b.port_queue[late_port[i]].push_back(late[i]);
     end
-    drain(3 * 2 * TICK + 500);
+    drain(2 * 2 * TICK + 500);
+
+    // The last accepted contribution of each lost embedding is an add still in the adder, and
+    // the embeddings start five cycles apart, so the ticks meet them in every phase.
+    for (int i = 0; i < 48; i++) begin
+      sample = b.free_sample(60, i % 2);
+      b.make_contributions(chain, VALUES_NORMAL);
+      b.reserve(60, sample, 1'b1);
+      b.queue_flit(i % 4, 60, sample, b.made[0]);
+      b.queue_flit(i % 4, 60, sample, b.made[1]);
+      wait_cycles(5);
+    end
+    drain(2 * 2 * TICK + 500);
+    b.mix_tables = '{50, 51};
+    b.traffic_slices = 4'b0011;
+    b.traffic_budget = 40;
+    b.traffic = TRAFFIC_MIXED;
+    wait_budget();
+    drain(2000);
+    b.traffic_slices = 4'hF;
+
+    // a duplicate after its embedding has left opens a new context, which ages
+    for (int s = 0; s < 4; s++) begin
+      sample = b.free_sample(51, s);
+      b.send_embedding(51, sample, PORTS_RANDOM, VALUES_NORMAL, 1'b1, -1);
+      f = b.flit_of(51, sample, b.made[2]);
+      wait_gone(b.key_of(51, sample), 400);
+      b.reserve(51, sample, 1'b1);
+      b.port_queue[s].push_back(f);
+    end
+    drain(2 * 2 * TICK + 500);
+
+    // an embedding counted in flight whose contributions are all lost leaves no trace
+    sample = b.free_sample(50, 3);
+    b.reserve(50, sample, 1'b1);
+    wait_cycles(3 * TICK);
+    b.unreserve(50, sample);
     write_ctrl(0);
     check_counters();
 
@@ -789,9 +911,9 @@ module epc_tb;
     // stays full: a flit sent then without a credit must be dropped and counted.
     lost_samples.delete();
     for (int i = 0; i < CONTEXT_LIMIT; i++) begin
-      sample = b.free_sample(50, 2);
+      sample = b.free_sample(59, 2);
       lost_samples.push_back(sample);
-      b.send_embedding(50, sample, PORTS_RANDOM, VALUES_NORMAL, 1'b1, i % 8);
+      b.send_embedding(59, sample, PORTS_RANDOM, VALUES_NORMAL, 1'b1, i % 2);
     end
     wait_cycles(300);
     ring_read(ADDR_OCCUPANCY + 2, value);
@@ -816,13 +938,19 @@ module epc_tb;
       b.fail("port 0 returned a credit for a flit sent without one");
     write_cycle = cycle;
     foreach (lost_samples[i]) begin
-      b.age_earliest[b.key_of(50, lost_samples[i])] = write_cycle;
-      b.age_latest[b.key_of(50, lost_samples[i])] = write_cycle + 400 + 2 * TICK;
+      b.age_earliest[b.key_of(59, lost_samples[i])] = write_cycle;
+      b.age_latest[b.key_of(59, lost_samples[i])] = write_cycle + 400 + 2 * TICK;
     end
     write_ctrl(1);
     drain(4000);
 
-    // full use of slice 2 after all that
+    // every pair can be sent again after its error flit, a 33rd loss ages alike, and the
+    // slice then carries full traffic
+    foreach (lost_samples[i])
+      b.send_embedding(59, lost_samples[i], PORTS_RANDOM, VALUES_NORMAL, 1'b1, -1);
+    drain(2000);
+    b.send_embedding(59, b.free_sample(59, 2), PORTS_RANDOM, VALUES_NORMAL, 1'b1, 0);
+    drain(2 * 2 * TICK + 500);
     b.mix_tables = '{51};
     b.traffic_slices = 4'b0100;
     b.traffic_budget = 64;
@@ -848,6 +976,11 @@ module epc_tb;
     write_ctrl(1);
     drain(2000);
     write_ctrl(0);
+    check_counters();
+    b.note($sformatf("RX_ERR %0d %0d %0d %0d, DROP %0d %0d %0d %0d, AGED %0d %0d %0d %0d", b.model_rx_err[0],
+                     b.model_rx_err[1], b.model_rx_err[2], b.model_rx_err[3], b.model_drop[0], b.model_drop[1],
+                     b.model_drop[2], b.model_drop[3], b.model_aged[0], b.model_aged[1], b.model_aged[2],
+                     b.model_aged[3]));
   endtask
 
   // run 7: registers, status codes, hops, passing words, and descriptor loads during traffic
@@ -1190,11 +1323,15 @@ module epc_tb;
       b.traffic_ports = PORTS_RANDOM;
       b.traffic_values = VALUES_NORMAL;
       b.traffic_depth = 12;
-      b.ready_percent[0] = 100;
-      b.ready_percent[1] = (it == 1) ? 60 : 100;
+      b.ready_percent[0] = (it == 2) ? 30 : 100;
+      b.ready_percent[1] = (it == 2) ? 30 : (it == 1) ? 60 : 100;
       b.malformed_percent = 20;
       b.traffic = TRAFFIC_MIXED;
       wait_cycles(250 + $urandom_range(0, 50));
+      // the last time, the reset falls while an embedding is half sent on an egress port
+      if (it == 2)
+        while (!b.half_sent())
+          @(negedge clk_core);
       core_phase();
       core_reset_assert();
       b.garbage_flits = 1'b1;
@@ -1387,6 +1524,10 @@ module epc_tb;
   task automatic test_contract_edge();
     table_config wide = b.new_table(1'b1, 8, '{0, 2, 4, 6}, '{2});
     table_config pairs = b.new_table(1'b0, 4, '{0, 0}, '{4});
+    table_config pair = b.new_table(1'b0, 1, '{0, 0}, '{1});
+    flit_t firsts[$];
+    flit_t seconds[$];
+    int completed;
     int table_id;
     int sample;
     int port;
@@ -1442,6 +1583,42 @@ module epc_tb;
     b.traffic = TRAFFIC_MIXED;
     wait_cycles(1500);
     b.release_ports();
+    drain(3000);
+    check_counters();
+
+    // One embedding more than the contract allows on slice 1, every first flit in ahead of
+    // every second one, age limit off: the slice input stops at the first flit that finds no
+    // free context, with the flits that would free one behind it. Only a reset recovers.
+    load_table(42, pair);
+    firsts.delete();
+    seconds.delete();
+    for (int i = 0; i <= CONTEXT_LIMIT; i++) begin
+      sample = b.free_sample(42, 1);
+      b.make_contributions(pair, VALUES_NORMAL);
+      b.reserve(42, sample, 1'b0);
+      firsts.push_back(b.flit_of(42, sample, b.made[0]));
+      seconds.push_back(b.flit_of(42, sample, b.made[1]));
+    end
+    completed = b.slice_completions[1];
+    foreach (firsts[i])
+      b.port_queue[i % 4].push_back(firsts[i]);
+    wait_cycles(150);
+    foreach (seconds[i])
+      b.port_queue[(i + 1) % 4].push_back(seconds[i]);
+    wait_cycles(600);
+    ring_read(ADDR_OCCUPANCY + 1, value);
+    if (value !== 64'(CONTEXT_LIMIT))
+      b.fail($sformatf("OCCUPANCY1 reads %0d beyond the contract", value));
+    if (b.slice_completions[1] != completed)
+      b.fail("slice 1 completed an embedding with its input stopped beyond the contract");
+    core_phase();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_up();
+    load_table(40, wide);
+    load_table(41, pairs);
+    b.traffic_budget = 60;
+    b.traffic = TRAFFIC_MIXED;
+    wait_budget();
     drain(3000);
     check_counters();
   endtask
