@@ -593,7 +593,7 @@ package epc_bench_pkg;
       // shard p rides on port p and starts its round of four samples at slice p
       for (int i = 0; i < 4; i++)
         for (int p = 0; p < 4; p++)
-          foreach (shard_flits[(i + p) % 4][p][k])
+          for (int k = 0; k < shard_flits[(i + p) % 4][p].size(); k++)
             port_queue[p].push_back(shard_flits[(i + p) % 4][p][k]);
     endfunction
 
@@ -744,8 +744,8 @@ package epc_bench_pkg;
       if (!core_checking)
         return;
       if (!rst_n && core_acted) begin
-        if (valid !== 1'b0)
-          fail($sformatf("tx%0d_valid is %b during core reset", q, valid));
+        if (valid !== 1'b0 || $isunknown(tag))
+          fail($sformatf("tx%0d valid %b tag %h during core reset", q, valid, tag));
         return;
       end
       if ($isunknown(valid) || $isunknown(tag))

@@ -412,8 +412,9 @@ module epc_tb;
     end
   endtask
 
+  // both resets fall before the first clock edge, so the synchronizers clear at once
   task automatic start_block();
-    #1;
+    #0.1;
     fork
       begin
         core_reset_assert();
@@ -1693,8 +1694,11 @@ module epc_tb;
   initial begin
     int seed;
     int watchdog_us;
-    bit known = 1'b0;
-    string tests[$] = '{"workload", "latency", "sum_lockstep", "random_targets", "egress_stall", "errors", "ring", "core_reset", "ring_reset", "both_resets", "contract_edge", "fp_special", "smoke"};
+    bit known;
+    string tests[$];
+    known = 1'b0;
+    tests = '{"workload", "latency", "sum_lockstep", "random_targets", "egress_stall", "errors", "ring",
+              "core_reset", "ring_reset", "both_resets", "contract_edge", "fp_special", "smoke"};
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", b.test_name))
