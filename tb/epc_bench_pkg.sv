@@ -302,7 +302,7 @@ package epc_bench_pkg;
           age_latest.delete(key);
         end else if (model_ctrl == 0) begin
           fail($sformatf("tx%0d error flit of table %0d sample %0d with the age limit off", q, table_id, sample));
-        end else if (elapsed < (model_ctrl - 1) * TICK || elapsed > (model_ctrl + 1) * TICK + 64) begin
+        end else if (elapsed < model_ctrl * TICK || elapsed > (model_ctrl + 1) * TICK + 64) begin
           fail($sformatf("tx%0d error flit of table %0d sample %0d %0d cycles after its last contribution, limit %0d ticks",
                          q, table_id, sample, elapsed, model_ctrl));
         end

@@ -1385,9 +1385,9 @@ module epc_tb;
     b.note($sformatf("a core register write takes %0d core cycles", duration));
 
     // Each access goes out in the first ring cycle that the node handles after the previous
-    // reset, and the next reset falls a little later into it each time.
+    // reset, and the next reset falls one core cycle later into it each time.
     ctrl_values = '{b.model_ctrl};
-    steps = (duration + 24) / 3 + 1;
+    steps = duration + 24;
     for (int k = 0; k < steps; k++) begin
       kind = k % 6;
       new_ctrl = 128 + $urandom_range(0, 127);
@@ -1405,7 +1405,7 @@ module epc_tb;
         end
         begin
           @(negedge clk_ring);
-          repeat (3 * k + $urandom_range(0, 2)) @(posedge clk_core);
+          repeat (k) @(posedge clk_core);
           #(core_half * (0.2 + 1.6 * real'($urandom_range(0, 100)) / 100.0));
           ring_reset_pulse(10.0 * RING_RESET_MIN);
         end
