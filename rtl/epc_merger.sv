@@ -1,0 +1,164 @@
+module epc_merger
+  import epc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  input  logic [3:0]        slice_valid,
+  input  logic [3:0][31:0]  slice_tag,
+  input  logic [3:0][511:0] slice_data,
+  output logic [3:0]        slice_ready,
+
+  output logic [1:0]        tx_valid,
+  output logic [1:0][31:0]  tx_tag,
+  output logic [1:0][511:0] tx_data,
+  input  logic [1:0]        tx_ready
+);
+
+  // tag bits 31:28 are reserved and zero, so the registers keep 28
+  localparam int FLIT_BITS = 28 + 512;
+
+  // Egress port t takes slices t and t + 2. A slice sees ready only while it owns the port.
+  for (genvar t = 0; t < 2; t++) begin : gen_egress
+    logic [1:0]           valid;
+    logic [1:0]           ready_q;
+    logic                 owner_q;
+    logic                 locked_q;
+    logic                 owner;
+    logic [1:0]           ready;
+    logic                 push;
+    logic                 pop;
+    logic [FLIT_BITS-1:0] flit;
+    logic                 flit_last;
+    logic                 main_valid_q;
+    logic                 skid_valid_q;
+    logic                 skid_valid;
+    logic [FLIT_BITS-1:0] main_n_q;
+    logic [FLIT_BITS-1:0] skid_q;
+    logic                 main_load;
+    logic                 skid_load;
+    logic                 main_clk;
+    logic                 skid_clk;
+
+    // the data select copies the ready flop to keep its fan-out off the control loop
+    logic source_q;
+
+    assign valid = {slice_valid[t+2], slice_valid[t]};
+    assign push = |(valid & ready_q);
+    assign flit = source_q ? {slice_tag[t+2][27:0], slice_data[t+2]} : {slice_tag[t][27:0], slice_data[t]};
+    assign flit_last = ready_q[1] ? slice_tag[t+2][26] : slice_tag[t][26];
+
+    // the skid register takes a flit that arrives while the output register is held
+    assign pop = main_valid_q & tx_ready[t];
+    assign main_load = (~main_valid_q | pop) & (skid_valid_q | push);
+    assign skid_load = push & main_valid_q & ~pop;
+    assign skid_valid = skid_valid_q ? ~pop : skid_load;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        main_valid_q <= 1'b0;
+        skid_valid_q <= 1'b0;
+      end else begin
+        main_valid_q <= skid_valid_q | push | (main_valid_q & ~pop);
+        skid_valid_q <= skid_valid;
+      end
+    end
+
+    epc_clock_gate u_main_gate (
+      .clk     (clk),
+      .en      (main_load),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .gclk    (main_clk)
+    );
+
+    // The output register holds the complement because the library's flip-flops have only
+    // an inverted output. The egress pins are then driven without an inverter on every bit.
+    always_ff @(posedge main_clk) begin
+      main_n_q <= ~(skid_valid_q ? skid_q : flit);
+    end
+
+    epc_clock_gate u_skid_gate (
+      .clk     (clk),
+      .en      (skid_load),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_q <= flit;
+    end
+
+    // The owner keeps the port through an embedding. Between embeddings the port passes to
+    // the other slice when that one waits and the owner has nothing to send now.
+    always_comb begin
+      owner = owner_q;
+      if (push ? flit_last : ~locked_q) begin
+        if (valid[~owner_q] & (push | ~valid[owner_q])) begin
+          owner = ~owner_q;
+        end
+      end
+    end
+
+    assign ready = {owner, ~owner} & {2{~skid_valid}};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        owner_q <= 1'b0;
+        locked_q <= 1'b0;
+        ready_q <= '0;
+        source_q <= 1'b0;
+      end else begin
+        owner_q <= owner;
+        if (push) begin
+          locked_q <= ~flit_last;
+        end
+        ready_q <= ready;
+        source_q <= ready[1];
+      end
+    end
+
+    assign slice_ready[t] = ready_q[0];
+    assign slice_ready[t+2] = ready_q[1];
+    assign tx_valid[t] = main_valid_q;
+    assign tx_tag[t] = {4'b0, ~main_n_q[FLIT_BITS-1:512]};
+    assign tx_data[t] = ~main_n_q[511:0];
+
+`ifndef SYNTHESIS
+    // assertions on the egress pins
+    logic        busy_q;
+    logic [23:0] key_q;
+    logic [1:0]  index_q;
+    egress_tag_t tag;
+
+    assign tag = egress_tag_t'(tx_tag[t]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy_q <= 1'b0;
+        key_q <= '0;
+        index_q <= '0;
+      end else if (pop) begin
+        busy_q <= ~tag.last;
+        key_q <= {tag.table_id, tag.sample};
+        index_q <= tag.index + 2'd1;
+      end
+    end
+
+    a_stable: assert property (@(posedge clk) disable iff (rst)
+      (tx_valid[t] & ~tx_ready[t]) |=> (tx_valid[t] & $stable(tx_tag[t]) & $stable(tx_data[t])))
+      else $error("egress %0d changed a flit before it was taken", t);
+    a_whole: assert property (@(posedge clk) disable iff (rst)
+      (pop & busy_q) |-> (({tag.table_id, tag.sample} == key_q) & (tag.index == index_q)))
+      else $error("egress %0d interleaved two embeddings", t);
+    a_first: assert property (@(posedge clk) disable iff (rst)
+      (pop & ~busy_q) |-> (tag.index == 2'd0))
+      else $error("egress %0d started an embedding at a later flit", t);
+    a_one_owner: assert property (@(posedge clk) disable iff (rst) ~&ready_q)
+      else $error("egress %0d offered ready to both slices", t);
+`endif
+  end
+
+endmodule

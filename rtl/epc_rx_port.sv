@@ -1,0 +1,505 @@
+module epc_rx_port
+  import epc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         core_ready,
+
+  input  logic         rx_valid,
+  input  logic [31:0]  rx_header,
+  input  logic [511:0] rx_data,
+  output logic         rx_credit,
+
+  input  logic         desc_we,
+  input  logic [7:0]   desc_row,
+  input  logic [127:0] desc_wdata,
+
+  output logic [3:0]   req_valid,
+  output logic [3:0]   req_more,
+  output logic [3:0]   req_run,
+  output logic [3:0]   req_run_more,
+  input  logic [3:0]   grant,
+  output flit_meta_t   send_meta,
+  output logic [511:0] send_data,
+
+  output logic         drop
+);
+
+  localparam int SLOTS = 8;
+
+  function automatic logic [2:0] encode(input logic [SLOTS-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      index = index | ({3{onehot[e]}} & 3'(e));
+    end
+    return index;
+  endfunction
+
+  // slot contents, written straight from the pins
+  logic [30:0]  entry_header [SLOTS];
+  logic [511:0] entry_data [SLOTS];
+  logic [2:0]   entry_position [SLOTS];
+  logic         entry_concat [SLOTS];
+  logic [7:0]   entry_expected [SLOTS];
+  logic [3:0]   entry_granules [SLOTS];
+  logic [SLOTS-1:0] occupied_q;
+
+  // arrival into a free slot chosen one cycle ahead
+  logic             accept_q;
+  logic [SLOTS-1:0] next_slot_q;
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] free_slots;
+  logic             arrival;
+  logic             overrun;
+
+  assign arrival = rx_valid & accept_q;
+  assign write_slot = {SLOTS{arrival}} & next_slot_q;
+  assign overrun = arrival & ~|next_slot_q;
+
+  // A slot freed at this edge is left to the next choice. Its credit is not out yet, so no
+  // flit can need it before then.
+  assign free_slots = ~occupied_q & ~write_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_q <= 1'b0;
+      next_slot_q <= '0;
+    end else begin
+      accept_q <= core_ready;
+      next_slot_q <= free_slots & (~free_slots + 1'b1);
+    end
+  end
+
+  // lookups in arrival order, from a queue of slot numbers
+  logic [2:0]       arrival_queue_q [SLOTS];
+  logic [2:0]       arrival_read_q;
+  logic [2:0]       arrival_write_q;
+  logic [3:0]       arrival_count_q;
+  logic [SLOTS-1:0] lookup_head_q;
+  logic             lookup_go;
+  logic [SLOTS-1:0] lookup_slot;
+  logic [30:0]      lookup_header;
+
+  // a descriptor write takes the macro and the lookup waits in the buffer
+  assign lookup_go = ~desc_we & (|lookup_head_q);
+  assign lookup_slot = {SLOTS{~desc_we}} & lookup_head_q;
+
+  always_comb begin
+    lookup_header = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      lookup_header = lookup_header | ({31{lookup_head_q[e]}} & entry_header[e]);
+    end
+  end
+
+  logic [3:0] arrival_left;
+  logic [2:0] arrival_first;
+
+  assign arrival_left = arrival_count_q - 4'(lookup_go);
+  assign arrival_first = arrival_queue_q[arrival_read_q + 3'(lookup_go)];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrival_read_q <= '0;
+      arrival_write_q <= '0;
+      arrival_count_q <= '0;
+      lookup_head_q <= '0;
+    end else begin
+      arrival_read_q <= arrival_read_q + 3'(lookup_go);
+      arrival_count_q <= arrival_left + 4'(|write_slot);
+      if (|write_slot) begin
+        arrival_write_q <= arrival_write_q + 3'd1;
+      end
+      if (arrival_left != 4'd0) begin
+        lookup_head_q <= SLOTS'(1) << arrival_first;
+      end else begin
+        lookup_head_q <= write_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|write_slot) begin
+      arrival_queue_q[arrival_write_q] <= encode(write_slot);
+    end
+  end
+
+  logic [127:0] desc_rdata;
+
+  epc_sram_desc u_desc (
+    .clk     (clk),
+    .enable  (desc_we | lookup_go),
+    .write   (desc_we),
+    .address (desc_we ? desc_row : lookup_header[7:0]),
+    .wdata   (desc_wdata),
+    .rdata   (desc_rdata)
+  );
+
+  // descriptor checks
+
+  // The header is registered beside the macro address, with the shard decoded, so that only
+  // a short path follows the macro's late read data.
+  logic [SLOTS-1:0] check_slot_q;
+  logic [26:0]      check_header_q;
+  logic [15:0]      check_shard_q;
+  logic             check_valid;
+  logic [7:0]       check_table;
+  logic [15:0]      check_sample;
+  logic [2:0]       check_granule;
+  logic [1:0]       check_slice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_slot_q <= '0;
+    end else begin
+      check_slot_q <= lookup_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_header_q <= {lookup_header[30:28], lookup_header[23:0]};
+    check_shard_q <= 16'd1 << lookup_header[27:24];
+  end
+
+  assign check_valid = |check_slot_q;
+  assign check_table = check_header_q[7:0];
+  assign check_sample = check_header_q[23:8];
+  assign check_granule = check_header_q[26:24];
+  assign check_slice = check_sample[1:0];
+
+  logic        desc_valid;
+  logic        desc_concat;
+  logic [4:0]  desc_shards;
+  logic [7:0]  desc_expected;
+  logic [3:0]  desc_granules;
+  logic [47:0] desc_map;
+  logic [2:0]  map_position;
+  logic [15:0] shard_below;
+  logic [4:0]  position_limit;
+  logic        shard_ok;
+  logic        expected_ok;
+  logic        granules_ok;
+  logic        position_ok;
+  logic        pass;
+  logic        fail;
+
+  assign desc_valid = desc_rdata[0];
+  assign desc_concat = desc_rdata[1];
+  assign desc_shards = desc_rdata[6:2];
+  assign desc_expected = desc_rdata[15:8];
+  assign desc_granules = desc_rdata[19:16];
+  assign desc_map = desc_rdata[111:64];
+
+  always_comb begin
+    map_position = '0;
+    for (int s = 0; s < 16; s++) begin
+      map_position = map_position | ({3{check_shard_q[s]}} & desc_map[3*s +: 3]);
+      shard_below[s] = desc_shards > 5'(s);
+    end
+  end
+
+  // map[shard] + granule < granules, tested as map[shard] < granules - granule
+  assign position_limit = {1'b0, desc_granules} - {2'b0, check_granule};
+
+  assign shard_ok = |(check_shard_q & shard_below);
+  assign expected_ok = desc_expected != 8'd0;
+  assign granules_ok = (desc_granules != 4'd0) & (desc_granules <= 4'd8);
+  assign position_ok = ~position_limit[4] & ({1'b0, map_position} < position_limit[3:0]);
+
+  assign pass = check_valid & desc_valid & shard_ok & expected_ok & granules_ok & position_ok;
+  assign fail = check_valid & ~pass;
+
+  // runs
+
+  // A flit continues a run when it has the table and sample of the last flit that passed for
+  // its slice. The test is made at the lookup, where the flit still in the checks counts as
+  // that last flit.
+  logic [23:0] last_key_q [4];
+  logic [3:0]  last_key_valid_q;
+  logic [1:0]  lookup_slice;
+  logic        lookup_run;
+  logic        check_run_q;
+
+  assign lookup_slice = lookup_header[9:8];
+
+  always_comb begin
+    if (check_valid & (check_slice == lookup_slice)) begin
+      lookup_run = pass & ({check_table, check_sample} == lookup_header[23:0]);
+    end else begin
+      lookup_run = last_key_valid_q[lookup_slice] & (last_key_q[lookup_slice] == lookup_header[23:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_run_q <= lookup_run;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : gen_last_key
+    logic        key_clk;
+    logic [23:0] key_q;
+
+    epc_clock_gate u_key_gate (
+      .clk     (clk),
+      .en      (check_valid & (check_slice == 2'(s))),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .gclk    (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_q <= {check_table, check_sample};
+    end
+
+    assign last_key_q[s] = key_q;
+
+    // a failing flit ends the run, so its key never continues one
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last_key_valid_q[s] <= 1'b0;
+      end else if (check_valid & (check_slice == 2'(s))) begin
+        last_key_valid_q[s] <= pass;
+      end
+    end
+  end
+
+  // slot storage behind clock gates
+  for (genvar e = 0; e < SLOTS; e++) begin : gen_slot
+    logic         flit_clk;
+    logic         result_clk;
+    logic [30:0]  header_q;
+    logic [511:0] data_q;
+    logic [2:0]   position_q;
+    logic         concat_q;
+    logic [7:0]   expected_q;
+    logic [3:0]   granules_q;
+
+    epc_clock_gate u_flit_gate (
+      .clk     (clk),
+      .en      (write_slot[e]),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .gclk    (flit_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+      header_q <= rx_header[30:0];
+      data_q <= rx_data;
+    end
+
+    epc_clock_gate u_result_gate (
+      .clk     (clk),
+      .en      (check_slot_q[e]),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      position_q <= map_position + check_granule;
+      concat_q <= desc_concat;
+      expected_q <= desc_expected;
+      granules_q <= desc_granules;
+    end
+
+    assign entry_header[e] = header_q;
+    assign entry_data[e] = data_q;
+    assign entry_position[e] = position_q;
+    assign entry_concat[e] = concat_q;
+    assign entry_expected[e] = expected_q;
+    assign entry_granules[e] = granules_q;
+  end
+
+  // slice queues
+
+  // Each slice has a queue of checked slots, oldest first, with their run flags. A grant is
+  // applied one cycle after the match, and the crossbar counts it in the match of that cycle.
+  logic [3:0]       grant_q;
+  logic [3:0]       pop_q;
+  logic [SLOTS-1:0] head_slot_q [4];
+  logic [3:0]       first_valid_q;
+  logic [3:0]       second_valid_q;
+  logic [3:0]       first_run_q;
+  logic [3:0]       second_run_q;
+  logic [3:0]       check_entry;
+
+  assign check_entry = {check_run_q, encode(check_slot_q)};
+
+  for (genvar s = 0; s < 4; s++) begin : gen_queue
+    logic [3:0] queue_q [SLOTS];
+    logic [3:0] count_q;
+    logic [3:0] left;
+    logic       push;
+    logic [3:0] first;
+    logic       second;
+    logic [SLOTS-1:0] head_q;
+    logic       first_valid;
+    logic       second_valid;
+    logic       first_run;
+    logic       second_run;
+
+    assign push = pass & (check_slice == 2'(s));
+    assign left = count_q - 4'(pop_q[s]);
+    assign first = pop_q[s] ? queue_q[1] : queue_q[0];
+    assign second = pop_q[s] ? queue_q[2][3] : queue_q[1][3];
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (push & (left == 4'(i))) begin
+          queue_q[i] <= check_entry;
+        end else if (pop_q[s] & (i < SLOTS - 1)) begin
+          queue_q[i] <= queue_q[(i + 1) % SLOTS];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q <= '0;
+        head_q <= '0;
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+        first_run <= 1'b0;
+        second_run <= 1'b0;
+      end else begin
+        count_q <= left + 4'(push);
+        first_valid <= (left != 4'd0) | push;
+        second_valid <= (left > 4'd1) | ((left == 4'd1) & push);
+        if (left != 4'd0) begin
+          head_q <= SLOTS'(1) << first[2:0];
+          first_run <= first[3];
+        end else begin
+          head_q <= {SLOTS{push}} & check_slot_q;
+          first_run <= check_run_q;
+        end
+        if (left > 4'd1) begin
+          second_run <= second;
+        end else begin
+          second_run <= check_run_q;
+        end
+      end
+    end
+
+    assign head_slot_q[s] = head_q;
+    assign first_valid_q[s] = first_valid;
+    assign second_valid_q[s] = second_valid;
+    assign first_run_q[s] = first_run;
+    assign second_run_q[s] = second_run;
+  end
+
+  assign req_valid = first_valid_q;
+  assign req_more = second_valid_q;
+  assign req_run = first_run_q;
+  assign req_run_more = second_run_q;
+
+  // send, and free the slot as its flit leaves in the next cycle
+  logic [SLOTS-1:0] send_next;
+  logic [SLOTS-1:0] send_q;
+  logic             granted_q;
+
+  always_comb begin
+    send_next = '0;
+    for (int s = 0; s < 4; s++) begin
+      send_next = send_next | ({SLOTS{grant_q[s]}} & head_slot_q[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_q <= '0;
+      pop_q <= '0;
+      granted_q <= 1'b0;
+      send_q <= '0;
+      occupied_q <= '0;
+    end else begin
+      grant_q <= grant;
+      pop_q <= grant;
+      granted_q <= |grant;
+      send_q <= send_next;
+      occupied_q <= (occupied_q & ~send_next & ~({SLOTS{fail}} & check_slot_q)) | write_slot;
+    end
+  end
+
+  always_comb begin
+    send_meta = '0;
+    send_data = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      send_meta.table_id = send_meta.table_id | ({8{send_q[e]}} & entry_header[e][7:0]);
+      send_meta.sample = send_meta.sample | ({16{send_q[e]}} & entry_header[e][23:8]);
+      send_meta.position = send_meta.position | ({3{send_q[e]}} & entry_position[e]);
+      send_meta.concat = send_meta.concat | (send_q[e] & entry_concat[e]);
+      send_meta.expected = send_meta.expected | ({8{send_q[e]}} & entry_expected[e]);
+      send_meta.granules = send_meta.granules | ({4{send_q[e]}} & entry_granules[e]);
+      send_data = send_data | ({512{send_q[e]}} & entry_data[e]);
+    end
+  end
+
+  // Credits leave one a cycle, each as its slot is freed. The eight initial credits wait for
+  // the end of the descriptor sweep.
+  logic       fail_q;
+  logic [3:0] credit_pending_q;
+  logic [3:0] credit_total;
+  logic       credit_q;
+
+  assign credit_total = credit_pending_q + {3'b0, granted_q} + {3'b0, fail_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_q <= 1'b0;
+      credit_pending_q <= 4'd8;
+      credit_q <= 1'b0;
+    end else begin
+      fail_q <= fail;
+      if (accept_q & (credit_total != 4'd0)) begin
+        credit_pending_q <= credit_total - 4'd1;
+        credit_q <= 1'b1;
+      end else begin
+        credit_pending_q <= credit_total;
+        credit_q <= 1'b0;
+      end
+    end
+  end
+
+  assign rx_credit = credit_q;
+
+  // drops of failed checks and overruns, reported one a cycle
+  logic       overrun_q;
+  logic [3:0] drop_pending_q;
+  logic [3:0] drop_total;
+  logic       drop_q;
+
+  assign drop_total = drop_pending_q + {3'b0, fail_q} + {3'b0, overrun_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overrun_q <= 1'b0;
+      drop_pending_q <= '0;
+      drop_q <= 1'b0;
+    end else begin
+      overrun_q <= overrun;
+      if (drop_total != 4'd0) begin
+        drop_pending_q <= drop_total - 4'd1;
+        drop_q <= 1'b1;
+      end else begin
+        drop_pending_q <= '0;
+        drop_q <= 1'b0;
+      end
+    end
+  end
+
+  assign drop = drop_q;
+
+`ifndef SYNTHESIS
+  a_no_overwrite: assert property (@(posedge clk) disable iff (rst) (write_slot & occupied_q) == '0)
+    else $error("receive buffer slot overwritten");
+  a_grant_has_flit: assert property (@(posedge clk) disable iff (rst) (grant & ~first_valid_q) == '0)
+    else $error("grant for a slice without a waiting flit");
+  a_grant_again: assert property (@(posedge clk) disable iff (rst) (grant & grant_q & ~second_valid_q) == '0)
+    else $error("second grant for a slice with one waiting flit");
+  a_one_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant))
+    else $error("port granted more than one slice");
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst) credit_total <= 4'd8)
+    else $error("credit count above the buffer size");
+`endif
+
+endmodule

@@ -1,0 +1,257 @@
+module epc_xbar
+  import epc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  input  logic [3:0][3:0]       req_valid,
+  input  logic [3:0][3:0]       req_more,
+  input  logic [3:0][3:0]       req_run,
+  input  logic [3:0][3:0]       req_run_more,
+  output logic [3:0][3:0]       grant,
+  input  flit_meta_t [3:0]      port_meta,
+  input  logic [3:0][511:0]     port_data,
+
+  output logic [3:0]            slice_valid,
+  output flit_meta_t [3:0]      slice_meta,
+  output logic [3:0][511:0]     slice_data,
+  input  logic [3:0]            slice_credit
+);
+
+  localparam int CREDIT_BITS = $clog2(SLICE_CREDITS + 1);
+  localparam int RUN_LENGTH = 8;
+
+  // one match from a fixed first diagonal, whose cells share no port or slice
+  function automatic logic [15:0] wavefront(input logic [15:0] request, input int first);
+    logic [15:0] result;
+    logic [3:0]  port_free;
+    logic [3:0]  slice_free;
+    result = '0;
+    port_free = '1;
+    slice_free = '1;
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        int s;
+        s = (first + k - p + 8) % 4;
+        result[4*p+s] = request[4*p+s] & port_free[p] & slice_free[s];
+      end
+      for (int p = 0; p < 4; p++) begin
+        int s;
+        s = (first + k - p + 8) % 4;
+        port_free[p] = port_free[p] & ~result[4*p+s];
+        slice_free[s] = slice_free[s] & ~result[4*p+s];
+      end
+    end
+    return result;
+  endfunction
+
+  // slice credits
+  logic [CREDIT_BITS-1:0] credit_q [4];
+  logic [3:0]             credit_ok_q;
+
+  // the last port granted keeps its slice while its flits continue one embedding
+  logic [3:0]  hold_q [4];
+  logic [2:0]  run_count_q [4];
+  logic [15:0] request;
+  logic [15:0] hold_request;
+  logic [15:0] hold_grant;
+  logic [3:0]  port_taken;
+  logic [3:0]  slice_taken;
+
+  // A port applies a grant one cycle after the match, so a pair granted at the last edge
+  // requests with its second flit.
+  logic [15:0] grant_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic waiting;
+        logic run;
+        waiting = grant_q[4*p+s] ? req_more[p][s] : req_valid[p][s];
+        run = grant_q[4*p+s] ? req_run_more[p][s] : req_run[p][s];
+        request[4*p+s] = waiting & credit_ok_q[s];
+        hold_request[4*p+s] = request[4*p+s] & run & hold_q[s][p];
+      end
+    end
+  end
+
+  // a port that holds runs on two slices keeps the lower slice
+  always_comb begin
+    slice_taken = '0;
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0] row;
+      row = hold_request[4*p +: 4];
+      hold_grant[4*p +: 4] = row & (~row + 4'd1);
+      port_taken[p] = |row;
+      slice_taken = slice_taken | hold_grant[4*p +: 4];
+    end
+  end
+
+  // round-robin match of the rest, with a first diagonal that rotates every cycle
+  logic [3:0]  diagonal_q;
+  logic [15:0] open_request;
+  logic [15:0] match [4];
+  logic [15:0] open_grant;
+  logic [15:0] grant_flat;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        open_request[4*p+s] = request[4*p+s] & ~port_taken[p] & ~slice_taken[s];
+      end
+    end
+  end
+
+  for (genvar d = 0; d < 4; d++) begin : gen_match
+    assign match[d] = wavefront(open_request, d);
+  end
+
+  always_comb begin
+    open_grant = '0;
+    for (int d = 0; d < 4; d++) begin
+      open_grant = open_grant | ({16{diagonal_q[d]}} & match[d]);
+    end
+  end
+
+  assign grant_flat = hold_grant | open_grant;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        grant[p][s] = grant_flat[4*p+s];
+      end
+    end
+  end
+
+  // allocator state
+  logic [3:0] slice_granted;
+  logic [3:0] grant_port [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        grant_port[s][p] = grant_flat[4*p+s];
+      end
+      slice_granted[s] = |grant_port[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      diagonal_q <= 4'b0001;
+    end else begin
+      diagonal_q <= {diagonal_q[2:0], diagonal_q[3]};
+    end
+  end
+
+  // runs end after RUN_LENGTH flits, and the flags are ready for the next match
+  logic [CREDIT_BITS-1:0] credit_kept [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      credit_kept[s] = credit_q[s] + CREDIT_BITS'(slice_credit[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rst) begin
+        hold_q[s] <= '0;
+        run_count_q[s] <= '0;
+        credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS);
+        credit_ok_q[s] <= 1'b1;
+      end else begin
+        if (slice_granted[s]) begin
+          hold_q[s] <= grant_port[s] & {4{~(slice_taken[s] & (run_count_q[s] == 3'(RUN_LENGTH - 2)))}};
+          run_count_q[s] <= slice_taken[s] ? run_count_q[s] + 3'd1 : 3'd0;
+          credit_q[s] <= credit_kept[s] - CREDIT_BITS'(1);
+          credit_ok_q[s] <= credit_kept[s] > CREDIT_BITS'(1);
+        end else begin
+          credit_q[s] <= credit_kept[s];
+          credit_ok_q[s] <= credit_kept[s] != '0;
+        end
+      end
+    end
+  end
+
+  // output registers: a granted port drives its flit two cycles after the match
+  logic [3:0] select_q [4];
+  logic [3:0] select_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_q <= '0;
+      select_valid_q <= '0;
+      for (int s = 0; s < 4; s++) begin
+        select_q[s] <= '0;
+      end
+    end else begin
+      grant_q <= grant_flat;
+      for (int s = 0; s < 4; s++) begin
+        select_q[s] <= {grant_q[12+s], grant_q[8+s], grant_q[4+s], grant_q[s]};
+        select_valid_q[s] <= grant_q[12+s] | grant_q[8+s] | grant_q[4+s] | grant_q[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_valid <= '0;
+    end else begin
+      slice_valid <= select_valid_q;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : gen_out
+    logic       out_clk;
+    flit_meta_t meta;
+    logic [511:0] data;
+
+    always_comb begin
+      meta = '0;
+      data = '0;
+      for (int p = 0; p < 4; p++) begin
+        meta = meta | ({$bits(flit_meta_t){select_q[s][p]}} & port_meta[p]);
+        data = data | ({512{select_q[s][p]}} & port_data[p]);
+      end
+    end
+
+    epc_clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (select_valid_q[s]),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .gclk    (out_clk)
+    );
+
+    // The register holds the complement because the library's flip-flops have only an
+    // inverted output. The slice pins are then driven without an inverter on every bit.
+    flit_meta_t   meta_n_q;
+    logic [511:0] data_n_q;
+
+    always_ff @(posedge out_clk) begin
+      meta_n_q <= ~meta;
+      data_n_q <= ~data;
+    end
+
+    assign slice_meta[s] = ~meta_n_q;
+    assign slice_data[s] = ~data_n_q;
+  end
+
+  // assertions
+  for (genvar s = 0; s < 4; s++) begin : gen_check
+    a_credit: assert property (@(posedge clk) disable iff (rst) slice_granted[s] |-> (credit_q[s] != '0))
+      else $error("flit sent to slice %0d without a credit", s);
+    a_slice_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant_port[s]))
+      else $error("slice %0d granted to more than one port", s);
+    a_credit_limit: assert property (@(posedge clk) disable iff (rst) credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS))
+      else $error("slice %0d returned more credits than it holds", s);
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : gen_port_check
+    a_port_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant[p]))
+      else $error("port %0d sends more than one flit in a cycle", p);
+  end
+
+endmodule
