@@ -732,6 +732,8 @@ package epc_bench_pkg;
         ready_hold[q] = 1'b0;
         ready_percent[q] = 100;
       end
+      for (int p = 0; p < 4; p++)
+        send_percent[p] = 100;
     endfunction
 
     // egress: stability until transferred, and every transfer against the model

@@ -1661,6 +1661,9 @@ module epc_tb;
     b.traffic_depth = 10;
     b.ready_percent[0] = 60;
     b.ready_percent[1] = 60;
+    // the senders leave gaps as well
+    for (int p = 0; p < 4; p++)
+      b.send_percent[p] = 70;
     b.traffic_budget = 300;
     b.traffic = TRAFFIC_MIXED;
     wait_budget();
