@@ -460,6 +460,12 @@ The block meets its function and rates only when the senders and software keep t
 
 Within the contract no context is ever lacking, because a completed embedding frees its context without further input.
 
+Three cases are left to the issuing side, because the block cannot see them:
+
+- ``age_limit`` must be longer than the largest spread between the first and the last contribution of an embedding at its slice, back-pressure included. Otherwise an embedding that lost nothing is abandoned, and its late flits open a second context that is abandoned in turn.
+- An embedding whose contributions are all lost never allocates a context, so nothing leaves for it. The issuing side times it out itself.
+- A core reset ends every embedding in flight without an egress flit. The issuing side clears its in-flight counts, and the interaction unit discards a partly received embedding.
+
 Rates and latency
 -----------------
 
