@@ -974,8 +974,8 @@ package epc_bench_pkg;
     // Response header timing, counted from the request header as forwarded words are: two
     // cycles when the node answers by itself, seven or eight across the crossing.
     function void check_response_timing(bit write, int address, int status, int delay, logic [63:0] rdata);
-      // A core reset cuts a crossing access short; the specification gives no time for that
-      // answer, so CORE_RESET is taken at any point up to the normal time.
+      // A core reset cuts a crossing access short at no fixed point, so CORE_RESET is taken
+      // at any time up to the normal one.
       if (delay == 2) begin
         if (core_register(write, address) && status != STATUS_CORE_RESET)
           fail($sformatf("core register %h answered %0d in two ring cycles", address, status));

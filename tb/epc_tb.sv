@@ -658,7 +658,7 @@ module epc_tb;
     load_table(13, wide);
     scatter_rate(12, 400, 2000, rate);
     $display("RATE random_targets granules_per_cycle %0.3f", rate);
-    // the specification gives about 3.7 granules a cycle; 5% below that fails
+    // about 3.7 granules a cycle is the stated rate; more than 5% below it fails
     if (rate < 3.5)
       b.fail($sformatf("random-target traffic accepted %0.3f granules a cycle, about 3.7 expected", rate));
     scatter_rate(13, 400, 1500, rate);
