@@ -20,3 +20,35 @@ define abstract
 	FLOW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) flow/abstract.tcl > $(OUT)/logs/abstract_$(1).log 2>&1 \
 	    || { tail -30 $(OUT)/logs/abstract_$(1).log; exit 1; }
 endef
+
+# checks
+
+# $(1): a level's build folder, $(2): its netlist (.v) or parasitics (.spef) of the newest
+# layout stage, with the stage's name in $(2).stage
+define export_layout
+	@stage=$$(python3 scripts/latest_stage.py $(1)) && mkdir -p $(1)/logs && \
+	FLOW_OUT=$(1) EXPORT_STAGE=$$stage EXPORT_TARGET=$(2) laypnr -exit -no_splash -threads $(THREADS) scripts/export_layout.tcl \
+	    > $(1)/logs/export$(suffix $(2)).log 2>&1 || { tail -20 $(1)/logs/export$(suffix $(2)).log; exit 1; } ; \
+	echo $$stage > $(2).stage && echo "$(2): $$stage"
+endef
+
+# $(1): name of the check, $(2): the netlist that eqcheck proves against the RTL
+define eqcheck
+	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(OUT) $(1) $(2) $(BLACKBOXES)
+endef
+
+# $(1): folder of the testbench that scripts/scan_shift.py wrote
+define simulate_shift
+	cd $(1) && poppy sim -f files.f --top scan_shift_tb -nospecify --threads $(THREADS) > sim.log 2>&1 \
+	    || { tail -20 sim.log; exit 1; }
+endef
+
+# $(1): mode; the top with the slices' netlists and parasitics
+define flat_timing
+	FLAT_TOP=$(LEVEL) FLAT_MODE=$(1) FLAT_SDC=constraints/$(LEVEL).$(1).sdc FLAT_SUMMARY=$(CHECKS)/flat_$(1).txt \
+	FLAT_NETLISTS="$(SLICE)/checks/layout.v $(CHECKS)/layout.v" FLAT_SPEF=$(CHECKS)/layout.spef \
+	FLAT_SUB_SPEF="epc_slice $(SLICE)/checks/layout.spef" \
+	FLAT_STAGES="$(LEVEL) $$(cat $(CHECKS)/layout.spef.stage) epc_slice $$(cat $(SLICE)/checks/layout.spef.stage)" \
+	laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(OUT)/logs/flat_$(1).log 2>&1 \
+	    || { tail -20 $(OUT)/logs/flat_$(1).log; exit 1; }
+endef
