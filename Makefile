@@ -117,6 +117,48 @@ picture: $(OUT)/place.odb
 vt-report: $(OUT)/place.odb
 	python3 scripts/vt_report.py $(OUT)/place.def
 
+# the project's own checks, on the synthesized netlist and the newest layout stage
+CHECKS := $(OUT)/checks
+CHECK_LEFS = $(wildcard $(KIT)/lef/*.lef) $(if $(filter epc_top,$(LEVEL)),$(SLICE)/epc_slice.lef)
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: eqcheck eqcheck-synth eqcheck-layout scan-shift hold-share flat-timing
+eqcheck: eqcheck-synth eqcheck-layout
+
+eqcheck-synth: $(OUT)/rtl_files.txt
+	$(call eqcheck,synth,$(OUT)/synth.v)
+
+eqcheck-layout: $(OUT)/rtl_files.txt
+	$(call export_layout,$(OUT),$(CHECKS)/layout.v)
+	$(call eqcheck,layout,$(CHECKS)/layout.v)
+
+scan-shift:
+	$(call export_layout,$(OUT),$(CHECKS)/layout.v)
+ifeq ($(LEVEL),epc_top)
+	$(call export_layout,$(SLICE),$(SLICE)/checks/layout.v)
+endif
+	python3 scripts/scan_shift.py prepare --level $(LEVEL) --netlist $(CHECKS)/layout.v \
+	    $(if $(filter epc_top,$(LEVEL)),--sub-netlist $(SLICE)/checks/layout.v) \
+	    $(addprefix --lef ,$(CHECK_LEFS)) --cell-models $(CELL_MODELS) --out $(CHECKS)/scan_shift
+	$(call simulate_shift,$(CHECKS)/scan_shift)
+	python3 scripts/scan_shift.py check --out $(CHECKS)/scan_shift --log $(CHECKS)/scan_shift/sim.log
+
+hold-share:
+	python3 scripts/hold_share.py $(OUT) $(addprefix --lef ,$(CHECK_LEFS))
+
+# the top with the four slices' own netlists and parasitics
+flat-timing:
+ifneq ($(LEVEL),epc_top)
+	@echo "flat timing reads the top: make flat-timing LEVEL=epc_top"; exit 1
+endif
+	$(call export_layout,$(OUT),$(CHECKS)/layout.v)
+	$(call export_layout,$(OUT),$(CHECKS)/layout.spef)
+	$(call export_layout,$(SLICE),$(SLICE)/checks/layout.v)
+	$(call export_layout,$(SLICE),$(SLICE)/checks/layout.spef)
+	$(call flat_timing,func)
+	$(call flat_timing,shift)
+	python3 scripts/flat_timing.py $(CHECKS)/flat_func.txt $(CHECKS)/flat_shift.txt
+
 designs:
 	python3 scripts/design_json.py $(LEVEL)
 

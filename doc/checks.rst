@@ -1,0 +1,82 @@
+Lakelet-EPC design checks
+=========================
+
+Four checks complement the sign-off command. Each runs from make on one level, after the
+flow, and reads that level's newest layout stage: the finished layout where it exists, or
+else the furthest of routing, clock tree and placement whose database is at least as new as
+the stage before it. Each check prints the stage it read. A check fails on a fault, and also
+when an input is missing, a tool stops or its report lacks a figure. The tools that run each
+step are listed in the README of the tools folder (tools/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``make eqcheck LEVEL=...``
+     - the RTL, the synthesized netlist and the newest layout netlist
+     - both netlists are proved equal to the RTL
+   * - ``make scan-shift LEVEL=...``
+     - the newest layout netlist (at the top, with the slices' own netlists)
+     - every chain shifts a pattern through exactly its traced length
+   * - ``make hold-share LEVEL=...``
+     - the newest layout DEF
+     - hold buffers take under 7% of the standard-cell area
+   * - ``make flat-timing LEVEL=epc_top``
+     - the netlists and parasitics of the top and of the slice
+     - no setup or hold slack is negative in either mode at either corner
+
+Equivalence
+-----------
+
+Each netlist is proved against a reference written from the RTL, with ``scan_en`` held at 0
+and the scan outputs taken off both sides, because the RTL ties them to 0 and the layout
+stitches the chains. Every clock of the level is listed, and with two clocks the checker does
+not look for glitches or crossings. The top is proved with the slices as black boxes, which
+are compared at their pins, and each slice netlist is proved on its own. Only a proof passes.
+A run that ends without an answer fails.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` finds each chain by tracing the netlist from ``scan_in[i]`` through
+buffers, inverters and scan flops to ``scan_out[i]``, and counts its flops and inversions.
+Every scan flop has only an inverting output, so every stage inverts. At the top a chain that
+enters a slice continues through that slice's own chain. The trace fails on a chain that is
+broken, forks, reaches another chain's output, passes a flop twice, mixes clocks or ends on a
+synchronizer's first stage, and on a scan flop left out of every chain. It also holds the
+chains to Lakelet-EPC specification, DFT: their number, their clocks, the slice's bound on
+length, and each top chain from 0 to 31 passing exactly its slice chain.
+
+The simulator then shifts a random pattern into every chain at once, with ``scan_en`` at 1,
+both resets inactive and both clocks at one rising edge a cycle, from an unknown start. Each
+``scan_out[i]`` must show the pattern, inverted where the chain inverts, from exactly the
+traced number of edges on. The macros are stubs, because no chain passes through one.
+
+Each of the following was seen to fail on a copy of the slice's netlist: one flop's ``SI``
+tied to 0 (broken chain), one flop clocked from ``out_ready`` (mixed clocks), the last flop
+of a chain renamed as a synchronizer's first stage, and the simulation of a netlist in which
+one flop is bypassed, checked against the trace of the intact netlist (the pattern appears one
+edge early and with the other polarity).
+
+Hold buffers
+------------
+
+``scripts/hold_share.py`` reads the COMPONENTS of the newest DEF. The repair step names every
+hold buffer it inserts ``hold`` followed by a number. Their area is divided by the area of all
+standard cells, without fill, decap and tap cells and without macros. A DEF in which every
+buffer and inverter was renamed as a hold buffer gave 13.3% and failed.
+
+Flat timing
+-----------
+
+The top is timed flat with the netlist of each of the four slices in place of its timing
+view, at the slow and fast corners, in ``func`` and in ``shift`` mode with the committed
+SDC. The parasitics are the SPEF of the finished layouts, or else extracted from routed wires
+or estimated from placed ones, and each slice's SPEF is read under its instance path. Clocks
+are propagated when both levels have a clock tree, and ideal otherwise. The table gives the
+worst and total negative setup and hold slack by mode and corner, and the worst paths by
+corner are written beside it in build/epc_top/checks/. Against a placed top and placed
+slices, with ideal clocks, the check failed on setup slack in ``func`` mode at both corners
+and on hold slack at the fast corner.
