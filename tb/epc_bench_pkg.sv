@@ -462,6 +462,8 @@ package epc_bench_pkg;
     function flit_t flit_of(int table_id, int sample, contribution_t c);
       flit_t f;
       f.header = make_header(table_id, sample, c.shard, c.granule);
+      // the reserved header bit is ignored, so it carries noise
+      f.header[31] = 1'($urandom_range(0, 1));
       f.data = c.data;
       f.overrun = 1'b0;
       return f;

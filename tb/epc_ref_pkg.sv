@@ -154,6 +154,7 @@ package epc_ref_pkg;
     int shard_granules[16];
     logic [127:0] raw;
     bit use_raw = 0;
+    bit noise = 1;
 
     function new();
       foreach (map[s]) begin
@@ -174,6 +175,12 @@ package epc_ref_pkg;
       d[19:16] = 4'(granules);
       for (int s = 0; s < 16; s++)
         d[64 + 3 * s +: 3] = 3'(map[s]);
+      // reserved bits are ignored, so they carry noise
+      if (noise) begin
+        d[7] = 1'($urandom_range(0, 1));
+        d[63:20] = {$urandom, 12'($urandom)};
+        d[127:112] = 16'($urandom);
+      end
       return d;
     endfunction
 
