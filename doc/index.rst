@@ -9,3 +9,4 @@ Lakelet-EPC
    protocol_models
    design_review
    integration
+   checks
