@@ -34,7 +34,9 @@ module epc_merger
     logic                 main_valid_q;
     logic                 skid_valid_q;
     logic                 skid_valid;
-    logic [FLIT_BITS-1:0] main_n_q;
+    logic [27:0]          main_tag_n_q;
+    logic [511:0]         main_data_n_q;
+    logic [FLIT_BITS-1:0] main_next;
     logic [FLIT_BITS-1:0] skid_q;
     logic                 main_load;
     logic                 skid_load;
@@ -75,8 +77,16 @@ module epc_merger
 
     // The output register holds the complement because the library's flip-flops have only
     // an inverted output. The egress pins are then driven without an inverter on every bit.
+    // The tag is cleared in reset, when the gate is open, so that it is known at the pins.
+    assign main_next = skid_valid_q ? skid_q : flit;
+
     always_ff @(posedge main_clk) begin
-      main_n_q <= ~(skid_valid_q ? skid_q : flit);
+      if (rst) begin
+        main_tag_n_q <= '1;
+      end else begin
+        main_tag_n_q <= ~main_next[FLIT_BITS-1:512];
+      end
+      main_data_n_q <= ~main_next[511:0];
     end
 
     epc_clock_gate u_skid_gate (
@@ -123,8 +133,8 @@ module epc_merger
     assign slice_ready[t] = ready_q[0];
     assign slice_ready[t+2] = ready_q[1];
     assign tx_valid[t] = main_valid_q;
-    assign tx_tag[t] = {4'b0, ~main_n_q[FLIT_BITS-1:512]};
-    assign tx_data[t] = ~main_n_q[511:0];
+    assign tx_tag[t] = {4'b0, ~main_tag_n_q};
+    assign tx_data[t] = ~main_data_n_q;
 
 `ifndef SYNTHESIS
     // assertions on the egress pins
@@ -147,16 +157,16 @@ module epc_merger
       end
     end
 
-    a_stable: assert property (@(posedge clk) disable iff (rst)
+    a_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (tx_valid[t] & ~tx_ready[t]) |=> (tx_valid[t] & $stable(tx_tag[t]) & $stable(tx_data[t])))
       else $error("egress %0d changed a flit before it was taken", t);
-    a_whole: assert property (@(posedge clk) disable iff (rst)
+    a_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (pop & busy_q) |-> (({tag.table_id, tag.sample} == key_q) & (tag.index == index_q)))
       else $error("egress %0d interleaved two embeddings", t);
-    a_first: assert property (@(posedge clk) disable iff (rst)
+    a_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (pop & ~busy_q) |-> (tag.index == 2'd0))
       else $error("egress %0d started an embedding at a later flit", t);
-    a_one_owner: assert property (@(posedge clk) disable iff (rst) ~&ready_q)
+    a_one_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~&ready_q)
       else $error("egress %0d offered ready to both slices", t);
 `endif
   end

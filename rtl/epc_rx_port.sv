@@ -45,6 +45,7 @@ module epc_rx_port
   logic [7:0]   entry_expected [SLOTS];
   logic [3:0]   entry_granules [SLOTS];
   logic [SLOTS-1:0] occupied_q;
+  logic [SLOTS-1:0] send_next;
 
   // arrival into a free slot chosen one cycle ahead
   logic             accept_q;
@@ -58,9 +59,8 @@ module epc_rx_port
   assign write_slot = {SLOTS{arrival}} & next_slot_q;
   assign overrun = arrival & ~|next_slot_q;
 
-  // A slot freed at this edge is left to the next choice. Its credit is not out yet, so no
-  // flit can need it before then.
-  assign free_slots = ~occupied_q & ~write_slot;
+  // the slot whose flit leaves now is free from the next edge on
+  assign free_slots = (~occupied_q | send_next) & ~write_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -72,32 +72,42 @@ module epc_rx_port
     end
   end
 
-  // lookups in arrival order, from a queue of slot numbers
+  // Lookups go in arrival order. A flit that finds no lookup waiting is looked up from the
+  // pins as it is written, and the others wait in a queue of slot numbers.
   logic [2:0]       arrival_queue_q [SLOTS];
   logic [2:0]       arrival_read_q;
   logic [2:0]       arrival_write_q;
   logic [3:0]       arrival_count_q;
   logic [SLOTS-1:0] lookup_head_q;
-  logic             lookup_go;
+  logic             waiting;
+  logic             from_queue;
+  logic             from_pins;
+  logic             queued;
   logic [SLOTS-1:0] lookup_slot;
   logic [30:0]      lookup_header;
+  logic [30:0]      queue_header;
 
   // a descriptor write takes the macro and the lookup waits in the buffer
-  assign lookup_go = ~desc_we & (|lookup_head_q);
-  assign lookup_slot = {SLOTS{~desc_we}} & lookup_head_q;
+  assign waiting = |lookup_head_q;
+  assign from_queue = ~desc_we & waiting;
+  assign from_pins = ~desc_we & ~waiting;
+  assign queued = |write_slot & (desc_we | waiting);
+  assign lookup_slot = from_queue ? lookup_head_q : ({SLOTS{from_pins}} & write_slot);
 
   always_comb begin
-    lookup_header = '0;
+    queue_header = '0;
     for (int e = 0; e < SLOTS; e++) begin
-      lookup_header = lookup_header | ({31{lookup_head_q[e]}} & entry_header[e]);
+      queue_header = queue_header | ({31{lookup_head_q[e]}} & entry_header[e]);
     end
   end
+
+  assign lookup_header = waiting ? queue_header : rx_header[30:0];
 
   logic [3:0] arrival_left;
   logic [2:0] arrival_first;
 
-  assign arrival_left = arrival_count_q - 4'(lookup_go);
-  assign arrival_first = arrival_queue_q[arrival_read_q + 3'(lookup_go)];
+  assign arrival_left = arrival_count_q - 4'(from_queue);
+  assign arrival_first = arrival_queue_q[arrival_read_q + 3'(from_queue)];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,21 +116,21 @@ module epc_rx_port
       arrival_count_q <= '0;
       lookup_head_q <= '0;
     end else begin
-      arrival_read_q <= arrival_read_q + 3'(lookup_go);
-      arrival_count_q <= arrival_left + 4'(|write_slot);
-      if (|write_slot) begin
+      arrival_read_q <= arrival_read_q + 3'(from_queue);
+      arrival_count_q <= arrival_left + 4'(queued);
+      if (queued) begin
         arrival_write_q <= arrival_write_q + 3'd1;
       end
       if (arrival_left != 4'd0) begin
         lookup_head_q <= SLOTS'(1) << arrival_first;
       end else begin
-        lookup_head_q <= write_slot;
+        lookup_head_q <= {SLOTS{queued}} & write_slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|write_slot) begin
+    if (queued) begin
       arrival_queue_q[arrival_write_q] <= encode(write_slot);
     end
   end
@@ -129,7 +139,7 @@ module epc_rx_port
 
   epc_sram_desc u_desc (
     .clk     (clk),
-    .enable  (desc_we | lookup_go),
+    .enable  (desc_we | waiting | arrival),
     .write   (desc_we),
     .address (desc_we ? desc_row : lookup_header[7:0]),
     .wdata   (desc_wdata),
@@ -210,30 +220,13 @@ module epc_rx_port
   assign pass = check_valid & desc_valid & shard_ok & expected_ok & granules_ok & position_ok;
   assign fail = check_valid & ~pass;
 
-  // runs
-
-  // A flit continues a run when it has the table and sample of the last flit that passed for
-  // its slice. The test is made at the lookup, where the flit still in the checks counts as
-  // that last flit.
+  // a flit continues a run when it has the table and sample of the last flit that passed
+  // for its slice
   logic [23:0] last_key_q [4];
   logic [3:0]  last_key_valid_q;
-  logic [1:0]  lookup_slice;
-  logic        lookup_run;
-  logic        check_run_q;
+  logic        check_run;
 
-  assign lookup_slice = lookup_header[9:8];
-
-  always_comb begin
-    if (check_valid & (check_slice == lookup_slice)) begin
-      lookup_run = pass & ({check_table, check_sample} == lookup_header[23:0]);
-    end else begin
-      lookup_run = last_key_valid_q[lookup_slice] & (last_key_q[lookup_slice] == lookup_header[23:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    check_run_q <= lookup_run;
-  end
+  assign check_run = last_key_valid_q[check_slice] & (last_key_q[check_slice] == {check_table, check_sample});
 
   for (genvar s = 0; s < 4; s++) begin : gen_last_key
     logic        key_clk;
@@ -323,7 +316,7 @@ module epc_rx_port
   logic [3:0]       second_run_q;
   logic [3:0]       check_entry;
 
-  assign check_entry = {check_run_q, encode(check_slot_q)};
+  assign check_entry = {check_run, encode(check_slot_q)};
 
   for (genvar s = 0; s < 4; s++) begin : gen_queue
     logic [3:0] queue_q [SLOTS];
@@ -370,12 +363,12 @@ module epc_rx_port
           first_run <= first[3];
         end else begin
           head_q <= {SLOTS{push}} & check_slot_q;
-          first_run <= check_run_q;
+          first_run <= check_run;
         end
         if (left > 4'd1) begin
           second_run <= second;
         end else begin
-          second_run <= check_run_q;
+          second_run <= check_run;
         end
       end
     end
@@ -393,9 +386,7 @@ module epc_rx_port
   assign req_run_more = second_run_q;
 
   // send, and free the slot as its flit leaves in the next cycle
-  logic [SLOTS-1:0] send_next;
   logic [SLOTS-1:0] send_q;
-  logic             granted_q;
 
   always_comb begin
     send_next = '0;
@@ -408,13 +399,11 @@ module epc_rx_port
     if (rst) begin
       grant_q <= '0;
       pop_q <= '0;
-      granted_q <= 1'b0;
       send_q <= '0;
       occupied_q <= '0;
     end else begin
       grant_q <= grant;
       pop_q <= grant;
-      granted_q <= |grant;
       send_q <= send_next;
       occupied_q <= (occupied_q & ~send_next & ~({SLOTS{fail}} & check_slot_q)) | write_slot;
     end
@@ -434,14 +423,17 @@ module epc_rx_port
     end
   end
 
-  // Credits leave one a cycle, each as its slot is freed. The eight initial credits wait for
-  // the end of the descriptor sweep.
+  // Credits leave one a cycle, the first at the edge of the grant, since the slot is free
+  // before a flit sent on that credit arrives. The eight initial credits wait for the end of
+  // the descriptor sweep.
   logic       fail_q;
   logic [3:0] credit_pending_q;
+  logic [3:0] credit_known;
   logic [3:0] credit_total;
   logic       credit_q;
 
-  assign credit_total = credit_pending_q + {3'b0, granted_q} + {3'b0, fail_q};
+  assign credit_known = credit_pending_q + {3'b0, fail_q};
+  assign credit_total = credit_known + {3'b0, |grant};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,15 +482,15 @@ module epc_rx_port
   assign drop = drop_q;
 
 `ifndef SYNTHESIS
-  a_no_overwrite: assert property (@(posedge clk) disable iff (rst) (write_slot & occupied_q) == '0)
+  a_no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) (write_slot & occupied_q) == '0)
     else $error("receive buffer slot overwritten");
-  a_grant_has_flit: assert property (@(posedge clk) disable iff (rst) (grant & ~first_valid_q) == '0)
+  a_grant_has_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~first_valid_q) == '0)
     else $error("grant for a slice without a waiting flit");
-  a_grant_again: assert property (@(posedge clk) disable iff (rst) (grant & grant_q & ~second_valid_q) == '0)
+  a_grant_again: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & grant_q & ~second_valid_q) == '0)
     else $error("second grant for a slice with one waiting flit");
-  a_one_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant))
+  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant))
     else $error("port granted more than one slice");
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst) credit_total <= 4'd8)
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_total <= 4'd8)
     else $error("credit count above the buffer size");
 `endif
 

@@ -46,6 +46,39 @@ module epc_xbar
     return result;
   endfunction
 
+  // Cells of the permutation at a place in the order used with a rotation of the ports and
+  // slices. The order is lexicographic in the rotated numbering.
+  function automatic logic [15:0] permutation(input int rotation, input int place);
+    logic [15:0] cells;
+    int          found;
+    cells = '0;
+    found = 0;
+    for (int code = 0; code < 256; code++) begin
+      int slice_of [4];
+      bit distinct;
+      for (int q = 0; q < 4; q++) begin
+        slice_of[q] = (code >> (6 - 2 * q)) & 3;
+      end
+      distinct = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        for (int r = q + 1; r < 4; r++) begin
+          if (slice_of[q] == slice_of[r]) begin
+            distinct = 1'b0;
+          end
+        end
+      end
+      if (distinct) begin
+        if (found == place) begin
+          for (int q = 0; q < 4; q++) begin
+            cells[4 * ((q + rotation) % 4) + (slice_of[q] + rotation) % 4] = 1'b1;
+          end
+        end
+        found++;
+      end
+    end
+    return cells;
+  endfunction
+
   // slice credits
   logic [CREDIT_BITS-1:0] credit_q [4];
   logic [3:0]             credit_ok_q;
@@ -114,7 +147,51 @@ module epc_xbar
     end
   end
 
-  assign grant_flat = hold_grant | open_grant;
+  // A wavefront match can stop short of one flit for every slice. A perfect match is taken
+  // whenever the requests hold one, so the held runs are kept as the only cells of their
+  // port and slice.
+  logic [15:0] forced;
+  logic [15:0] perfect [4];
+  logic [15:0] perfect_grant;
+  logic        perfect_found;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        forced[4*p+s] = (port_taken[p] | slice_taken[s]) ? hold_grant[4*p+s] : request[4*p+s];
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : gen_perfect
+    logic [23:0] full;
+    logic [23:0] first;
+
+    for (genvar i = 0; i < 24; i++) begin : gen_place
+      localparam logic [15:0] CELLS = permutation(r, i);
+      assign full[i] = (forced & CELLS) == CELLS;
+    end
+
+    assign first = full & (~full + 24'd1);
+
+    always_comb begin
+      perfect[r] = '0;
+      for (int i = 0; i < 24; i++) begin
+        perfect[r] = perfect[r] | ({16{first[i]}} & permutation(r, i));
+      end
+    end
+  end
+
+  assign perfect_found = |gen_perfect[0].full;
+
+  always_comb begin
+    perfect_grant = '0;
+    for (int r = 0; r < 4; r++) begin
+      perfect_grant = perfect_grant | ({16{diagonal_q[r]}} & perfect[r]);
+    end
+  end
+
+  assign grant_flat = perfect_found ? perfect_grant : (hold_grant | open_grant);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -239,19 +316,20 @@ module epc_xbar
     assign slice_data[s] = ~data_n_q;
   end
 
-  // assertions
+`ifndef SYNTHESIS
   for (genvar s = 0; s < 4; s++) begin : gen_check
-    a_credit: assert property (@(posedge clk) disable iff (rst) slice_granted[s] |-> (credit_q[s] != '0))
+    a_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) slice_granted[s] |-> (credit_q[s] != '0))
       else $error("flit sent to slice %0d without a credit", s);
-    a_slice_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant_port[s]))
+    a_slice_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant_port[s]))
       else $error("slice %0d granted to more than one port", s);
-    a_credit_limit: assert property (@(posedge clk) disable iff (rst) credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS))
+    a_credit_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS))
       else $error("slice %0d returned more credits than it holds", s);
   end
 
   for (genvar p = 0; p < 4; p++) begin : gen_port_check
-    a_port_grant: assert property (@(posedge clk) disable iff (rst) $onehot0(grant[p]))
+    a_port_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant[p]))
       else $error("port %0d sends more than one flit in a cycle", p);
   end
+`endif
 
 endmodule
