@@ -22,7 +22,7 @@ export FLOW_CORNER := $(CORNER)
 # tool commands
 include tools/tools.mk
 
-.PHONY: all kit synth cellcount floorplan place picture check vt-report designs model FORCE
+.PHONY: all kit synth cellcount floorplan place cts route finish picture check vt-report designs model FORCE
 all: place
 
 # technology view
@@ -59,6 +59,9 @@ $(OUT)/synth_hier.v: $(OUT)/synth.inputs
 LAYOUT_COMMON := flow/load.tcl $(SETTINGS) $(SDC_FUNC) $(KIT)/manifest.tsv
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl
 place_inputs := $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+cts_inputs := $(OUT)/place.odb flow/cts.tcl
+route_inputs := $(OUT)/cts.odb flow/route.tcl
+finish_inputs := $(OUT)/route.odb flow/finish.tcl
 
 # the top places the slice's abstract, times it by its views and has a floorplan of its own
 ifeq ($(LEVEL),epc_top)
@@ -76,17 +79,19 @@ $(SLICE_VIEWS) &: FORCE
 	$(MAKE) LEVEL=epc_slice OUT=$(SLICE) NETLIST=$(SLICE)/synth.v abstract
 endif
 
+finish_database := final
+
 define layout_stage
-$(1): $(OUT)/$(1).odb
+$(1): $(OUT)/$(or $($(1)_database),$(1)).odb
 
 $(OUT)/$(1).inputs: $($(1)_inputs) $(KIT)/kit.tcl FORCE
 	@python3 scripts/stage_inputs.py $$@ $($(1)_inputs) $(LAYOUT_COMMON) corner=$(CORNER)
 
-$(OUT)/$(1).odb: $(OUT)/$(1).inputs
+$(OUT)/$(or $($(1)_database),$(1)).odb: $(OUT)/$(1).inputs
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	$$(call layout,$(1))
 endef
-$(foreach stage,floorplan place,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route finish,$(eval $(call layout_stage,$(stage))))
 
 # abstract and timing views of a hardened level, from its newest layout database
 ABSTRACT_FROM ?= $(lastword place $(foreach stage,cts route final,$(if $(wildcard $(OUT)/$(stage).odb),$(stage))))
@@ -105,6 +110,14 @@ $(OUT)/$(LEVEL)_%.lib: $(OUT)/abstract_%.inputs
 
 # the slow corner's session writes the LEF too
 $(OUT)/$(LEVEL).lef: $(OUT)/$(LEVEL)_ss.lib
+
+# one GDS of the finished layout with the cells' own layouts
+finish: $(OUT)/final.gds
+
+$(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py
+	klayout -zz -r scripts/def2gds.py -rd def=$(OUT)/final.def -rd gds=$@ \
+	    -rd tech=$(KIT)/klayout/asap7.lyt -rd cells="$(wildcard $(KIT)/gds/*.gds)" > $(OUT)/logs/gds.log 2>&1 \
+	    || { tail -20 $(OUT)/logs/gds.log; exit 1; }
 
 # checks and pictures of the placed design
 check: $(OUT)/place.odb

@@ -6,18 +6,25 @@ set corner_hold ff
 # The outline is set for 66% utilization once scan, repair and the clock tree are in.
 # Synthesis gives the cell area, and the scan swap adds the difference between each flop
 # and its scan twin, which is counted exactly. The rest is an allowance of 13% of the
-# synthesized cell area: port buffers 2%, taps and end caps 1.5%, placement repair 5.5%,
-# clock tree and hold buffers 4%.
+# synthesized cell area. The first routed slice used 11.3% of it: repair buffers 4.9%,
+# clock tree 2.2%, hold buffers 1.6%, taps and end caps 1.5%, port buffers 1.0%.
 set utilization 0.66
 set growth_allowance 0.13
 set core_margin 2.16
 set site asap7sc7p5t
 
 # staging macros
-# Sixteen macros in four columns of four. Each column is as tall as the core, so no short
-# rows are left above, below or between macros. The lanes of macro k sit between bank 0
-# and bank 1 of that macro: columns 1 and 2 hold macros 0 to 3 around lanes 0 to 7,
-# columns 3 and 4 macros 4 to 7 around lanes 8 to 15. Pins face the lanes.
+# Sixteen macros in four columns of four. The lanes of macro k sit between bank 0 and
+# bank 1 of that macro: columns 1 and 2 hold macros 0 to 3 around lanes 0 to 7, columns
+# 3 and 4 macros 4 to 7 around lanes 8 to 15. Pins face the lanes.
+#
+# Over a macro only M6 runs east-west, about 1,500 free tracks across four macros, and
+# about 1,600 nets cross the last column between the lanes and the control channel (the
+# staging read data for the readout, the operands for the lanes, the side queue). A
+# channel of 17.28 um across the whole core after the second macro row adds M2 and M4
+# for them. Rows run through it from edge to edge, and every column still ends at the
+# core's edge, so no short rows are left beside a macro. The channel is a whole number
+# of rows and of M4 tracks, so the macros above it stay on the M4 track grid.
 set staging_master fakeregfile_128x64
 set staging_name {bank\\?\[(\d+)\\?\].*macro\\?\[(\d+)\\?\]}
 set staging_columns {
@@ -27,7 +34,13 @@ set staging_columns {
     {bank 1 first 4 orient R0}
 }
 set staging_rows 4
+set staging_split {after 2 channel 17.28}
 set macro_halo 2.16
+
+# the macro's pins (centre 12 nm inside its edge) against the M5 tracks of the kit: the
+# nearest track outside a pin runs 18 nm from it, and the next one 6 nm past its inner end
+set macro_pin_tracks {offset 0.012 pitch 0.048 pin_centre 0.012 phase 0.625}
+set macro_gap 0.1
 
 # Share of the cell area that sits in the lanes, that of the accumulate unit in the first
 # hierarchical synthesis (3,075 of 6,627 um2); the two lane channels split it, and the
@@ -61,8 +74,8 @@ set tap_distance 25
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# scan
-set scan_chains 8
+# scan: eight chains on clk_core, numbered from 0
+set scan_groups {clk_core 0 8}
 set scan_max_length 2000
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_keep {}
@@ -72,3 +85,25 @@ set scan_band 5.4
 # placement
 set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# The tree is built of LVT buffers. The skew bound keeps the registers on port paths near
+# their mean, which the port budgets count from. The slew aim of 80 ps holds at the slow
+# corner; at the typical one the clock pins stay under 60 ps (48 ps in the first routed
+# slice).
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_slew 80
+set cts_cluster_size 30
+set cts_cluster_diameter 25
+
+# timing repair after the tree, on global routes and on extracted wires; hold keeps 5 ps
+# in hand, because hold inside a block reads a few ps worse in flat timing at the top
+set hold_margin 5
+set setup_margin 0
+
+# routing and finish; fill of both flavours, so each gap takes the implant of the
+# cells beside it
+set route_drc_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,4 +1,4 @@
-set corners [list $::env(FLOW_CORNER)]
+set corners {setup}
 set start netlist
 source flow/load.tcl
 
@@ -37,7 +37,7 @@ set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set final_area [expr {$cell_area * (1 + $growth_allowance) + $scan_growth + $macro_area}]
 set core_target [expr {$final_area / $utilization}]
-set rows [expr {int(ceil($staging_rows * $macro_height / $row_height))}]
+set rows [expr {int(ceil(($staging_rows * $macro_height + [dict get $staging_split channel]) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_target / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -72,6 +72,31 @@ foreach column $staging_columns {
     set x [expr {$x + $step * $site_width}]
 }
 
+# A macro pin under a track of the layer above draws the router into a via on the pin,
+# which the pins beside it cannot take, and a track along the pin's outer edge crowds
+# the wires that enter it. Each column moves east until its pins sit at the set phase
+# between two tracks, counted from the outside of the macro, so mirrored columns get the
+# mirrored phase. A column back to back with the one before keeps the gap that the
+# obstructions of the two need.
+dict with macro_pin_tracks {}
+set shifted {}
+set previous_end 0
+foreach x $column_x column $staging_columns {
+    if {[dict get $column orient] eq "MY"} {
+        set centre [expr {$macro_width - $pin_centre}]
+        set place [expr {1 - $phase}]
+    } else {
+        set centre $pin_centre
+        set place $phase
+    }
+    set x [expr {max($x, $previous_end + $macro_gap)}]
+    set off [expr {fmod($x + $centre - $offset, $pitch)}]
+    set x [expr {$x + fmod($place * $pitch - $off + $pitch, $pitch)}]
+    lappend shifted [expr {round($x * 1000) / 1000.0}]
+    set previous_end [expr {$x + $macro_width}]
+}
+set column_x $shifted
+
 set placed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $staging_master} {
@@ -87,6 +112,9 @@ foreach inst [$block getInsts] {
         if {[dict get $column bank] == $bank && $macro >= $first && $macro < $first + $staging_rows} {
             set row [expr {$macro - $first}]
             set y [expr {$core_margin + ($staging_rows - 1 - $row) * $macro_height}]
+            if {$row < [dict get $staging_split after]} {
+                set y [expr {$y + [dict get $staging_split channel]}]
+            }
             place_macro -macro_name $name -location [list [lindex $column_x $index] $y] \
                 -orientation [dict get $column orient] -exact
             incr placed

@@ -1,9 +1,11 @@
-# view, settings, design and constraints of one stage; the stage sets corners and start
+# view, settings, design and constraints of one stage; the stage sets start and the
+# corners it times, by name or by role (setup, hold)
 
 source build/kit/kit.tcl
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source flow/$level.tcl
+set corners [lmap corner $corners { string map [list setup $corner_setup hold $corner_hold] $corner }]
 
 # libraries
 if {[llength $corners] > 1} {
@@ -33,7 +35,13 @@ if {$start eq "netlist"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# constraints and wire values
+# constraints and wire values; behind the tree the clocks are propagated and port
+# budgets count from the mean arrival at the registers. Estimates follow the extraction
+# rules, so the tree and the repairs see the wires that sign-off will extract.
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $kit_rc
+set_extraction_rules_file $kit_rcx_rules
 set_dont_use $kit_dont_use

@@ -1,4 +1,4 @@
-set corners [list $::env(FLOW_CORNER)]
+set corners {setup}
 set start floorplan
 source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,9 +1,42 @@
 # Chains by location: the scan flops are ordered along bands of the die, west to east and
-# back, from north to south, and the order is cut into chains of equal length. Each scan
-# flop has only QN, so every stage inverts; the shift test allows for that.
+# back, from north to south, and each clock's order is cut into its chains of equal
+# length. Flops behind one clock gate follow each other, because a chain step between
+# two gated branches of the tree meets hold only with delay cells. Each scan flop has
+# only QN, so every stage inverts; the shift test allows for that.
+
+# the clock port behind a net, through clock gates and buffers
+proc clock_port {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input ""
+        foreach pin {CLK A} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net $input
+    }
+}
 
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set keyed {}
+set groups {}
+set domains {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
         continue
@@ -13,16 +46,43 @@ foreach inst [$block getInsts] {
     set y [expr {[lindex $location 1] / double($dbu)}]
     set band [expr {int(($die_top - $y) / $scan_band)}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    set clock [[$inst findITerm CLK] getNet]
+    dict lappend groups [$clock getName] [list $band $along $inst]
+    if {![dict exists $domains [$clock getName]]} {
+        dict set domains [$clock getName] [clock_port $clock]
+    }
 }
-set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
-set length [expr {int(ceil([llength $order] / double($scan_chains)))}]
-if {$length > $scan_max_length} {
-    error "scan stitch: [llength $order] flops make chains of $length, over $scan_max_length"
+set keyed {}
+dict for {clock members} $groups {
+    set members [lsort -integer -index 0 [lsort -real -index 1 $members]]
+    set middle [lindex $members [expr {[llength $members] / 2}]]
+    lappend keyed [list [lindex $middle 0] [lindex $middle 1] [dict get $domains $clock] [lmap member $members { lindex $member 2 }]]
+}
+set order {}
+set by_domain {}
+foreach group [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    dict lappend by_domain [lindex $group 2] {*}[lindex $group 3]
+    lappend order {*}[lindex $group 3]
 }
 
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+set chains {}
+set stitched 0
+foreach {clock first count} $scan_groups {
+    set members [expr {[dict exists $by_domain $clock] ? [dict get $by_domain $clock] : {}}]
+    set length [expr {int(ceil([llength $members] / double($count)))}]
+    if {$length > $scan_max_length} {
+        error "scan stitch: [llength $members] flops make chains of $length, over $scan_max_length"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        dict set chains [expr {$first + $index}] [lrange $members [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+    }
+    incr stitched [llength $members]
+}
+if {$stitched != [llength $order]} {
+    error "scan stitch: [expr {[llength $order] - $stitched}] scan flops are on no listed clock"
+}
+
+dict for {chain flops} $chains {
 
     # a chain must not end on the first stage of a synchronizer
     set last [[lindex $flops end] getName]

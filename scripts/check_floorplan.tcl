@@ -94,6 +94,9 @@ foreach inst $macros {
             set row [expr {$macro - $first}]
             set top [expr {[[$inst getBBox] yMax]}]
             set expected [expr {[$core yMin] + ($staging_rows - $row) * [[$inst getMaster] getHeight]}]
+            if {$row < [dict get $staging_split after]} {
+                set expected [expr {$expected + round([dict get $staging_split channel] * $dbu)}]
+            }
             if {$top != $expected} {
                 lappend bad "[$inst getName] is not in row $row"
             }
@@ -206,15 +209,21 @@ foreach net {VDD VSS} {
         lappend bad "$net pins on [lsort -unique [concat {*}$pins]]"
     }
 }
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
+set above {}
+foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        lappend above [$layer getName]
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            lappend bad "[$net getName] on [[$shape getTechLayer] getName]"
-            break
+}
+set handle [open $def]
+set text [read $handle]
+close $handle
+set first [string first "\nNETS " $text]
+if {$first >= 0} {
+    set nets [string range $text $first [string first "\nEND NETS" $text $first]]
+    foreach layer $above {
+        if {[regexp -- "\\m(ROUTED|NEW) $layer\\M" $nets]} {
+            lappend bad "signal wires on $layer"
         }
     }
 }
@@ -281,7 +290,13 @@ foreach inst $cells {
 set lengths {}
 set bad {}
 set traced 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+set chain_numbers {}
+foreach {clock first count} $scan_groups {
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        lappend chain_numbers $chain
+    }
+}
+foreach chain $chain_numbers {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         lappend bad "scan_in\[$chain\] drives nothing"
@@ -322,8 +337,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 if {$traced != $scan_flops} {
     lappend bad "$traced of $scan_flops scan flops are in chains"
 }
-report scan_chains [expr {[llength $bad] == 0 && [llength $lengths] == $scan_chains}] \
-    [expr {[llength $bad] ? [lindex $bad 0] : "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $scan_max_length"}]
+report scan_chains [expr {[llength $bad] == 0 && [llength $lengths] == [llength $chain_numbers]}] \
+    [expr {[llength $bad] ? [lindex $bad 0] : "[llength $chain_numbers] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $scan_max_length"}]
 
 # scan enable: a buffer tree that reaches every SE pin
 lassign [sinks [[$block findBTerm scan_en] getNet]] found ports widest

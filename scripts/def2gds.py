@@ -1,0 +1,39 @@
+# Merges a routed DEF with the cells' GDS into one GDS; run by KLayout as
+#   klayout -zz -r scripts/def2gds.py -rd def=DEF -rd gds=OUT -rd tech=LYT -rd cells="GDS ..."
+# The LEF views of the technology file give the DEF its vias and pins. Cells without a
+# layout of their own (the SRAM stand-ins) keep their LEF abstract.
+
+import re
+import sys
+
+import klayout.db as db
+
+tech_file = globals()["tech"]
+def_file = globals()["def"]
+out_file = globals()["gds"]
+cell_files = globals()["cells"].split()
+
+technology = db.Technology()
+technology.load(tech_file)
+design = db.Layout()
+design.read(def_file, technology.load_layout_options)
+
+replaced = set()
+for path in cell_files:
+    library = db.Layout()
+    library.read(path)
+    for cell in library.each_cell():
+        target = design.cell(cell.name)
+        if target is None or target.cell_index() == design.top_cell().cell_index():
+            continue
+        target.clear()
+        target.copy_tree(cell)
+        replaced.add(cell.name)
+
+used = {instance.cell.name for instance in design.top_cell().each_inst()}
+missing = sorted(name for name in used if "_ASAP7_75t_" in name and name not in replaced)
+if missing:
+    sys.exit(f"def2gds: no layout for {', '.join(missing[:10])}")
+
+design.write(out_file)
+print(f"def2gds: {len(replaced)} cells from {len(cell_files)} files into {out_file}")
