@@ -28,10 +28,11 @@ all: place
 # technology view
 kit: $(KIT)/kit.tcl
 
-$(KIT)/inputs: FORCE
+# the view script empties build/kit, so its stamp lies beside it
+$(KIT).inputs: FORCE
 	@python3 scripts/stage_inputs.py $@ scripts/techview.py flow/dont_use.txt kit=$(FLOW_HOME)/platforms/asap7
 
-$(KIT)/kit.tcl: $(KIT)/inputs
+$(KIT)/kit.tcl: $(KIT).inputs
 	python3 scripts/techview.py --out $(KIT)
 
 # synthesis
