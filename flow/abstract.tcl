@@ -30,7 +30,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $kit_rcx_rules
+    extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
 } else {
     estimate_parasitics -placement
 }
