@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the slice flow that decided something; the records beside this
+table give cause, fix and report lines. Slack is in ps at the slow corner (setup) and the
+fast corner (hold), with 5% OCV and 26 ps / 8 ps uncertainty. Before the last two rows
+routed timing was read on global-route estimates; from then on on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Placed WNS / TNS
+     - Routed WNS / TNS
+     - Routed hold
+     - Overflow
+     - Router violations
+     - Cell and macro area (utilization)
+     - Record
+   * - slice-1
+     - cc5986d
+     - detailed route
+     - +29.1 / 0
+     - +19.1 / 0
+     - +5.2
+     - none reported
+     - 1,444
+     - 12,678 um2 placed (64.3%)
+     - slice_macro_pins.rst
+   * - slice-2
+     - cc5986d
+     - detailed route
+     - +38.6 / 0
+     - +21.1 / 0
+     - +8.2
+     - none reported
+     - 48
+     - 13,394 um2 after the tree (68%)
+     - slice_scan_order.rst
+   * - slice-3
+     - cc5986d
+     - detailed route
+     - not kept
+     - +13.8 / 0
+     - +10.3
+     - none reported
+     - 59
+     - 12,933 um2 after the tree (65%)
+     - slice_scan_order.rst
+   * - slice-4
+     - 3364c54
+     - detailed route
+     - +32.4 / 0
+     - -16.3 / -28.1
+     - -26.6
+     - 130% at the last column
+     - 1,149
+     - 12,798 um2 placed (65%)
+     - slice_routing_channel.rst
+   * - slice-5
+     - 3364c54
+     - detailed route
+     - +29.6 / 0
+     - +14.5 / 0
+     - +10.1
+     - none reported
+     - 49
+     - 12,996 um2 after the tree (66%)
+     - slice_routing_channel.rst
+   * - slice-6
+     - 3364c54
+     - detailed route
+     - +32.8 / 0
+     - +10.8 / 0
+     - +10.2
+     - none reported
+     - 0
+     - 13,040 um2 after the tree (66%)
+     - slice_macro_pins.rst
+   * - slice-7
+     - 3364c54
+     - GDS
+     - +27.1 / 0
+     - +19.1 / 0
+     - +11.5
+     - none reported
+     - 0
+     - 12,909 um2 final (65.3%)
+     - slice_extracted_timing.rst
