@@ -50,5 +50,4 @@ commit.
 Synthesis counts 53,266 cells and 24,808 registers and estimates the core clock missed by
 13 ps, on a counter in ``u_regs``. The top's own logic is about 53,200 cells, against the
 requirements' 30,000 and the plan's re-estimate of about 40,000; it stays under the
-limits' ceiling of 60,000 for the synthesized netlist. The receive ports hold most of it
-(34,400 cells, 25% more than the plan's estimate for their credit buffers alone).
+limits' planned size of 60,000. The receive ports hold most of it, 34,400 cells.
