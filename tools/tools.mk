@@ -9,6 +9,9 @@ define synthesize
 	@grep -h "FLOW-040" $(OUT)/logs/synth$(if $(filter 1,$(1)),_hier).log
 endef
 
+# settings of the layout tool that are no OpenROAD commands
+export FLOW_TOOL_HOOKS := tools/layout_hooks.tcl
+
 # $(1): the stage, flow/$(1).tcl unless the level names a script of its own in $(1)_script
 define layout
 	laypnr -exit -no_splash -threads $(THREADS) $(or $($(1)_script),flow/$(1).tcl) > $(OUT)/logs/$(1).log 2>&1 \
