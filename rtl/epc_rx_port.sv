@@ -17,8 +17,6 @@ module epc_rx_port
 
   output logic [3:0]   req_valid,
   output logic [3:0]   req_more,
-  output logic [3:0]   req_run,
-  output logic [3:0]   req_run_more,
   input  logic [3:0]   grant,
   output flit_meta_t   send_meta,
   output logic [511:0] send_data,
@@ -151,13 +149,10 @@ module epc_rx_port
   // The header is registered beside the macro address, with the shard decoded, so that only
   // a short path follows the macro's late read data.
   logic [SLOTS-1:0] check_slot_q;
-  logic [26:0]      check_header_q;
   logic [15:0]      check_shard_q;
+  logic [2:0]       check_granule_q;
+  logic [1:0]       check_slice_q;
   logic             check_valid;
-  logic [7:0]       check_table;
-  logic [15:0]      check_sample;
-  logic [2:0]       check_granule;
-  logic [1:0]       check_slice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,15 +163,12 @@ module epc_rx_port
   end
 
   always_ff @(posedge clk) begin
-    check_header_q <= {lookup_header[30:28], lookup_header[23:0]};
     check_shard_q <= 16'd1 << lookup_header[27:24];
+    check_granule_q <= lookup_header[30:28];
+    check_slice_q <= lookup_header[9:8];
   end
 
   assign check_valid = |check_slot_q;
-  assign check_table = check_header_q[7:0];
-  assign check_sample = check_header_q[23:8];
-  assign check_granule = check_header_q[26:24];
-  assign check_slice = check_sample[1:0];
 
   logic        desc_valid;
   logic        desc_concat;
@@ -210,7 +202,7 @@ module epc_rx_port
   end
 
   // map[shard] + granule < granules, tested as map[shard] < granules - granule
-  assign position_limit = {1'b0, desc_granules} - {2'b0, check_granule};
+  assign position_limit = {1'b0, desc_granules} - {2'b0, check_granule_q};
 
   assign shard_ok = |(check_shard_q & shard_below);
   assign expected_ok = desc_expected != 8'd0;
@@ -219,42 +211,6 @@ module epc_rx_port
 
   assign pass = check_valid & desc_valid & shard_ok & expected_ok & granules_ok & position_ok;
   assign fail = check_valid & ~pass;
-
-  // a flit continues a run when it has the table and sample of the last flit that passed
-  // for its slice
-  logic [23:0] last_key_q [4];
-  logic [3:0]  last_key_valid_q;
-  logic        check_run;
-
-  assign check_run = last_key_valid_q[check_slice] & (last_key_q[check_slice] == {check_table, check_sample});
-
-  for (genvar s = 0; s < 4; s++) begin : gen_last_key
-    logic        key_clk;
-    logic [23:0] key_q;
-
-    epc_clock_gate u_key_gate (
-      .clk     (clk),
-      .en      (check_valid & (check_slice == 2'(s))),
-      .scan_en (scan_en),
-      .rst     (rst),
-      .gclk    (key_clk)
-    );
-
-    always_ff @(posedge key_clk) begin
-      key_q <= {check_table, check_sample};
-    end
-
-    assign last_key_q[s] = key_q;
-
-    // a failing flit ends the run, so its key never continues one
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        last_key_valid_q[s] <= 1'b0;
-      end else if (check_valid & (check_slice == 2'(s))) begin
-        last_key_valid_q[s] <= pass;
-      end
-    end
-  end
 
   // slot storage behind clock gates
   for (genvar e = 0; e < SLOTS; e++) begin : gen_slot
@@ -289,7 +245,7 @@ module epc_rx_port
     );
 
     always_ff @(posedge result_clk) begin
-      position_q <= map_position + check_granule;
+      position_q <= map_position + check_granule_q;
       concat_q <= desc_concat;
       expected_q <= desc_expected;
       granules_q <= desc_granules;
@@ -305,41 +261,35 @@ module epc_rx_port
 
   // slice queues
 
-  // Each slice has a queue of checked slots, oldest first, with their run flags. A grant is
-  // applied one cycle after the match, and the crossbar counts it in the match of that cycle.
+  // Each slice has a queue of checked slots, oldest first. A grant is applied one cycle
+  // after the match, and the crossbar counts it in the match of that cycle.
   logic [3:0]       grant_q;
   logic [3:0]       pop_q;
   logic [SLOTS-1:0] head_slot_q [4];
   logic [3:0]       first_valid_q;
   logic [3:0]       second_valid_q;
-  logic [3:0]       first_run_q;
-  logic [3:0]       second_run_q;
-  logic [3:0]       check_entry;
+  logic [2:0]       check_index;
 
-  assign check_entry = {check_run, encode(check_slot_q)};
+  assign check_index = encode(check_slot_q);
 
   for (genvar s = 0; s < 4; s++) begin : gen_queue
-    logic [3:0] queue_q [SLOTS];
-    logic [3:0] count_q;
-    logic [3:0] left;
-    logic       push;
-    logic [3:0] first;
-    logic       second;
+    logic [2:0]       queue_q [SLOTS];
+    logic [3:0]       count_q;
+    logic [3:0]       left;
+    logic             push;
+    logic [2:0]       first;
     logic [SLOTS-1:0] head_q;
-    logic       first_valid;
-    logic       second_valid;
-    logic       first_run;
-    logic       second_run;
+    logic             first_valid;
+    logic             second_valid;
 
-    assign push = pass & (check_slice == 2'(s));
+    assign push = pass & (check_slice_q == 2'(s));
     assign left = count_q - 4'(pop_q[s]);
     assign first = pop_q[s] ? queue_q[1] : queue_q[0];
-    assign second = pop_q[s] ? queue_q[2][3] : queue_q[1][3];
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < SLOTS; i++) begin
         if (push & (left == 4'(i))) begin
-          queue_q[i] <= check_entry;
+          queue_q[i] <= check_index;
         end else if (pop_q[s] & (i < SLOTS - 1)) begin
           queue_q[i] <= queue_q[(i + 1) % SLOTS];
         end
@@ -352,23 +302,14 @@ module epc_rx_port
         head_q <= '0;
         first_valid <= 1'b0;
         second_valid <= 1'b0;
-        first_run <= 1'b0;
-        second_run <= 1'b0;
       end else begin
         count_q <= left + 4'(push);
         first_valid <= (left != 4'd0) | push;
         second_valid <= (left > 4'd1) | ((left == 4'd1) & push);
         if (left != 4'd0) begin
-          head_q <= SLOTS'(1) << first[2:0];
-          first_run <= first[3];
+          head_q <= SLOTS'(1) << first;
         end else begin
           head_q <= {SLOTS{push}} & check_slot_q;
-          first_run <= check_run;
-        end
-        if (left > 4'd1) begin
-          second_run <= second;
-        end else begin
-          second_run <= check_run;
         end
       end
     end
@@ -376,14 +317,10 @@ module epc_rx_port
     assign head_slot_q[s] = head_q;
     assign first_valid_q[s] = first_valid;
     assign second_valid_q[s] = second_valid;
-    assign first_run_q[s] = first_run;
-    assign second_run_q[s] = second_run;
   end
 
   assign req_valid = first_valid_q;
   assign req_more = second_valid_q;
-  assign req_run = first_run_q;
-  assign req_run_more = second_run_q;
 
   // send, and free the slot as its flit leaves in the next cycle
   logic [SLOTS-1:0] send_q;

@@ -7,8 +7,6 @@ module epc_xbar
 
   input  logic [3:0][3:0]       req_valid,
   input  logic [3:0][3:0]       req_more,
-  input  logic [3:0][3:0]       req_run,
-  input  logic [3:0][3:0]       req_run_more,
   output logic [3:0][3:0]       grant,
   input  flit_meta_t [3:0]      port_meta,
   input  logic [3:0][511:0]     port_data,
@@ -20,7 +18,6 @@ module epc_xbar
 );
 
   localparam int CREDIT_BITS = $clog2(SLICE_CREDITS + 1);
-  localparam int RUN_LENGTH = 8;
 
   // one match from a fixed first diagonal, whose cells share no port or slice
   function automatic logic [15:0] wavefront(input logic [15:0] request, input int first);
@@ -83,93 +80,51 @@ module epc_xbar
   logic [CREDIT_BITS-1:0] credit_q [4];
   logic [3:0]             credit_ok_q;
 
-  // the last port granted keeps its slice while its flits continue one embedding
-  logic [3:0]  hold_q [4];
-  logic [2:0]  run_count_q [4];
-  logic [15:0] request;
-  logic [15:0] hold_request;
-  logic [15:0] hold_grant;
-  logic [3:0]  port_taken;
-  logic [3:0]  slice_taken;
-
   // A port applies a grant one cycle after the match, so a pair granted at the last edge
   // requests with its second flit.
   logic [15:0] grant_q;
+  logic [15:0] request;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < 4; s++) begin
-        logic waiting;
-        logic run;
-        waiting = grant_q[4*p+s] ? req_more[p][s] : req_valid[p][s];
-        run = grant_q[4*p+s] ? req_run_more[p][s] : req_run[p][s];
-        request[4*p+s] = waiting & credit_ok_q[s];
-        hold_request[4*p+s] = request[4*p+s] & run & hold_q[s][p];
+        request[4*p+s] = (grant_q[4*p+s] ? req_more[p][s] : req_valid[p][s]) & credit_ok_q[s];
       end
     end
   end
 
-  // a port that holds runs on two slices keeps the lower slice
-  always_comb begin
-    slice_taken = '0;
-    for (int p = 0; p < 4; p++) begin
-      logic [3:0] row;
-      row = hold_request[4*p +: 4];
-      hold_grant[4*p +: 4] = row & (~row + 4'd1);
-      port_taken[p] = |row;
-      slice_taken = slice_taken | hold_grant[4*p +: 4];
-    end
-  end
-
-  // round-robin match of the rest, with a first diagonal that rotates every cycle
+  // round-robin wavefront match, with a first diagonal that rotates every cycle
   logic [3:0]  diagonal_q;
-  logic [15:0] open_request;
   logic [15:0] match [4];
-  logic [15:0] open_grant;
+  logic [15:0] wavefront_grant;
   logic [15:0] grant_flat;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int s = 0; s < 4; s++) begin
-        open_request[4*p+s] = request[4*p+s] & ~port_taken[p] & ~slice_taken[s];
-      end
-    end
-  end
-
   for (genvar d = 0; d < 4; d++) begin : gen_match
-    assign match[d] = wavefront(open_request, d);
+    assign match[d] = wavefront(request, d);
   end
 
   always_comb begin
-    open_grant = '0;
+    wavefront_grant = '0;
     for (int d = 0; d < 4; d++) begin
-      open_grant = open_grant | ({16{diagonal_q[d]}} & match[d]);
+      wavefront_grant = wavefront_grant | ({16{diagonal_q[d]}} & match[d]);
     end
   end
 
-  // A wavefront match can stop short of one flit for every slice. A perfect match is taken
-  // whenever the requests hold one, so the held runs are kept as the only cells of their
-  // port and slice.
-  logic [15:0] forced;
+  // A wavefront match can stop short of one flit for every slice, so a perfect match is
+  // taken whenever the requests hold one. Its order rotates with the diagonal.
   logic [15:0] perfect [4];
   logic [15:0] perfect_grant;
   logic        perfect_found;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int s = 0; s < 4; s++) begin
-        forced[4*p+s] = (port_taken[p] | slice_taken[s]) ? hold_grant[4*p+s] : request[4*p+s];
-      end
-    end
-  end
-
   for (genvar r = 0; r < 4; r++) begin : gen_perfect
     logic [23:0] full;
     logic [23:0] first;
+    logic [15:0] chosen [24];
 
     for (genvar i = 0; i < 24; i++) begin : gen_place
       localparam logic [15:0] CELLS = permutation(r, i);
-      assign full[i] = (forced & CELLS) == CELLS;
+      assign full[i] = (request & CELLS) == CELLS;
+      assign chosen[i] = {16{first[i]}} & CELLS;
     end
 
     assign first = full & (~full + 24'd1);
@@ -177,7 +132,7 @@ module epc_xbar
     always_comb begin
       perfect[r] = '0;
       for (int i = 0; i < 24; i++) begin
-        perfect[r] = perfect[r] | ({16{first[i]}} & permutation(r, i));
+        perfect[r] = perfect[r] | chosen[i];
       end
     end
   end
@@ -191,7 +146,7 @@ module epc_xbar
     end
   end
 
-  assign grant_flat = perfect_found ? perfect_grant : (hold_grant | open_grant);
+  assign grant_flat = perfect_found ? perfect_grant : wavefront_grant;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -222,7 +177,7 @@ module epc_xbar
     end
   end
 
-  // runs end after RUN_LENGTH flits, and the flags are ready for the next match
+  // credits
   logic [CREDIT_BITS-1:0] credit_kept [4];
 
   always_comb begin
@@ -234,20 +189,14 @@ module epc_xbar
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (rst) begin
-        hold_q[s] <= '0;
-        run_count_q[s] <= '0;
         credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS);
         credit_ok_q[s] <= 1'b1;
+      end else if (slice_granted[s]) begin
+        credit_q[s] <= credit_kept[s] - CREDIT_BITS'(1);
+        credit_ok_q[s] <= credit_kept[s] > CREDIT_BITS'(1);
       end else begin
-        if (slice_granted[s]) begin
-          hold_q[s] <= grant_port[s] & {4{~(slice_taken[s] & (run_count_q[s] == 3'(RUN_LENGTH - 2)))}};
-          run_count_q[s] <= slice_taken[s] ? run_count_q[s] + 3'd1 : 3'd0;
-          credit_q[s] <= credit_kept[s] - CREDIT_BITS'(1);
-          credit_ok_q[s] <= credit_kept[s] > CREDIT_BITS'(1);
-        end else begin
-          credit_q[s] <= credit_kept[s];
-          credit_ok_q[s] <= credit_kept[s] != '0;
-        end
+        credit_q[s] <= credit_kept[s];
+        credit_ok_q[s] <= credit_kept[s] != '0;
       end
     end
   end
