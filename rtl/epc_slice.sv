@@ -8,7 +8,7 @@ module epc_slice
   output logic [7:0]   scan_out,
 
   input  logic         in_valid,
-  input  logic [41:0]  in_meta,
+  input  logic [39:0]  in_meta,
   input  logic [511:0] in_data,
   output logic         in_credit,
 

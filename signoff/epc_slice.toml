@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["in_meta[3]"]
+reason = "bit 3 of the granule count; the readout counts pairs from granules - 1, whose low three bits do not depend on bit 3 for counts of 1 to 8"
