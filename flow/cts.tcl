@@ -5,8 +5,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_options
 
 # Port budgets count from the mean arrival at the registers, which exists only now, so
 # the constraints are read again and the clocks propagated.

@@ -36,12 +36,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # constraints and wire values; behind the tree the clocks are propagated and port
-# budgets count from the mean arrival at the registers. Estimates follow the extraction
-# rules, so the tree and the repairs see the wires that sign-off will extract.
+# budgets count from the mean arrival at the registers
 read_sdc $::env(FLOW_SDC)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $kit_rc
-set_extraction_rules_file $kit_rcx_rules
 set_dont_use $kit_dont_use
+
+# settings that the layout tool takes beyond OpenROAD's commands, from the tool's folder
+set cts_tool_options {}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+    source $::env(FLOW_TOOL_HOOKS)
+}

@@ -22,7 +22,9 @@ detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer $bot
 # The tree meets the extracted wires with other arrivals than the estimates gave, so
 # timing is repaired once more on extracted wires, with the port budgets counted from
 # the new mean arrival, and the changed nets are routed again.
-extract_parasitics -ext_model_file $kit_rcx_rules -for_timing
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $out/route.spef
+read_spef $out/route.spef
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
@@ -33,7 +35,9 @@ global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route_drc_iterations
 
-extract_parasitics -ext_model_file $kit_rcx_rules -for_timing
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $out/route.spef
+read_spef $out/route.spef
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $out/reports/route_paths.txt
