@@ -22,7 +22,7 @@ LEVELS = {
                    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}],
         "reset": {"port": "rst_core_n", "active": "low", "sync": False},
         "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": False}],
-        "macros": ["fakeram_256x128", "epc_slice"],
+        "macros": ["fakeram_256x128", "fakeregfile_128x64", "epc_slice"],
     },
 }
 
