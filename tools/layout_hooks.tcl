@@ -4,5 +4,10 @@
 # that extraction will give
 set_extraction_rules_file $kit_rcx_rules
 
-# the tree's bounds on skew and clock-pin slew
-set cts_tool_options [list -max_skew $cts_max_skew -max_slew $cts_max_slew]
+# the tree's bounds on skew and clock-pin slew, where the level's settings give them
+if {[info exists cts_max_skew]} {
+    lappend cts_tool_options -max_skew $cts_max_skew
+}
+if {[info exists cts_max_slew]} {
+    lappend cts_tool_options -max_slew $cts_max_slew
+}
