@@ -137,37 +137,52 @@ module epc_merger
     assign tx_data[t] = ~main_data_n_q;
 
 `ifndef SYNTHESIS
-    // assertions on the egress pins
-    logic        busy_q;
-    logic [23:0] key_q;
-    logic [1:0]  index_q;
+    // Checks on the egress pins. They start at the first edge in reset, since the reset
+    // pipeline holds any value before it, and their state is local to the process, so a
+    // random start state leaves it alone.
     egress_tag_t tag;
 
     assign tag = egress_tag_t'(tx_tag[t]);
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        busy_q <= 1'b0;
-        key_q <= '0;
-        index_q <= '0;
-      end else if (pop) begin
-        busy_q <= ~tag.last;
-        key_q <= {tag.table_id, tag.sample};
-        index_q <= tag.index + 2'd1;
+    initial begin : check
+      automatic bit           armed = 1'b0;
+      automatic bit           held = 1'b0;
+      automatic logic [31:0]  held_tag;
+      automatic logic [511:0] held_data;
+      automatic bit           busy = 1'b0;
+      automatic logic [23:0]  key;
+      automatic logic [1:0]   index;
+      forever begin
+        @(posedge clk);
+        if (rst !== 1'b0) begin
+          armed = armed | (rst === 1'b1);
+          held = 1'b0;
+          busy = 1'b0;
+        end else if (armed) begin
+          if (held) begin
+            a_stable: assert (tx_valid[t] && (tx_tag[t] == held_tag) && (tx_data[t] == held_data))
+              else $error("egress %0d changed a flit before it was taken", t);
+          end
+          if (pop) begin
+            if (busy) begin
+              a_whole: assert (({tag.table_id, tag.sample} == key) && (tag.index == index))
+                else $error("egress %0d interleaved two embeddings", t);
+            end else begin
+              a_first: assert (tag.index == 2'd0)
+                else $error("egress %0d started an embedding at a later flit", t);
+            end
+            busy = ~tag.last;
+            key = {tag.table_id, tag.sample};
+            index = tag.index + 2'd1;
+          end
+          a_one_owner: assert (~&ready_q)
+            else $error("egress %0d offered ready to both slices", t);
+          held = tx_valid[t] & ~tx_ready[t];
+          held_tag = tx_tag[t];
+          held_data = tx_data[t];
+        end
       end
     end
-
-    a_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (tx_valid[t] & ~tx_ready[t]) |=> (tx_valid[t] & $stable(tx_tag[t]) & $stable(tx_data[t])))
-      else $error("egress %0d changed a flit before it was taken", t);
-    a_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (pop & busy_q) |-> (({tag.table_id, tag.sample} == key_q) & (tag.index == index_q)))
-      else $error("egress %0d interleaved two embeddings", t);
-    a_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (pop & ~busy_q) |-> (tag.index == 2'd0))
-      else $error("egress %0d started an embedding at a later flit", t);
-    a_one_owner: assert property (@(posedge clk) disable iff (rst !== 1'b0) ~&ready_q)
-      else $error("egress %0d offered ready to both slices", t);
 `endif
   end
 

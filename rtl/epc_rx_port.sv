@@ -419,16 +419,28 @@ module epc_rx_port
   assign drop = drop_q;
 
 `ifndef SYNTHESIS
-  a_no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) (write_slot & occupied_q) == '0)
-    else $error("receive buffer slot overwritten");
-  a_grant_has_flit: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~first_valid_q) == '0)
-    else $error("grant for a slice without a waiting flit");
-  a_grant_again: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & grant_q & ~second_valid_q) == '0)
-    else $error("second grant for a slice with one waiting flit");
-  a_one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant))
-    else $error("port granted more than one slice");
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_total <= 4'd8)
-    else $error("credit count above the buffer size");
+  // The checks start at the first edge in reset, since the reset pipeline holds any value
+  // before it. Their state is local to the process, so a random start state leaves it alone.
+  initial begin : check
+    automatic bit armed = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (rst !== 1'b0) begin
+        armed = armed | (rst === 1'b1);
+      end else if (armed) begin
+        a_no_overwrite: assert ((write_slot & occupied_q) == '0)
+          else $error("receive buffer slot overwritten");
+        a_grant_has_flit: assert ((grant & ~first_valid_q) == '0)
+          else $error("grant for a slice without a waiting flit");
+        a_grant_again: assert ((grant & grant_q & ~second_valid_q) == '0)
+          else $error("second grant for a slice with one waiting flit");
+        a_one_grant: assert ($onehot0(grant))
+          else $error("port granted more than one slice");
+        a_credit_bound: assert (credit_total <= 4'd8)
+          else $error("credit count above the buffer size");
+      end
+    end
+  end
 `endif
 
 endmodule

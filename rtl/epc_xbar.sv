@@ -266,18 +266,29 @@ module epc_xbar
   end
 
 `ifndef SYNTHESIS
-  for (genvar s = 0; s < 4; s++) begin : gen_check
-    a_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) slice_granted[s] |-> (credit_q[s] != '0))
-      else $error("flit sent to slice %0d without a credit", s);
-    a_slice_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant_port[s]))
-      else $error("slice %0d granted to more than one port", s);
-    a_credit_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS))
-      else $error("slice %0d returned more credits than it holds", s);
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : gen_port_check
-    a_port_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant[p]))
-      else $error("port %0d sends more than one flit in a cycle", p);
+  // The checks start at the first edge in reset, since the reset pipeline holds any value
+  // before it. Their state is local to the process, so a random start state leaves it alone.
+  initial begin : check
+    automatic bit armed = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (rst !== 1'b0) begin
+        armed = armed | (rst === 1'b1);
+      end else if (armed) begin
+        for (int s = 0; s < 4; s++) begin
+          a_credit: assert (!slice_granted[s] || (credit_q[s] != '0))
+            else $error("flit sent to slice %0d without a credit", s);
+          a_slice_grant: assert ($onehot0(grant_port[s]))
+            else $error("slice %0d granted to more than one port", s);
+          a_credit_limit: assert (credit_q[s] <= CREDIT_BITS'(SLICE_CREDITS))
+            else $error("slice %0d returned more credits than it holds", s);
+        end
+        for (int p = 0; p < 4; p++) begin
+          a_port_grant: assert ($onehot0(grant[p]))
+            else $error("port %0d sends more than one flit in a cycle", p);
+        end
+      end
+    end
   end
 `endif
 
