@@ -1,0 +1,237 @@
+set corners [list $::env(FLOW_CORNER)]
+set start netlist
+source flow/load.tcl
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# grid and macro sizes
+set db [ord::get_db]
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set site_master [$lib findSite $site]
+    }
+}
+set site_width [um [$site_master getWidth]]
+set row_height [um [$site_master getHeight]]
+foreach inst [$block getInsts] {
+    if {[regexp $slice_name [$inst getName]]} {
+        set slice_master [$inst getMaster]
+    }
+}
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set descriptor [$db findMaster $descriptor_master]
+set descriptor_width [um [$descriptor getWidth]]
+set descriptor_height [um [$descriptor getHeight]]
+
+proc sites {length} {
+    return [expr {int(ceil($length / $::site_width - 1e-6))}]
+}
+proc rows {length} {
+    return [expr {int(ceil($length / $::row_height - 1e-6))}]
+}
+
+# outline
+# From the south: band, south slices, channel, north slices, band. From the west: west
+# slices, spine, east slices. Every size is a whole number of sites or rows, so the
+# slices stand on the placement grid.
+set spine [expr {[sites $spine_width] * $site_width}]
+set south [expr {[rows $south_band] * $row_height}]
+set gap [expr {[rows $channel] * $row_height}]
+set north [expr {[rows $north_band] * $row_height}]
+set core_width [expr {2 * $slice_width + $spine}]
+set core_height [expr {$south + 2 * $slice_height + $gap + $north}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $kit_tracks
+puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, bands %.2f and %.2f um, channel %.2f um" \
+    $die_width $die_height $spine $north $south $gap]
+
+set spine_west [expr {$core_margin + $slice_width}]
+set spine_east [expr {$spine_west + $spine}]
+set spine_centre [expr {($spine_west + $spine_east) / 2}]
+set south_top [expr {$core_margin + $south}]
+set channel_bottom [expr {$south_top + $slice_height}]
+set channel_top [expr {$channel_bottom + $gap}]
+set north_bottom [expr {$channel_top + $slice_height}]
+set core_top [expr {$core_margin + $core_height}]
+set core_east [expr {$core_margin + $core_width}]
+
+# slices
+set placed {}
+foreach inst [$block getInsts] {
+    if {![regexp $slice_name [$inst getName] -> index]} {
+        continue
+    }
+    set place [dict get $slice_places $index]
+    set x [expr {[dict get $place column] eq "west" ? $core_margin : $spine_east}]
+    set y [expr {[dict get $place row] eq "south" ? $south_top : $channel_top}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $place orient] -exact
+    $inst setPlacementStatus FIRM
+    create_blockage -region [list [expr {max($x - $slice_halo, 0)}] [expr {$y - $slice_halo}] \
+        [expr {min($x + $slice_width + $slice_halo, $die_width)}] [expr {$y + $slice_height + $slice_halo}]]
+    lappend placed $index
+}
+if {[lsort $placed] ne [lsort [dict keys $slice_places]]} {
+    error "floorplan: placed slices [lsort $placed], expected [lsort [dict keys $slice_places]]"
+}
+
+# Cells stay out of the channel while the placer spreads them, so the channel is left
+# to the wires and to the buffers that repair puts on them.
+foreach {west east} [list $core_margin $spine_west $spine_east $core_east] {
+    create_blockage -soft -region [list $west $channel_bottom $east $channel_top]
+}
+
+# descriptor SRAMs, hanging from the north band
+set placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $descriptor_master} {
+        continue
+    }
+    if {![regexp $descriptor_name [$inst getName] -> port]} {
+        error "floorplan: [$inst getName] does not tell its receive port"
+    }
+    set place [dict get $descriptor_places $port]
+    if {[dict get $place column] eq "west"} {
+        set x [expr {$spine_west + $descriptor_strip}]
+    } else {
+        set x [expr {$core_margin + floor(($spine_east - $descriptor_strip - $descriptor_width - $core_margin) / $site_width) * $site_width}]
+    }
+    set top [expr {$north_bottom - [dict get $place stack] * ($descriptor_height + $descriptor_gap)}]
+    set y [expr {$core_margin + floor(($top - $descriptor_height - $core_margin) / $row_height) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $place orient] -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $port
+}
+if {[lsort $placed] ne [lsort [dict keys $descriptor_places]]} {
+    error "floorplan: placed descriptor SRAMs of ports [lsort $placed], expected [lsort [dict keys $descriptor_places]]"
+}
+
+# taps and end caps; rows are cut around the macros with the halo as keep-out
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+    }
+    return $names
+}
+
+# receive ports, each with its control pins at the end nearer the spine
+dict for {port place} $receive_ports {
+    set rank [dict get $place rank]
+    if {[dict get $place side] eq "west"} {
+        set inner [expr {$spine_west - $rank * $receive_span}]
+        set control [list [expr {$inner - $receive_control_span}] $inner]
+        set data [list [expr {$inner - $receive_span}] [expr {$inner - $receive_control_span}]]
+    } else {
+        set inner [expr {$spine_east + $rank * $receive_span}]
+        set control [list $inner [expr {$inner + $receive_control_span}]]
+        set data [list [expr {$inner + $receive_control_span}] [expr {$inner + $receive_span}]]
+    }
+    set controls [port_names [lmap pattern $receive_control { string cat rx${port}_ $pattern }]]
+    set_io_pin_constraint -pin_names $controls -region top:[format %.3f-%.3f {*}$control]
+    set_io_pin_constraint -pin_names [port_names rx${port}_data*] -region top:[format %.3f-%.3f {*}$data]
+}
+set west [expr {$spine_centre - $egress_span}]
+foreach group $egress_groups {
+    set_io_pin_constraint -pin_names [port_names $group] \
+        -region bottom:[format %.3f $west]-[format %.3f [expr {$west + $egress_span}]]
+    set west [expr {$west + $egress_span}]
+}
+set_io_pin_constraint -pin_names [port_names $ring_pins] -region right:[format %.3f $north_bottom]-[format %.3f $core_top]
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.3f $channel_bottom]-[format %.3f $channel_top]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# bumps, one feed point a bump for each rail
+set feeds {VDD {} VSS {}}
+set handle [open $bumps]
+set net ""
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*sources\.(\w+)\s*=} $line -> name]} {
+        set net $name
+    }
+    foreach {-> layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([\d.]+)\s*,\s*([\d.]+)\s*\]} $line] {
+        dict lappend feeds $net [list $layer $x $y]
+    }
+}
+close $handle
+
+# The M9 straps run through the bump columns: VDD first, then VSS half a pitch east.
+set power_x [lsort -real -unique [lmap feed [dict get $feeds VDD] { lindex $feed 1 }]]
+set ground_x [lsort -real -unique [lmap feed [dict get $feeds VSS] { lindex $feed 1 }]]
+set m9_width [dict get $pdn_m9 width]
+set m9_pitch [dict get $pdn_m9 pitch]
+set m9_offset [expr {[lindex $power_x 0] - $m9_width / 2 - $core_margin}]
+set m9_spacing [expr {[lindex $ground_x 0] - [lindex $power_x 0] - $m9_width}]
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $pdn_rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $pdn_rail_pitch -offset 0 -followpins
+foreach {layer strap} [list M7 $pdn_m7 M8 $pdn_m8] {
+    set width [dict get $strap width]
+    set pitch [dict get $strap pitch]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+        -pitch $pitch -offset [dict get $strap offset]
+}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch [dict get $pdn_cut_pitch V7]
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch V8]
+define_pdn_grid -name slices -macro -cells [$slice_master getName] -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
+define_pdn_grid -name descriptors -macro -cells $descriptor_master -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid descriptors -layers {M4 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
+pdngen
+
+# every bump lies on an M9 strap of its own net
+set missed {}
+dict for {net points} $feeds {
+    set boxes {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            }
+        }
+    }
+    foreach point $points {
+        lassign $point layer x y
+        set on 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set on 1
+            }
+        }
+        if {!$on} {
+            lappend missed "$net $x $y"
+        }
+    }
+}
+if {[llength $missed]} {
+    error "floorplan: [llength $missed] bumps off their M9 straps, such as [lindex $missed 0]"
+}
+puts "floorplan: [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS bumps on their M9 straps"
+
+# scan flops in place of the plain ones
+source flow/scan_swap.tcl
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
