@@ -65,12 +65,15 @@ set_output_delay {*}$ring -max 4500 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # scan ports, idle in functional operation; chain 44 belongs to the ring
+# The core chains pass straight between these pins and the slices' scan pins, where the
+# slice itself takes 450 ps of the period. A budget of 100 ps at the top's pins leaves
+# the spine's wiring room within one period; the pins carry no functional data.
 set scan_core_in [get_ports {scan_en scan_in[*]}]
 set scan_core_in [delete_from_list $scan_core_in [get_ports {scan_in[44]}]]
 set scan_core_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[44]}]]
-set_input_delay {*}$core -max 430 $scan_core_in
+set_input_delay {*}$core -max 100 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 430 $scan_core_out
+set_output_delay {*}$core -max 100 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
 set_input_delay {*}$ring -max 4500 [get_ports {scan_in[44]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[44]}]

@@ -14,12 +14,26 @@ sdc = ["constraints/epc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/epc_top.shift.sdc"]
 
-# scan ports are idle in functional operation and take the receive ports' budget
+# scan ports are idle in functional operation; the core chains pass straight to the
+# slices' scan pins, which take 450 ps themselves
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.43]
-output_ns = [0.0, 0.43]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# clocks and asynchronous resets: drive only, the resets are bounded by set_max_delay
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
