@@ -3,7 +3,8 @@ Top: early sign-off run of the constraints
 
 The sign-off command's early run holds a level's SDC to its limits in both modes. On the
 top's synthesized netlist (four slices as cells of the slice's slow-corner view, RTL at
-cb8bda5), the first run failed on the port drivers::
+cb8bda5 while edits to the receive port were under way), the first run failed on the port
+drivers::
 
     FAIL  sdc          20 of 21 items passed, 121 s
             fail driver/func: clk_core, clk_ring, rst_core_n and 1 more: driven by
