@@ -89,3 +89,13 @@ routed timing was read on global-route estimates; from then on on extracted wire
      - 0
      - 12,909 um2 final (65.3%)
      - slice_extracted_timing.rst
+   * - slice-8
+     - cb8bda5
+     - final database
+     - +33.7 / 0
+     - +14.6 / 0
+     - +12.6
+     - none reported
+     - 0
+     - 12,852 um2 final (65%)
+     - slice_extracted_timing.rst
