@@ -57,8 +57,16 @@ module epc_rx_port
   assign write_slot = {SLOTS{arrival}} & next_slot_q;
   assign overrun = arrival & ~|next_slot_q;
 
-  // the slot whose flit leaves now is free from the next edge on
-  assign free_slots = (~occupied_q | send_next) & ~write_slot;
+  // The slot whose flit leaves now is free from the next edge on. The next choice is made
+  // both with and without the slot taken now, since the late valid pin decides between them.
+  logic [SLOTS-1:0] other_slots;
+  logic [SLOTS-1:0] first_free;
+  logic [SLOTS-1:0] other_free;
+
+  assign free_slots = ~occupied_q | send_next;
+  assign other_slots = free_slots & ~next_slot_q;
+  assign first_free = free_slots & (~free_slots + 1'b1);
+  assign other_free = other_slots & (~other_slots + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,7 +74,7 @@ module epc_rx_port
       next_slot_q <= '0;
     end else begin
       accept_q <= core_ready;
-      next_slot_q <= free_slots & (~free_slots + 1'b1);
+      next_slot_q <= arrival ? other_free : first_free;
     end
   end
 
@@ -115,21 +123,23 @@ module epc_rx_port
       lookup_head_q <= '0;
     end else begin
       arrival_read_q <= arrival_read_q + 3'(from_queue);
-      arrival_count_q <= arrival_left + 4'(queued);
       if (queued) begin
+        arrival_count_q <= arrival_left + 4'd1;
         arrival_write_q <= arrival_write_q + 3'd1;
+      end else begin
+        arrival_count_q <= arrival_left;
       end
       if (arrival_left != 4'd0) begin
         lookup_head_q <= SLOTS'(1) << arrival_first;
       end else begin
-        lookup_head_q <= {SLOTS{queued}} & write_slot;
+        lookup_head_q <= {SLOTS{queued}} & next_slot_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queued) begin
-      arrival_queue_q[arrival_write_q] <= encode(write_slot);
+      arrival_queue_q[arrival_write_q] <= encode(next_slot_q);
     end
   end
 
@@ -272,23 +282,27 @@ module epc_rx_port
 
   assign check_index = encode(check_slot_q);
 
+  // A checked slot is written behind the last queued one before its checks are known, and
+  // counted only when it passes, so the late result reaches the count and flags alone.
   for (genvar s = 0; s < 4; s++) begin : gen_queue
     logic [2:0]       queue_q [SLOTS];
     logic [3:0]       count_q;
     logic [3:0]       left;
+    logic             checked;
     logic             push;
     logic [2:0]       first;
     logic [SLOTS-1:0] head_q;
     logic             first_valid;
     logic             second_valid;
 
+    assign checked = check_valid & (check_slice_q == 2'(s));
     assign push = pass & (check_slice_q == 2'(s));
     assign left = count_q - 4'(pop_q[s]);
     assign first = pop_q[s] ? queue_q[1] : queue_q[0];
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (push & (left == 4'(i))) begin
+        if (checked & (left == 4'(i))) begin
           queue_q[i] <= check_index;
         end else if (pop_q[s] & (i < SLOTS - 1)) begin
           queue_q[i] <= queue_q[(i + 1) % SLOTS];
@@ -303,13 +317,13 @@ module epc_rx_port
         first_valid <= 1'b0;
         second_valid <= 1'b0;
       end else begin
-        count_q <= left + 4'(push);
+        count_q <= push ? left + 4'd1 : left;
         first_valid <= (left != 4'd0) | push;
         second_valid <= (left > 4'd1) | ((left == 4'd1) & push);
         if (left != 4'd0) begin
           head_q <= SLOTS'(1) << first;
         end else begin
-          head_q <= {SLOTS{push}} & check_slot_q;
+          head_q <= check_slot_q;
         end
       end
     end
