@@ -25,7 +25,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - DR-03
      - A repeat hit stalled the in-order slice. Four shards in lockstep send one granule of a sample, giving four dependent adds of 3 to 5 cycles each, and the slice fell to 0.25 to 0.4 granule a cycle.
      - serious
-     - Adder result forwarded to the adder input, a four-entry side queue for waiting contributions, runs of up to eight flits of one table and sample kept on one port. Latency re-derived and the repeat-hit chain stated separately.
+     - Adder result forwarded to the adder input and a four-entry side queue for waiting contributions. The plan also kept runs of up to eight flits of one table and sample on one port; measured, the runs lowered the lockstep sum rate (29.1 against 18.5 cycles per embedding) and the random-target rate, so the crossbar grants afresh each cycle. Latency re-derived and the repeat-hit chain stated separately.
      - sum_lockstep, latency, protocol models
    * - DR-04
      - A core reset alone assumed the fabric was reset at the same moment. With five credits unspent, the block discards three buffered flits and grants eight more, 13 credits against nine slots. A fabric counter released late misses the first credit.

@@ -403,7 +403,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Flits of two ports for one slice in one cycle
-     - Both are forwarded. The order between them is free. A grant stays with one port for up to eight consecutive flits of one table and sample.
+     - Both are forwarded, one per cycle. The order between them is free.
    * - Descriptor write and a flit's lookup in one cycle
      - The write goes first and the lookup waits one cycle in the buffer. Whether a flit of table T uses the old or the new descriptor of T is free, because software changes a descriptor only while its table has no sample in flight.
    * - Two contributions to one position

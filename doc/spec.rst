@@ -278,7 +278,7 @@ A receive port takes one flit a cycle, a slice absorbs one granule a cycle and a
 
 Concatenate mode. A 128-column embedding is eight granules. The four slices absorb four granules a cycle and complete one embedding every 8 / 4 = 2.0 cycles. Each embedding leaves as four flits, and the two egress ports send two flits a cycle, which is again one embedding every 2.0 cycles. Each slice emits half a flit a cycle and each egress port serves two slices, which fills the egress ports exactly. This needs the four ports' flits spread evenly over the slices, which the workload run provides by offsetting the shards' sample streams, as shards produce them. The workload run measures the figure (see runs/).
 
-Sum mode. With a run of up to eight flits kept on one port, the contributions of one shard to one sample reach the slice back to back, and contributions from different shards to one position arrive G cycles apart for an embedding of G granules. For G of three or more they never wait for the adder. For narrower embeddings in lockstep the side queue lets other rows issue while a row waits. The sum_lockstep run measures the rate (see runs/).
+Sum mode. The crossbar grants each slice to one port a cycle without holding a grant for a run. Holding a slice for a port's run of up to eight flits of one table and sample, as first planned, made the lockstep sum rate and the random-target rate worse in every case measured, so the grants are taken afresh each cycle. Repeat hits on one row that reach the slice back to back wait in the side queue while other rows issue. The sum_lockstep run measures the rate (see runs/).
 
 Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its six-cycle loop. At x granules a cycle a port has 8 - 6x flits on offer, about three at x = 0.85. With three flits of random target a port requests a given slice with probability 1 - (3/4)^3 = 0.58. Counted over the request patterns, a maximal match of four such ports averages 3.5 grants a cycle. A cycle-by-cycle count of the RTL's single wavefront, which misses the larger match when a request on its first diagonal is absent, gives about 3.3. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
 
