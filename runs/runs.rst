@@ -99,3 +99,39 @@ routed timing was read on global-route estimates; from then on on extracted wire
      - 0
      - 12,852 um2 final (65%)
      - slice_extracted_timing.rst
+
+The top's runs up to placement are recorded in top_floorplan_place.rst, which also gives
+the trials that set its pins and density. Slack is at the slow corner on ideal clocks,
+with the slice's placed timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Placed WNS / TNS
+     - Global-route overflow
+     - Cell and macro area (utilization)
+     - Record
+   * - top-7
+     - b75177c
+     - placement
+     - -262.6 / -1,484,836 (scan pins at 430 ps)
+     - 35,274 tracks, at most 339%
+     - 104,188 um2 placed (75%)
+     - top_floorplan_place.rst
+   * - top-9
+     - b75177c
+     - placement
+     - -146.0 / -7,942 (``scan_en`` held at 0)
+     - 2,168 tracks, at most 166%
+     - 103,412 um2 placed (74%)
+     - top_floorplan_place.rst
+   * - top-12
+     - 7074303
+     - placement
+     - -139.7 / -14,028
+     - 6,347 tracks, at most 198%
+     - 103,133 um2 placed (74%)
+     - top_floorplan_place.rst
