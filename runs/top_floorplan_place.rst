@@ -88,27 +88,16 @@ functional budget could not be met through the slices' 450 ps and hid every othe
      - -41.7 / -68
 
 The regions of top-2 were inclusive, but the legalizer keeps cells of no group out of
-them, so the buffers that repair put on the ports' own nets were pushed out of the band:
-
-.. code-block:: text
-
-   total displacement    1078190.9 u
-   max displacement          314.0 u
-   delta HPWL                   43 %
-
-The regions were dropped. Without them the placer spreads each port's slots toward the
+them, so the buffers that repair put on the ports' own nets were pushed out of the band.
+Legalization moved cells by 11.4 um on average and up to 314 um, and grew the wire length
+by 43%. The regions were dropped. Without them the placer spreads each port's slots toward the
 crossbar, and the pins of top-5 and top-6 bring the ports and the spine close enough.
 
 On the RTL at b75177c the settings of top-6 gave -131.9 ps with the SRAMs flush with the
 core's north edge (top-8). Global routing of the same floorplan (top-7) overflowed where
 the receive buses turn from the band into the spine across the SRAM columns, over which
-only M6 runs east and west:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to
-   339% near (150.5, 310.1) um.
-   [INFO GRT-9038] Overflow: 35274 tracks on 26694 gcell edges
+only M6 runs east and west: 35,274 tracks over on 26,694 gcell edges, 10% of the die above
+its capacity and 339% at the worst, at (150.5, 310.1) um beside the west column.
 
 With the SRAM columns hung below the north band (top-9) the band runs whole across the
 spine, and the overflow fell to 2,168 tracks at -146.0 ps. The remaining overflow of top-12
