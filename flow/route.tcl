@@ -30,6 +30,10 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers are the weakest cells and the last ones placed; on extracted wires two of
+# them drove 334 ps edges against the 320 ps limit, so slew is repaired after them.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
