@@ -1,7 +1,7 @@
 Lakelet-EPC design review
 =========================
 
-The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -132,5 +132,10 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - moderate
      - The crossing's data registers are exempt from the gate rule. They are plain flops with a hold multiplexer and load only out of reset.
      - core_reset (reset at each point of a counter read)
+   * - DR-25
+     - The descriptor SRAMs stood in the spine beside the north slices. Over an SRAM only M6 runs east and west, so each north slice's 1,135 pins had to cross an SRAM column on M6. Global routing of the placed top overflowed by 6,347 tracks, 9.4% of the die over capacity and 198% at the worst, 4,576 of the tracks over the SRAM columns.
+     - serious
+     - The SRAMs stand in a row along the north edge, each under its own port's pins with its pins facing the band, where the lookup follows the input register. The spine beside the north slices holds no macro.
+     - Global route and detailed routing of the top (see runs/)
 
 One further point was examined and is not a fault. Clock insertion delay seemed to consume the 430 ps and 350 ps port budgets. Port budgets are counted from the mean clock arrival at the port registers, so only the spread of those registers' arrivals counts, and the clock tree keeps them within 30 ps of their mean at every corner.

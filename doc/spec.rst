@@ -446,7 +446,7 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - Edge
      - Pins
    * - North
-     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their buffers
+     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their descriptor SRAMs and buffers
    * - South
      - Egress ports centred on the spine, ``tx0`` west and ``tx1`` east of the centre line, under the merger
    * - East
@@ -454,11 +454,13 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - West
      - Clocks, resets and scan
 
-The four descriptor SRAMs (16.72 x 84 um each) stand at the spine's north end in two columns of two, their pins facing the spine's centre line, where the lookup logic sits. Their obstructions stop at M4, and the spine's buses pass over them on M5 to M7. Below them are the crossbar, the crossbar outputs to the slices and the slice outputs to the merger.
+The four descriptor SRAMs (16.72 x 84 um each) stand in a row along the north edge, each under its own port's pins, turned so that they are 84 um wide and their pins face south into the band. A flit's descriptor is read as the flit enters, addressed by the table field of the input register, so the SRAM, the input register and the checks sit together under the pins. The west pair is flipped so that each SRAM's address and enable pins lie at its end nearer its port's control pins. The receive pins' wires cross the SRAMs on M5 and M7. Below the north band the spine holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the slice outputs to the merger, and no macro.
+
+An earlier floorplan placed the SRAMs in the spine beside the north slices, in two columns of two with their pins toward the spine's centre line. Over an SRAM only M6 runs east and west, so every pin of a north slice had to cross a column on M6, and global routing overflowed by 6,347 tracks, 4,576 of them over the columns. With the SRAMs in the north band the slices' pins turn on M2, M4 and M6 beside them.
 
 Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the bands and the channel.
 
-Spine width. About 2,200 bus wires run along the spine beside the north slices: over the SRAMs the four receive buses on their way to the crossbar (4 x 566 wires with requests and grants), and below the crossbar the two crossbar outputs to the south slices and the two north slices' outputs to the merger (2 x 556 + 2 x 546). The vertical layers have these pitches in the kit's technology LEF:
+Spine width. Beside the north slices the spine carries the four receive buses on their way to the crossbar (4 x 574 wires with requests and grants) and the north slices' outputs to the merger (2 x 546 wires). The vertical layers have these pitches in the kit's technology LEF:
 
 .. list-table::
    :header-rows: 1
@@ -476,13 +478,15 @@ Spine width. About 2,200 bus wires run along the spine beside the north slices: 
      - 64 nm
      - 15.6
 
-Over the SRAMs only M5 and M7 are free, 36.5 tracks per um. With 80% of those tracks used, the spine needs 2,200 / (0.8 x 36.5) = 75 um, and it is taken as 76 um. Beside the north slices below the SRAMs, M3 adds capacity, but its lower tracks are shared with the cells' pin access. The SRAM stretch therefore binds. The two SRAM columns take 33.4 um of the width, which leaves about 42 um between them for the lookup logic.
+M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about half its tracks, because its lower tracks are shared with the cells' pin access. The spine's 76 um therefore hold about 3,700 vertical tracks for about 3,400 wires at the busiest height, and a north slice's 1,135 pins leave its edge onto 156 x (20.8 + 15.6) = 5,680 tracks of M4 and M6.
 
-North band. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers and checks about 8,000 um2 of cells (estimate). The band must also turn two receive buses (about 1,110 wires) toward the spine on each side on M4 and M6 (20.8 + 15.6 tracks per um), about 30 um of horizontal tracks. Over the 312 um of the band outside the spine, 55 um gives the cells a density of about 47% and leaves the buses about 55% of the horizontal tracks. The band is taken as 55 um.
+North band. The SRAM row takes 4 x 84 um and three gaps of 2.16 um, 342.5 um of the core's 345 um, and is 16.72 um tall with a halo of 2.16 um. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers and checks about 8,000 um2 of cells, with the input registers about 9,000 um2 (estimate). The 40 um under the SRAMs hold 13,800 um2, and the buffers nearest the crossbar spread into the spine below. The 545 input pins of a port, in its 45 um of the edge, use a third of the 1,640 tracks of M5 and M7 over the SRAMs there. The band is 16.72 + 2.16 + 40 = 59 um.
 
 South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there.
 
-Outline. The top is 156 + 76 + 156 = 388 um wide and 55 + 139 + 10 + 139 + 25 = 368 um tall, about 390 x 370 um. The plan's first estimate of 370 x 380 um assumed square slices of 145 um. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
+Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm), so each slice stands on a row boundary that is also an M4 track of the top, every 2.16 um, the least common multiple of the row height and the M4 pitch. The south band becomes 25.92 um and the channel between the north and south slices 8.10 um, the largest such channel within 10 um. The channel carries the 95 clock, reset and scan wires from the west edge to the spine on 294 tracks of M4 and M6.
+
+Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 76.03 + 134.51 = 345.05 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 59.13 = 405.27 um tall, and with its margins of 2.16 um the die is 349.38 x 409.59 um. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
 
 Layers and power grid
 ---------------------

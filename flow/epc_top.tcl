@@ -17,30 +17,32 @@ set core_margin 2.16
 # north and south edges. The slice outline comes from its LEF; the rest is sized here.
 #
 # Spine. Beside the north slices the spine carries the four receive buses down to the
-# crossbar (4 x 574 wires: flit, metadata, requests and grants), and over the descriptor
-# SRAMs only M5 and M7 are free. Across 76 um these give 76 x (20.8 + 15.6) = 2,766
-# vertical tracks, the M7 straps take 134 of them, and half of M3 over the 34 um of
-# lookup logic between the SRAM columns adds 470: 2,300 wires use 74% of 3,100 tracks.
-# Below the crossbar the crossbar outputs to the south slices and the north slices'
-# outputs to the merger are fewer (2 x 556 + 2 x 546).
+# crossbar (4 x 574 wires: flit, metadata, requests and grants) and the north slices'
+# outputs to the merger (2 x 546). No macro stands there, so M3, M5 and M7 are all
+# free: across 76 um, M5 and M7 give 76 x (20.8 + 15.6) = 2,766 vertical tracks less
+# 134 for the M7 straps, and half of M3 adds 1,056, about 3,700 in all. Each north
+# slice's 1,135 pins leave its spine-facing edge on M4 and turn on M2, M4 or M6 with
+# 156 x (20.8 + 15.6) = 5,680 horizontal tracks beside it.
 #
-# North band. The four receive ports hold the credit buffers, about 19,700 flops, and
-# the band turns two receive buses toward the spine on each side. The band outside the
-# spine is as wide as the two slices (269 um). At 55 um the ports' 8,500 um2 of cells
-# with scan flops fill it to about 57%, and the two buses (1,150 wires) take 57% of the
-# 2,000 horizontal tracks of M4 and M6 across its height.
+# North band. The descriptor SRAMs stand in a row under the north edge (below), and the
+# receive ports' input registers, lookup and credit buffers fill the 40 um under them,
+# about 9,000 um2 of cells over 13,800 um2, with the rest of the buffers in the spine
+# below. The receive pins' wires cross the SRAMs on M5 and M7: the 545 pins of a port in
+# 45 um take a third of the 1,640 tracks there.
 #
 # South band. The merger's egress stages sit above the egress pins, about 1,100 um2 of
 # cells with scan flops. 25 um across the spine and 40 um on either side holds them at
 # under 30% and leaves the egress buses room to fan in to their 80 um of pins.
 #
 # Channel. The clock, reset and scan pins enter here from the west edge and run to the
-# spine, where the slices' control pins are. 9.72 um gives the 95 wires 354 horizontal
-# tracks of M4 and M6, and leaves 20 rows between the 2.16 um halos of the slices.
-set north_band 55.0
+# spine, where the slices' control pins are. The channel is at most 10 um, and the
+# slices' grid (below) makes it 8.1 um: 95 wires on 294 horizontal tracks of M4 and M6.
+set north_band 59.0
 set south_band 25.0
 set spine_width 76.0
-set channel 9.72
+set channel 10.0
+set slice_pin_pitch 0.048
+set slice_pin in_valid
 set slice_halo 2.16
 
 # slices by instance name; the east pair is mirrored so that every slice's pins face the spine
@@ -52,23 +54,29 @@ set slice_places {
     3 {column east row south orient MY}
 }
 
-# Descriptor SRAMs at the spine's north end, two columns of two below the north band,
-# the outer ports' copies on top. Their pins (left edge, M4) face the lookup logic on
-# the spine's centre line. Over an SRAM only M6 runs east and west, so the band stays
-# whole across the spine for the receive buses to turn in. Between a column and the
-# slice beside it a strip of 4.32 um stays free of cells, where the slices' M4 pins turn
-# up to M6 to cross the SRAMs.
+# Descriptor SRAMs. A flit's descriptor is read as the flit enters, addressed by the
+# table field of the input register, so each SRAM lies under its own port's pins, in a
+# row along the north edge, turned so that its pins face south into the band where the
+# input register and the checks sit. Standing in the spine instead, two columns of
+# SRAMs left only M6 over them for the north slices' pins to cross, which overflowed by
+# 4,576 tracks. The four SRAMs with gaps of 2.16 um take 342.5 of the core's 345 um.
+# The west pair is flipped so that every SRAM's address and enable pins are at its end
+# nearer its port's control pins.
 set descriptor_master fakeram_256x128
 set descriptor_name {u_rx(\d)\.u_desc}
-set descriptor_places {
-    0 {column west stack 0 orient MY}
-    1 {column west stack 1 orient MY}
-    3 {column east stack 0 orient R0}
-    2 {column east stack 1 orient R0}
+set descriptor_row {
+    0 MXR90
+    1 MXR90
+    2 R90
+    3 R90
 }
-set descriptor_strip 4.32
-set descriptor_gap 1.08
+set descriptor_gap 2.16
+set descriptor_pin addr_in[0]
 set macro_halo 2.16
+
+# The SRAMs' M4 supply pins run north and south once turned, along the M7 straps, so M6
+# straps over them join the two.
+set descriptor_grid {layer M6 width 0.288 pitch 5.4 offset 1.0}
 
 # taps: ASAP7 needs a tap within 30 um of every cell on both wells
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -132,3 +140,4 @@ set scan_band 5.4
 # ports' arrival logic after the input pins.
 set place_density 0.80
 set port_buffer BUFx2_ASAP7_75t_R
+

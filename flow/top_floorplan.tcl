@@ -32,14 +32,24 @@ proc sites {length} {
 proc rows {length} {
     return [expr {int(ceil($length / $::row_height - 1e-6))}]
 }
+proc lcm {a b} {
+    set x $a
+    set y $b
+    while {$y} {
+        lassign [list $y [expr {$x % $y}]] x y
+    }
+    return [expr {$a / $x * $b}]
+}
 
 # outline
 # From the south: band, south slices, channel, north slices, band. From the west: west
-# slices, spine, east slices. Every size is a whole number of sites or rows, so the
-# slices stand on the placement grid.
+# slices, spine, east slices. Every size is a whole number of sites or rows. The slices'
+# pins lie on their own M4 tracks, so each slice stands on a row boundary that is also a
+# track of the top's M4: every 2.16 um (the least common multiple of the two pitches).
+set slice_step [expr {[lcm [expr {round($row_height * 1000)}] [expr {round($slice_pin_pitch * 1000)}]] / 1000.0}]
 set spine [expr {[sites $spine_width] * $site_width}]
-set south [expr {[rows $south_band] * $row_height}]
-set gap [expr {[rows $channel] * $row_height}]
+set south [expr {ceil(($core_margin + $south_band) / $slice_step - 1e-6) * $slice_step - $core_margin}]
+set gap [expr {floor(($slice_height + $channel) / $slice_step + 1e-6) * $slice_step - $slice_height}]
 set north [expr {[rows $north_band] * $row_height}]
 set core_width [expr {2 * $slice_width + $spine}]
 set core_height [expr {$south + 2 * $slice_height + $gap + $north}]
@@ -62,6 +72,26 @@ set north_bottom [expr {$channel_top + $slice_height}]
 set core_top [expr {$core_margin + $core_height}]
 set core_east [expr {$core_margin + $core_width}]
 
+# A pin of a block stops the router unless it lies on a track of its layer, so a block
+# moves by less than a pitch until a chosen pin does.
+proc track_pitch {layer axis} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [expr {$axis eq "y" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+    return [expr {$step / double($::dbu)}]
+}
+proc track_shift {inst pin layer axis} {
+    set box [[$inst findITerm $pin] getBBox]
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$axis eq "y"} {
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    return [expr {(($origin - $centre) % $step) / double($::dbu)}]
+}
+
 # slices
 set placed {}
 foreach inst [$block getInsts] {
@@ -73,6 +103,9 @@ foreach inst [$block getInsts] {
     set y [expr {[dict get $place row] eq "south" ? $south_top : $channel_top}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $place orient] -exact
     $inst setPlacementStatus FIRM
+    if {[track_shift $inst $slice_pin M4 y] != 0} {
+        error "floorplan: pins of [$inst getName] off the M4 tracks"
+    }
     create_blockage -region [list [expr {max($x - $slice_halo, 0)}] [expr {$y - $slice_halo}] \
         [expr {min($x + $slice_width + $slice_halo, $die_width)}] [expr {$y + $slice_height + $slice_halo}]]
     lappend placed $index
@@ -87,7 +120,15 @@ foreach {west east} [list $core_margin $spine_west $spine_east $core_east] {
     create_blockage -soft -region [list $west $channel_bottom $east $channel_top]
 }
 
-# descriptor SRAMs, hanging from the north band
+# descriptor SRAMs in a row under the north edge, turned, so each is as wide as it was tall
+set descriptor_span [expr {[dict size $descriptor_row] * $descriptor_height + ([dict size $descriptor_row] - 1) * $descriptor_gap}]
+set x [expr {$core_margin + [sites [expr {($core_width - $descriptor_span) / 2}]] * $site_width}]
+set descriptor_bottom [expr {$core_margin + floor(($core_top - $descriptor_width - $core_margin) / $row_height) * $row_height}]
+set descriptor_x {}
+dict for {port orient} $descriptor_row {
+    dict set descriptor_x $port $x
+    set x [expr {$x + [sites [expr {$descriptor_height + $descriptor_gap}]] * $site_width}]
+}
 set placed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $descriptor_master} {
@@ -96,20 +137,22 @@ foreach inst [$block getInsts] {
     if {![regexp $descriptor_name [$inst getName] -> port]} {
         error "floorplan: [$inst getName] does not tell its receive port"
     }
-    set place [dict get $descriptor_places $port]
-    if {[dict get $place column] eq "west"} {
-        set x [expr {$spine_west + $descriptor_strip}]
-    } else {
-        set x [expr {$core_margin + floor(($spine_east - $descriptor_strip - $descriptor_width - $core_margin) / $site_width) * $site_width}]
+    set x [dict get $descriptor_x $port]
+    place_macro -macro_name [$inst getName] -location [list $x $descriptor_bottom] \
+        -orientation [dict get $descriptor_row $port] -exact
+    set dx [track_shift $inst $descriptor_pin M5 x]
+    set dy [track_shift $inst $descriptor_pin M4 y]
+    if {$descriptor_bottom + $dy + $descriptor_width > $core_top} {
+        set dy [expr {$dy - [track_pitch M4 y]}]
     }
-    set top [expr {$north_bottom - [dict get $place stack] * ($descriptor_height + $descriptor_gap)}]
-    set y [expr {$core_margin + floor(($top - $descriptor_height - $core_margin) / $row_height) * $row_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $place orient] -exact
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [expr {$x + $dx}] [expr {$descriptor_bottom + $dy}]] \
+        -orientation [dict get $descriptor_row $port] -exact
     $inst setPlacementStatus FIRM
     lappend placed $port
 }
-if {[lsort $placed] ne [lsort [dict keys $descriptor_places]]} {
-    error "floorplan: placed descriptor SRAMs of ports [lsort $placed], expected [lsort [dict keys $descriptor_places]]"
+if {[lsort $placed] ne [lsort [dict keys $descriptor_row]]} {
+    error "floorplan: placed descriptor SRAMs of ports [lsort $placed], expected [lsort [dict keys $descriptor_row]]"
 }
 
 # taps and end caps; rows are cut around the macros with the halo as keep-out
@@ -147,7 +190,7 @@ foreach group $egress_groups {
         -region bottom:[format %.3f $west]-[format %.3f [expr {$west + $egress_span}]]
     set west [expr {$west + $egress_span}]
 }
-set_io_pin_constraint -pin_names [port_names $ring_pins] -region right:[format %.3f $north_bottom]-[format %.3f $core_top]
+set_io_pin_constraint -pin_names [port_names $ring_pins] -region right:[format %.3f $north_bottom]-[format %.3f [expr {$descriptor_bottom - $macro_halo}]]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.3f $channel_bottom]-[format %.3f $channel_top]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
@@ -195,9 +238,14 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch [dict get $pdn_cut_pitch V7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch V8]
 define_pdn_grid -name slices -macro -cells [$slice_master getName] -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
-define_pdn_grid -name descriptors -macro -cells $descriptor_master -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid descriptors -layers {M4 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
+# The SRAMs' grid has no halo: the row spans the core, and a halo cut the top grid's M7
+# straps short of the band's last rows (PDN-0179).
+define_pdn_grid -name descriptors -macro -cells $descriptor_master -voltage_domains CORE
+add_pdn_stripe -grid descriptors -layer [dict get $descriptor_grid layer] -width [dict get $descriptor_grid width] \
+    -pitch [dict get $descriptor_grid pitch] -offset [dict get $descriptor_grid offset] \
+    -spacing [expr {[dict get $descriptor_grid pitch] / 2 - [dict get $descriptor_grid width]}]
+add_pdn_connect -grid descriptors -layers {M4 M6}
+add_pdn_connect -grid descriptors -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
 pdngen
 
 # every bump lies on an M9 strap of its own net
