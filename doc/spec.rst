@@ -37,7 +37,7 @@ The sizing parameter is ``LANES`` in the package ``epc_pkg``. Only ``LANES`` = 1
 Data flow
 ---------
 
-A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
+A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits, while its valid bit and the header fields of its lookup enter a small input register. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
 
 In the slice, the flit passes the slice input register and its FIFO, and the context matcher finds or allocates the context of its table and sample. The matcher decides whether the flit is written, added or dropped, and issues an operation to the accumulate datapath. The datapath reads the staging row when it adds, passes the operands through 16 FP32 adders and writes the row back. When a context has received its expected contributions and every write-back of that context is done, the matcher releases it to the readout. The readout reads the embedding from the two staging banks, rounds each column to BF16, packs 32 columns a flit and frees the context after its last read.
 
@@ -116,10 +116,10 @@ The table gives the uncontended path of the last contribution of an embedding, a
      - Stage
      - Register
    * - 0
-     - Flit sampled on the receive pins into a free buffer slot chosen a cycle ahead
-     - Buffer slot (``epc_rx_port``)
+     - Flit sampled on the receive pins, header and data into a free buffer slot
+     - Input register, buffer slot (``epc_rx_port``)
    * - 1
-     - Descriptor read, header registered beside the address with the shard decoded
+     - Descriptor read, lookup fields registered beside the address with the shard decoded
      - Descriptor SRAM address, check register
    * - 2
      - Checks, position, expected and granule count stored with the slot, slot queued for its slice
@@ -178,9 +178,9 @@ Take sum mode with four shards in lockstep, each sending granule 0 of one sample
 Receive port
 ~~~~~~~~~~~~
 
-Each receive port holds eight slots and has no separate input register. The port chooses a free slot one cycle ahead, and a flit is written into it straight from the pins at the edge that samples it. Slot entries sit behind clock gates and have no hold multiplexers. Lookups follow arrival order through a queue of slot numbers, which acts as the lookup pointer. A descriptor write from the ring takes the SRAM's single port for one cycle, and the lookup then waits in its slot together with any flits behind it. A flit is never offered to the crossbar before its own lookup, and no flit can be overwritten while a lookup is held.
+Each receive port holds eight slots behind a small input register. The input register samples the valid bit and the header fields of the lookup (table, the slice bits of the sample, shard and granule) at every edge, so that each receive pin reaches only flop inputs and the long wires to the descriptor SRAM start from a flop. Header and data go straight from the pins into a slot. Every edge writes the pins into a free slot, chosen from the port's flops in the cycle before, whether or not a flit is present, and the registered valid bit tells in the next cycle whether that slot now holds a flit. Until then the slot is kept out of the next choice. An idle port therefore clocks one slot every cycle. Slot entries sit behind clock gates and have no hold multiplexers. A flit that finds no lookup waiting is looked up from the input register in the cycle after it is sampled. Lookups follow arrival order through a queue of slot numbers, which acts as the lookup pointer. A descriptor write from the ring takes the SRAM's single port for one cycle, and the lookup then waits in its slot together with any flits behind it. A flit is never offered to the crossbar before its own lookup, and no flit can be overwritten while a lookup is held.
 
-The flit's header is registered beside the SRAM address with the shard already decoded, so only a short path follows the macro's read data. The checks of Lakelet-EPC interface, Descriptor checks, take the cycle after the read. A failing flit frees its slot and returns its credit, and the port counts it. A passing flit stores its position, mode, expected count and granule count with its slot, and joins a queue of checked slots for its slice, oldest first, with a flag that tells whether it continues the run of the flit before it. For each slice the port offers the crossbar two registered flags, one for the oldest checked slot and one for the next. The port applies a grant one cycle after the match, and the crossbar reads the second flag when it granted the same port and slice at the last edge, so one port can be granted one slice in consecutive cycles.
+The lookup fields are registered beside the SRAM address with the shard already decoded, so only a short path follows the macro's read data. The checks of Lakelet-EPC interface, Descriptor checks, take the cycle after the read. A failing flit frees its slot and returns its credit, and the port counts it. A passing flit stores its position, mode, expected count and granule count with its slot, and joins a queue of checked slots for its slice, oldest first, with a flag that tells whether it continues the run of the flit before it. For each slice the port offers the crossbar two registered flags, one for the oldest checked slot and one for the next. The port applies a grant one cycle after the match, and the crossbar reads the second flag when it granted the same port and slice at the last edge, so one port can be granted one slice in consecutive cycles.
 
 The credit flop returns one credit a cycle, counted when the port applies a grant or drops a flit. Credits queue in a small counter, and the eight initial credits wait there until the core is ready after a reset. The port accepts flits from the cycle after the core is ready. A flit that arrives with every slot occupied is dropped and counted.
 
@@ -274,15 +274,15 @@ The merger has a two-entry input stage for each slice and a two-entry output sta
 Throughput
 ----------
 
-A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3) through the credit flop, a sender that answers in the next cycle, the slot write, the lookup and the checks to the next possible grant, six cycles, which eight credits cover. The crossbar's loop to a slice is six cycles against six credits.
+A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3), which sets the credit flop at the same edge, through a sender that answers in the next cycle, the input register, the lookup and the checks to the next possible grant, five cycles, which eight credits cover. The crossbar's loop to a slice is six cycles against six credits.
 
 Concatenate mode. A 128-column embedding is eight granules. The four slices absorb four granules a cycle and complete one embedding every 8 / 4 = 2.0 cycles. Each embedding leaves as four flits, and the two egress ports send two flits a cycle, which is again one embedding every 2.0 cycles. Each slice emits half a flit a cycle and each egress port serves two slices, which fills the egress ports exactly. This needs the four ports' flits spread evenly over the slices, which the workload run provides by offsetting the shards' sample streams, as shards produce them. The workload run measures the figure (see runs/).
 
 Sum mode. The crossbar grants each slice to one port a cycle without holding a grant for a run. Holding a slice for a port's run of up to eight flits of one table and sample, as first planned, made the lockstep sum rate and the random-target rate worse in every case measured, so the grants are taken afresh each cycle. Repeat hits on one row that reach the slice back to back wait in the side queue while other rows issue. The sum_lockstep run measures the rate (see runs/).
 
-Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its six-cycle loop. At x granules a cycle a port has 8 - 6x flits on offer, about three at x = 0.85. With three flits of random target a port requests a given slice with probability 1 - (3/4)^3 = 0.58. Counted over the request patterns, a maximal match of four such ports averages 3.5 grants a cycle. A cycle-by-cycle count of the RTL's single wavefront, which misses the larger match when a request on its first diagonal is absent, gives about 3.3. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
+Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its five-cycle loop. At x granules a cycle a port has 8 - 5x flits on offer, about 3.4 at x = 0.91. With that many flits of random target a port requests a given slice with probability 1 - (3/4)^3.4 = 0.62. The allocator takes a perfect match whenever the requests hold one and a wavefront match otherwise. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
 
-The plan's figure of about 3.7, which Lakelet-EPC interface, Rates and latency, states, assumed about four flits on offer (a four-cycle loop) and a match of the largest size. The RTL's loop is longer by the registered request and the registered grant, and its wavefront does not search for the largest match. The random_targets run measures the rate (see runs/).
+Lakelet-EPC interface, Rates and latency, states about 3.7 granules a cycle. Each cycle added to the loop takes one flit off the offer of every port at full rate, which costs about 0.06 granules a cycle. The random_targets run measures the rate.
 
 Clocks, resets and modes
 ------------------------

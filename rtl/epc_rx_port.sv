@@ -35,7 +35,7 @@ module epc_rx_port
     return index;
   endfunction
 
-  // slot contents, written straight from the pins
+  // slot contents, header and data straight from the pins
   logic [30:0]  entry_header [SLOTS];
   logic [511:0] entry_data [SLOTS];
   logic [2:0]   entry_position [SLOTS];
@@ -45,41 +45,60 @@ module epc_rx_port
   logic [SLOTS-1:0] occupied_q;
   logic [SLOTS-1:0] send_next;
 
-  // arrival into a free slot chosen one cycle ahead
+  // header fields that the lookup and checks use
+  typedef struct packed {
+    logic [2:0] granule;
+    logic [3:0] shard;
+    logic [1:0] slice;
+    logic [7:0] table_id;
+  } lookup_t;
+
+  function automatic lookup_t lookup_fields(input logic [30:0] header);
+    return {header[30:24], header[9:0]};
+  endfunction
+
+  // Input register. The valid flop has no reset, since an arrival also needs the accept
+  // flop beside it, which has.
+  logic    in_valid_q;
+  logic    in_accept_q;
+  lookup_t in_lookup_q;
+
+  always_ff @(posedge clk) begin
+    in_valid_q <= rx_valid;
+    in_lookup_q <= lookup_fields(rx_header[30:0]);
+  end
+
+  // The pins reach flop inputs only. Every edge writes the pins into a free slot whether or
+  // not a flit is present, and the registered valid bit tells a cycle later whether the slot
+  // now holds one. Until then the slot is kept out of the next choice.
   logic             accept_q;
-  logic [SLOTS-1:0] next_slot_q;
+  logic [SLOTS-1:0] in_slot_q;
   logic [SLOTS-1:0] write_slot;
   logic [SLOTS-1:0] free_slots;
+  logic [SLOTS-1:0] arrived_slot;
   logic             arrival;
   logic             overrun;
 
-  assign arrival = rx_valid & accept_q;
-  assign write_slot = {SLOTS{arrival}} & next_slot_q;
-  assign overrun = arrival & ~|next_slot_q;
-
-  // The slot whose flit leaves now is free from the next edge on. The next choice is made
-  // both with and without the slot taken now, since the late valid pin decides between them.
-  logic [SLOTS-1:0] other_slots;
-  logic [SLOTS-1:0] first_free;
-  logic [SLOTS-1:0] other_free;
-
-  assign free_slots = ~occupied_q | send_next;
-  assign other_slots = free_slots & ~next_slot_q;
-  assign first_free = free_slots & (~free_slots + 1'b1);
-  assign other_free = other_slots & (~other_slots + 1'b1);
+  assign arrival = in_valid_q & in_accept_q;
+  assign arrived_slot = {SLOTS{arrival}} & in_slot_q;
+  assign overrun = arrival & ~|in_slot_q;
+  assign free_slots = ~occupied_q & ~arrived_slot;
+  assign write_slot = {SLOTS{accept_q}} & free_slots & (~free_slots + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       accept_q <= 1'b0;
-      next_slot_q <= '0;
+      in_accept_q <= 1'b0;
+      in_slot_q <= '0;
     end else begin
       accept_q <= core_ready;
-      next_slot_q <= arrival ? other_free : first_free;
+      in_accept_q <= accept_q;
+      in_slot_q <= write_slot;
     end
   end
 
   // Lookups go in arrival order. A flit that finds no lookup waiting is looked up from the
-  // pins as it is written, and the others wait in a queue of slot numbers.
+  // input register, and the others wait in a queue of slot numbers.
   logic [2:0]       arrival_queue_q [SLOTS];
   logic [2:0]       arrival_read_q;
   logic [2:0]       arrival_write_q;
@@ -87,27 +106,27 @@ module epc_rx_port
   logic [SLOTS-1:0] lookup_head_q;
   logic             waiting;
   logic             from_queue;
-  logic             from_pins;
+  logic             from_input;
   logic             queued;
   logic [SLOTS-1:0] lookup_slot;
-  logic [30:0]      lookup_header;
-  logic [30:0]      queue_header;
+  lookup_t          lookup;
+  lookup_t          queue_lookup;
 
   // a descriptor write takes the macro and the lookup waits in the buffer
   assign waiting = |lookup_head_q;
   assign from_queue = ~desc_we & waiting;
-  assign from_pins = ~desc_we & ~waiting;
-  assign queued = |write_slot & (desc_we | waiting);
-  assign lookup_slot = from_queue ? lookup_head_q : ({SLOTS{from_pins}} & write_slot);
+  assign from_input = ~desc_we & ~waiting;
+  assign queued = |arrived_slot & (desc_we | waiting);
+  assign lookup_slot = from_queue ? lookup_head_q : ({SLOTS{from_input}} & arrived_slot);
 
   always_comb begin
-    queue_header = '0;
+    queue_lookup = '0;
     for (int e = 0; e < SLOTS; e++) begin
-      queue_header = queue_header | ({31{lookup_head_q[e]}} & entry_header[e]);
+      queue_lookup = queue_lookup | ({$bits(lookup_t){lookup_head_q[e]}} & lookup_fields(entry_header[e]));
     end
   end
 
-  assign lookup_header = waiting ? queue_header : rx_header[30:0];
+  assign lookup = waiting ? queue_lookup : in_lookup_q;
 
   logic [3:0] arrival_left;
   logic [2:0] arrival_first;
@@ -132,14 +151,14 @@ module epc_rx_port
       if (arrival_left != 4'd0) begin
         lookup_head_q <= SLOTS'(1) << arrival_first;
       end else begin
-        lookup_head_q <= {SLOTS{queued}} & next_slot_q;
+        lookup_head_q <= {SLOTS{queued}} & in_slot_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queued) begin
-      arrival_queue_q[arrival_write_q] <= encode(next_slot_q);
+      arrival_queue_q[arrival_write_q] <= encode(in_slot_q);
     end
   end
 
@@ -149,15 +168,15 @@ module epc_rx_port
     .clk     (clk),
     .enable  (desc_we | waiting | arrival),
     .write   (desc_we),
-    .address (desc_we ? desc_row : lookup_header[7:0]),
+    .address (desc_we ? desc_row : lookup.table_id),
     .wdata   (desc_wdata),
     .rdata   (desc_rdata)
   );
 
   // descriptor checks
 
-  // The header is registered beside the macro address, with the shard decoded, so that only
-  // a short path follows the macro's late read data.
+  // The lookup fields are registered beside the macro address, with the shard decoded, so
+  // that only a short path follows the macro's late read data.
   logic [SLOTS-1:0] check_slot_q;
   logic [15:0]      check_shard_q;
   logic [2:0]       check_granule_q;
@@ -173,9 +192,9 @@ module epc_rx_port
   end
 
   always_ff @(posedge clk) begin
-    check_shard_q <= 16'd1 << lookup_header[27:24];
-    check_granule_q <= lookup_header[30:28];
-    check_slice_q <= lookup_header[9:8];
+    check_shard_q <= 16'd1 << lookup.shard;
+    check_granule_q <= lookup.granule;
+    check_slice_q <= lookup.slice;
   end
 
   assign check_valid = |check_slot_q;
@@ -356,7 +375,7 @@ module epc_rx_port
       grant_q <= grant;
       pop_q <= grant;
       send_q <= send_next;
-      occupied_q <= (occupied_q & ~send_next & ~({SLOTS{fail}} & check_slot_q)) | write_slot;
+      occupied_q <= (occupied_q & ~send_next & ~({SLOTS{fail}} & check_slot_q)) | arrived_slot;
     end
   end
 
@@ -442,7 +461,7 @@ module epc_rx_port
       if (rst !== 1'b0) begin
         armed = armed | (rst === 1'b1);
       end else if (armed) begin
-        a_no_overwrite: assert ((write_slot & occupied_q) == '0)
+        a_no_overwrite: assert (((write_slot | arrived_slot) & occupied_q) == '0)
           else $error("receive buffer slot overwritten");
         a_grant_has_flit: assert ((grant & ~first_valid_q) == '0)
           else $error("grant for a slice without a waiting flit");
