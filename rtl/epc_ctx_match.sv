@@ -390,34 +390,56 @@ module epc_ctx_match
 
   // checks
 
-  // Checks start after the first reset, since the reset pipeline is unknown before it.
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
+`ifndef SYNTHESIS
+  // The checks start at the first edge in reset, since the reset pipeline holds any value
+  // before it. Their state is local to the process, so a random start state leaves it alone.
+  initial begin : check
+    automatic bit          armed = 1'b0;
+    automatic bit          held = 1'b0;
+    automatic logic [41:0] held_done;
+    forever begin
+      @(posedge clk);
+      if (rst !== 1'b0) begin
+        armed = armed | (rst === 1'b1);
+        held = 1'b0;
+      end else if (armed) begin
+        a_one_hit: assert ($onehot0(match_hit))
+          else $error("more than one context matches");
+        if (match_valid) begin
+          a_hit_live: assert ((match_hit & ~matchable) == '0)
+            else $error("match on a context that cannot match");
+        end
+        if (free_valid) begin
+          a_free_drained: assert (ctx_valid[free_ctx] && ctx_released[free_ctx] && ctx_outstanding[free_ctx] == 5'd0)
+            else $error("context %0d freed with contributions outstanding or before release", free_ctx);
+        end
+        if (held) begin
+          a_done_held: assert (done_valid && {done_ctx, done_aged, done_table_id, done_sample, done_granules, done_written} == held_done)
+            else $error("completion changed before the readout took it");
+        end
+        if (wb_valid) begin
+          a_write_back_owner: assert (ctx_valid[wb_ctx] && ctx_outstanding[wb_ctx] != 5'd0)
+            else $error("write-back to context %0d with nothing outstanding", wb_ctx);
+        end
+        for (int i = 0; i < CONTEXTS; i++) begin
+          if (ctx_valid[i] & ~ctx_aged[i]) begin
+            a_count: assert (ctx_closed[i] == (ctx_remaining[i] == 8'd0))
+              else $error("context %0d: contribution count and expected count disagree", i);
+          end
+          if (issue[i] & ctx_valid[i]) begin
+            a_no_count_past_expected: assert (!ctx_closed[i] && ctx_remaining[i] != 8'd0)
+              else $error("context %0d: contribution counted past the expected count", i);
+          end
+          if (issue[i] & ~write_back[i]) begin
+            a_outstanding_range: assert (ctx_outstanding[i] != 5'h1f)
+              else $error("context %0d: outstanding count overflows", i);
+          end
+        end
+        held = done_valid & ~done_ready;
+        held_done = {done_ctx, done_aged, done_table_id, done_sample, done_granules, done_written};
+      end
     end
   end
-
-  a_one_hit: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1) $onehot0(match_hit));
-  a_hit_live: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1) match_valid |-> (match_hit & ~matchable) == '0);
-  a_free_drained: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-    free_valid |-> ctx_valid[free_ctx] && ctx_released[free_ctx] && ctx_outstanding[free_ctx] == 5'd0)
-    else $error("context %0d freed with contributions outstanding or before release", free_ctx);
-  a_done_held: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-    (done_valid & ~done_ready) |=> done_valid
-    && $stable({done_ctx, done_aged, done_table_id, done_sample, done_granules, done_written}));
-  a_write_back_owner: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-    wb_valid |-> ctx_valid[wb_ctx] && ctx_outstanding[wb_ctx] != 5'd0);
-
-  for (genvar i = 0; i < CONTEXTS; i++) begin : g_check
-    a_count: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-      (ctx_valid[i] & ~ctx_aged[i]) |-> ctx_closed[i] == (ctx_remaining[i] == 8'd0))
-      else $error("context %0d: contribution count and expected count disagree", i);
-    a_no_count_past_expected: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-      (issue[i] & ctx_valid[i]) |-> !ctx_closed[i] && ctx_remaining[i] != 8'd0);
-    a_outstanding_range: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-      (issue[i] & ~write_back[i]) |-> ctx_outstanding[i] != 5'h1f);
-  end
+`endif
 
 endmodule

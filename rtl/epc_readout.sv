@@ -326,22 +326,38 @@ module epc_readout
 
   // checks
 
-  // Checks start after the first reset, since the reset pipeline is unknown before it.
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
+`ifndef SYNTHESIS
+  // The checks start at the first edge in reset, since the reset pipeline holds any value
+  // before it. Their state is local to the process, so a random start state leaves it alone.
+  initial begin : check
+    automatic bit           armed = 1'b0;
+    automatic bit           held = 1'b0;
+    automatic logic [31:0]  held_tag;
+    automatic logic [511:0] held_data;
+    forever begin
+      @(posedge clk);
+      if (rst !== 1'b0) begin
+        armed = armed | (rst === 1'b1);
+        held = 1'b0;
+      end else if (armed) begin
+        if (hold_full & ~skid_ready) begin
+          a_hold_room: assert (!(read_lower | read_upper | read_flit))
+            else $error("readout: read data arrived while the hold register and skid buffer were full");
+        end
+        a_slots: assert (32'(credits) + 32'(out_valid) + 32'(skid_valid) + 32'(hold_full) + 32'(read_flit) == SLOTS)
+          else $error("readout: flit slots do not add up");
+        a_grant_requested: assert ((rd_gnt & ~rd_req) == 2'b00)
+          else $error("readout: bank granted without a request");
+        if (held) begin
+          a_output_stable: assert (out_valid && out_tag == held_tag && out_data == held_data)
+            else $error("readout: output flit changed before it was taken");
+        end
+        held = out_valid & ~out_ready;
+        held_tag = out_tag;
+        held_data = out_data;
+      end
     end
   end
-
-  a_hold_room: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-    (hold_full & ~skid_ready) |-> !(read_lower | read_upper | read_flit))
-    else $error("readout: read data arrived while the hold register and skid buffer were full");
-  a_slots: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-    32'(credits) + 32'(out_valid) + 32'(skid_valid) + 32'(hold_full) + 32'(read_flit) == SLOTS);
-  a_grant_requested: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1) (rd_gnt & ~rd_req) == 2'b00);
-  a_output_stable: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1)
-    (out_valid & ~out_ready) |=> out_valid && $stable(out_tag) && $stable(out_data));
+`endif
 
 endmodule

@@ -123,17 +123,25 @@ module epc_slice_in
 
   // checks
 
-  // Checks start after the first reset, since the reset pipeline is unknown before it.
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
+`ifndef SYNTHESIS
+  // The checks start at the first edge in reset, since the reset pipeline holds any value
+  // before it. Their state is local to the process, so a random start state leaves it alone.
+  initial begin : check
+    automatic bit armed = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (rst !== 1'b0) begin
+        armed = armed | (rst === 1'b1);
+      end else if (armed) begin
+        if (in_valid) begin
+          a_no_overwrite: assert (!input_valid || bypass || push)
+            else $error("slice input: flit arrived while the input register still held one");
+        end
+        a_pointers: assert ($onehot(write_select) && $onehot(read_select))
+          else $error("slice input: FIFO pointers not one-hot");
+      end
     end
   end
-
-  a_no_overwrite: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1) in_valid |-> !input_valid || bypass || push)
-    else $error("slice input: flit arrived while the input register still held one");
-  a_pointers: assert property (@(posedge clk) disable iff (rst || reset_seen !== 1'b1) $onehot(write_select) && $onehot(read_select));
+`endif
 
 endmodule
