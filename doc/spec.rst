@@ -185,7 +185,7 @@ Each receive port holds eight slots behind a small input register. The input reg
 
 The lookup fields are registered beside the SRAM address with the shard already decoded, so only a short path follows the macro's read data. The checks of Lakelet-EPC interface, Descriptor checks, take the cycle after the read. A failing flit frees its slot and returns its credit, and the port counts it. A passing flit stores its position, mode, expected count and granule count with its slot, and joins a queue of checked slots for its slice, oldest first, with a flag that tells whether it continues the run of the flit before it. For each slice the port offers the crossbar two registered flags, one for the oldest checked slot and one for the next. The port applies a grant one cycle after the match, and the crossbar reads the second flag when it granted the same port and slice at the last edge, so one port can be granted one slice in consecutive cycles.
 
-The credit flop returns one credit a cycle, counted when the port applies a grant or drops a flit. Credits queue in a small counter, and the eight initial credits wait there until the core is ready after a reset. The port accepts flits from the cycle after the core is ready. A flit that arrives with every slot occupied is dropped and counted.
+The credit flop returns one credit a cycle. A credit is counted at the edge of the match that grants a flit, and for a failing flit in the cycle after its checks. The grant comes late out of the allocator, so the port prepares the next credit count for both outcomes from its flops and the grant only selects one. Counting from the registered grant instead would lengthen the receive credit loop by a cycle. Credits queue in a small counter, and the eight initial credits wait there until the core is ready after a reset. The port accepts flits from the cycle after the core is ready. A flit that arrives with every slot occupied is dropped and counted.
 
 Crossbar
 ~~~~~~~~
@@ -285,7 +285,7 @@ Sum mode. The crossbar grants each slice to one port a cycle without holding a g
 
 Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its five-cycle loop. At x granules a cycle a port has 8 - 5x flits on offer, about 3.4 at x = 0.91. With that many flits of random target a port requests a given slice with probability 1 - (3/4)^3.4 = 0.62. The allocator takes a perfect match whenever the requests hold one and a wavefront match otherwise. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
 
-Lakelet-EPC interface, Rates and latency, states about 3.7 granules a cycle. Each cycle added to the loop takes one flit off the offer of every port at full rate, which costs about 0.06 granules a cycle. The random_targets run measures the rate.
+Lakelet-EPC interface, Rates and latency, states about 3.7 granules a cycle. Each cycle added to the loop takes one flit off the offer of every port at full rate, which costs 0.06 to 0.1 granules a cycle in that run. The random_targets run measures the rate.
 
 Clocks, resets and modes
 ------------------------

@@ -395,15 +395,22 @@ module epc_rx_port
 
   // Credits leave one a cycle, the first at the edge of the grant, since the slot is free
   // before a flit sent on that credit arrives. The eight initial credits wait for the end of
-  // the descriptor sweep.
+  // the descriptor sweep. The grant comes late out of the allocator, so both next counts are
+  // prepared from flops and the grant only selects one.
   logic       fail_q;
   logic [3:0] credit_pending_q;
   logic [3:0] credit_known;
-  logic [3:0] credit_total;
+  logic       credit_waiting;
+  logic       granted;
+  logic [3:0] pending_granted;
+  logic [3:0] pending_idle;
   logic       credit_q;
 
   assign credit_known = credit_pending_q + {3'b0, fail_q};
-  assign credit_total = credit_known + {3'b0, |grant};
+  assign credit_waiting = credit_known != 4'd0;
+  assign granted = |grant;
+  assign pending_granted = accept_q ? credit_known : credit_known + 4'd1;
+  assign pending_idle = (accept_q & credit_waiting) ? credit_known - 4'd1 : credit_known;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -412,13 +419,8 @@ module epc_rx_port
       credit_q <= 1'b0;
     end else begin
       fail_q <= fail;
-      if (accept_q & (credit_total != 4'd0)) begin
-        credit_pending_q <= credit_total - 4'd1;
-        credit_q <= 1'b1;
-      end else begin
-        credit_pending_q <= credit_total;
-        credit_q <= 1'b0;
-      end
+      credit_pending_q <= granted ? pending_granted : pending_idle;
+      credit_q <= accept_q & (credit_waiting | granted);
     end
   end
 
@@ -469,7 +471,7 @@ module epc_rx_port
           else $error("second grant for a slice with one waiting flit");
         a_one_grant: assert ($onehot0(grant))
           else $error("port granted more than one slice");
-        a_credit_bound: assert (credit_total <= 4'd8)
+        a_credit_bound: assert (credit_known + 4'(granted) <= 4'd8)
           else $error("credit count above the buffer size");
       end
     end
