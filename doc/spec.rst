@@ -37,7 +37,7 @@ The sizing parameter is ``LANES`` in the package ``epc_pkg``. Only ``LANES`` = 1
 Data flow
 ---------
 
-A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits, while its valid bit and the header fields of its lookup enter a small input register. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
+A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits, while its valid bit and the header fields of its lookup enter a small input register. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register and a spine register.
 
 In the slice, the flit passes the slice input register and its FIFO, and the context matcher finds or allocates the context of its table and sample. The matcher decides whether the flit is written, added or dropped, and issues an operation to the accumulate datapath. The datapath reads the staging row when it adds, passes the operands through 16 FP32 adders and writes the row back. When a context has received its expected contributions and every write-back of that context is done, the matcher releases it to the readout. The readout reads the embedding from the two staging banks, rounds each column to BF16, packs 32 columns a flit and frees the context after its last read.
 
@@ -60,7 +60,7 @@ Units
    * - ``epc_xbar``
      - ``u_xbar``
      - top
-     - 4x4 allocator, credit counter for each slice, output register for each slice
+     - 4x4 allocator, credit counter for each slice, output and spine registers for each slice
    * - ``epc_merger``
      - ``u_merger``
      - top
