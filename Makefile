@@ -173,6 +173,11 @@ endif
 	$(call flat_timing,shift)
 	python3 scripts/flat_timing.py $(CHECKS)/flat_func.txt $(CHECKS)/flat_shift.txt
 
+# the flow's gate on the newest layout stage, against signoff/pending
+.PHONY: gate
+gate:
+	python3 scripts/flow_gate.py --level $(LEVEL) --out $(OUT) --threads $(THREADS)
+
 designs:
 	python3 scripts/design_json.py $(LEVEL)
 

@@ -1,7 +1,7 @@
 Lakelet-EPC design checks
 =========================
 
-Four checks complement the sign-off command. Each runs from make on one level, after the
+Five checks complement the sign-off command. Each runs from make on one level, after the
 flow, and reads that level's newest layout stage: the finished layout where it exists, or
 else the furthest of routing, clock tree and placement whose database is at least as new as
 the stage before it. Each check prints the stage it read. A check fails on a fault, and also
@@ -26,6 +26,10 @@ step are listed in the README of the tools folder (tools/).
    * - ``make flat-timing LEVEL=epc_top``
      - the netlists and parasitics of the top and of the slice
      - no setup or hold slack is negative in either mode at either corner
+   * - ``make gate LEVEL=...``
+     - the DEF of the newest layout stage, with its parasitics once it is routed
+     - the layout is constrained, legal, supplied and routed, and what fails is listed
+       in ``signoff/pending`` where it may be
 
 Equivalence
 -----------
@@ -80,3 +84,66 @@ worst and total negative setup and hold slack by mode and corner, and the worst 
 corner are written beside it in build/epc_top/checks/. Against a placed top and placed
 slices, with ideal clocks, the check failed on setup slack in ``func`` mode at both corners
 and on hold slack at the fast corner.
+
+Flow gate
+---------
+
+CI runs the gate on every level after the flow, and ``make signoff`` runs it on the
+finished layouts. ``scripts/flow_gate.py`` finds the furthest stage whose database is at
+least as new as the one before it. OpenROAD then reads that stage's DEF with the slow and
+fast corners and the level's functional SDC (``scripts/flow_gate.tcl``). A routed stage is
+timed with the parasitics that the routing stage extracted. Slack before routing is not
+judged, because it rests on estimates that the flow and OpenROAD make differently. A
+second OpenROAD session traces the wires of every signal net from pin to pin, joining
+shapes that touch on one layer and the two layers of each via. The reports are written
+to ``build/LEVEL/gate``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+     - May stay open
+   * - ``route``
+     - a flow that stops before detailed routing
+     - yes, with the stage reached
+   * - ``sdc``
+     - a warning while the SDC is read, such as an object that matches nothing
+     - no
+   * - ``unconstrained``, ``unclocked``, ``check_setup``
+     - ``check_setup -verbose``: an endpoint without a constraint, a register clock pin
+       without a clock, a loop, a register on several clocks or a generated clock fault
+     - no
+   * - ``macros``
+     - a macro that is unplaced, outside the die, off the manufacturing grid or on
+       another macro
+     - no
+   * - ``placement``
+     - ``check_placement``
+     - no
+   * - ``supply``
+     - a supply pin on no supply net, or ``check_power_grid`` on either supply net
+     - no
+   * - ``unrouted``
+     - a net of two or more pins without wires, or with a pin that its wires do not reach
+     - no
+   * - ``drc``
+     - a violation in the router's own DRC report (``reports/route_drc.rpt``)
+     - yes
+   * - ``setup_ss``, ``setup_ff``, ``hold_ss``, ``hold_ff``
+     - negative worst slack of the routed layout at the slow or fast corner
+     - yes
+
+An open item of the gate stands in ``signoff/pending`` under ``gate/LEVEL/CHECK``, a key
+without a colon, so the sign-off command leaves it to the project. Its reason begins with
+the figure, and for ``route`` with the stage reached and a colon (``place:``), which must
+be the stage that the flow reached. A row under which nothing fails, and a row for a check
+that may not stay open, fail the gate. In CI, ``make eqcheck`` and ``make check`` of a level
+may stay open in the same way under ``eqcheck/LEVEL`` and ``check/LEVEL``, and fail once
+they pass while their row is still listed.
+
+Each of the following failed the gate on the routed slice, whose own layout passes every
+check: the DEF with the wires of net ``_000001_`` removed (``unrouted _000001_``), the DEF
+with one of the four ``VIA12`` of that net removed (``open _000001_: 1 of 4 pins apart``),
+and the functional SDC with one more line that names the port ``in_flit_valid``, which the
+slice does not have (``[WARNING STA-0366] port 'in_flit_valid' not found.``).

@@ -1,0 +1,143 @@
+source build/kit/kit.tcl
+set level $::env(FLOW_LEVEL)
+set stage $::env(GATE_STAGE)
+set gate $::env(GATE_DIR)
+source flow/$level.tcl
+file mkdir $gate
+set results [open $gate/results.tsv w]
+
+# one line a check: name, count or figure, the first items
+proc result {name figure {items {}}} {
+    global results
+    puts $results [join [concat [list $name $figure] [lrange $items 0 9]] "\t"]
+    flush $results
+}
+
+# libraries at the slow and the fast corner
+define_corners $corner_setup $corner_hold
+foreach corner [list $corner_setup $corner_hold] {
+    foreach lib [concat $kit_libs($corner) $kit_macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(GATE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Constraints. Every warning of the reading fails the gate, because each one names an
+# object that matched nothing or a command that was dropped.
+if {$stage ni {floorplan place}} {
+    set ::clock_tree_built 1
+}
+if {[catch {tee -file $gate/sdc.log [list read_sdc $::env(GATE_SDC)]} message]} {
+    result sdc 1 [list "read_sdc stopped: $message"]
+} else {
+    set handle [open $gate/sdc.log]
+    set warnings [lsearch -all -inline -regexp [split [read $handle] "\n"] {^\[(WARNING|ERROR)}]
+    close $handle
+    result sdc [llength $warnings] $warnings
+}
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+
+# Endpoints without a constraint, registers without a clock, loops and clocks. Ports
+# without a delay are left to the sign-off command's early run, because the resets are
+# bounded by set_max_delay alone.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $gate/check_setup.txt
+
+# macros: placed, inside the die, on the manufacturing grid and clear of one another
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set bad {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED PLACED}} {
+        lappend bad "$name unplaced"
+        continue
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend bad "$name outside the die"
+    }
+    if {$x % $grid || $y % $grid} {
+        lappend bad "$name off the manufacturing grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] &&
+            [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            lappend bad "$name overlaps [$other getName]"
+        }
+    }
+}
+result macros [llength $bad] $bad
+
+# nothing below is judged before the cells are placed
+if {$stage eq "floorplan"} {
+    close $results
+    exit
+}
+
+# legal placement of every cell
+if {[catch {check_placement -verbose -report_file_name $gate/placement.rpt} message]} {
+    result placement 1 [list $message]
+} else {
+    result placement 0
+}
+
+# Supplies. Every supply pin must be on a supply net, and each supply net's shapes must
+# be in one piece with every instance on it.
+set supplies {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        lappend supplies $net
+    }
+}
+set bad {}
+if {[llength $supplies] == 0} {
+    lappend bad "no supply net"
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend bad "[$inst getName]/[[$iterm getMTerm] getName] on no [string tolower $kind] net"
+        }
+    }
+}
+foreach net $supplies {
+    set name [$net getName]
+    if {[catch {check_power_grid -net $name -error_file $gate/grid_$name.rpt} message]} {
+        lappend bad "$name: $message"
+    }
+}
+result supply [llength $bad] $bad
+
+# Worst slack at both corners, on the parasitics that the routing stage extracted. Slack
+# before routing rests on estimates, which the flow and this session make differently,
+# so it is not judged.
+if {$stage in {route final}} {
+    read_spef $::env(GATE_SPEF)
+    foreach corner [list $corner_setup $corner_hold] {
+        result setup_$corner [format %.1f [sta::worst_slack -scene $corner -max]]
+        result hold_$corner [format %.1f [sta::worst_slack -scene $corner -min]]
+    }
+    report_checks -path_delay max -scenes $corner_setup -group_path_count 5 -digits 1 > $gate/setup_paths.txt
+    report_checks -path_delay min -scenes $corner_hold -group_path_count 5 -digits 1 > $gate/hold_paths.txt
+}
+close $results
