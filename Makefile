@@ -178,6 +178,11 @@ endif
 gate:
 	python3 scripts/flow_gate.py --level $(LEVEL) --out $(OUT) --threads $(THREADS)
 
+# the landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 designs:
 	python3 scripts/design_json.py $(LEVEL)
 
