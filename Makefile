@@ -183,6 +183,11 @@ gate:
 ci:
 	scripts/ci.sh
 
+# every level to GDS, each signed off whole, and the project's own checks
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
+
 designs:
 	python3 scripts/design_json.py $(LEVEL)
 
