@@ -37,7 +37,7 @@ The sizing parameter is ``LANES`` in the package ``epc_pkg``. Only ``LANES`` = 1
 Data flow
 ---------
 
-A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits, while its valid bit and the header fields of its lookup enter a small input register. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register and a spine register.
+A flit sampled on receive port N is written straight into a slot of the port's credit buffer of eight flits, while its valid bit and the header fields of its lookup enter a small input register. The port reads the flit's descriptor from its own copy of the descriptor table, checks the flit and computes its output position. A flit that passes waits in the buffer until the crossbar takes it. For each slice, the port offers the oldest checked flit that targets that slice (slice ``sample[1:0]``). A flit for a busy slice therefore does not block flits for other slices. The crossbar matches ports to slices once a cycle and drives each slice through an output register in the spine.
 
 In the slice, the flit passes the slice input register and its FIFO, and the context matcher finds or allocates the context of its table and sample. The matcher decides whether the flit is written, added or dropped, and issues an operation to the accumulate datapath. The datapath reads the staging row when it adds, passes the operands through 16 FP32 adders and writes the row back. When a context has received its expected contributions and every write-back of that context is done, the matcher releases it to the readout. The readout reads the embedding from the two staging banks, rounds each column to BF16, packs 32 columns a flit and frees the context after its last read.
 
@@ -60,7 +60,7 @@ Units
    * - ``epc_xbar``
      - ``u_xbar``
      - top
-     - 4x4 allocator, credit counter for each slice, output and spine registers for each slice
+     - 4x4 allocator, credit counter for each slice, output register for each slice
    * - ``epc_merger``
      - ``u_merger``
      - top
@@ -132,42 +132,39 @@ The table gives the uncontended path of the last contribution of an embedding, a
      - Send register (``epc_rx_port``), crossbar select
    * - 5
      - Buffer read and crossbar multiplexer
-     - Crossbar output register
+     - Crossbar output register in the spine
    * - 6
-     - Spine wire to the slice
-     - Spine register (``epc_xbar``)
-   * - 7
      - Slice input (FIFO bypassed when empty)
      - Slice input register (``epc_slice_in``)
-   * - 8
+   * - 7
      - Tag compare against the 32 contexts
      - Match register (``epc_ctx_match``)
-   * - 9
+   * - 8
      - Hit or allocation, count and written-bit update, write or add or drop
      - Operation register (``epc_ctx_match``)
-   * - 10
+   * - 9
      - Staging read (sum mode add), or issue without a read
      - Staging macro address, adder input register
-   * - 11 to 13
+   * - 10 to 12
      - FP32 add, three stages
      - Adder stage registers (``epc_fp32_add``)
-   * - 14
+   * - 13
      - Write-back, completion released in the same cycle
      - Staging macro write, completion register (``epc_ctx_match``)
-   * - 15
+   * - 14
      - Readout reads positions 0 and 1 from both banks
      - Staging macro address, read stage (``epc_readout``)
-   * - 16
+   * - 15
      - BF16 rounding, packing
      - Slice output register
-   * - 17
+   * - 16
      - Merger input
      - Merger input register in the spine
-   * - 18
+   * - 17
      - Egress
      - Egress output register, flit on the pins
 
-The first egress flit is on the pins 18 cycles after the last contribution was sampled, which is the limit. The plan's budget was 15 cycles. The RTL adds three cycles at the top: the grant is registered in the crossbar (cycle 3) and again in the port before the granted slot is read (cycle 4), and the spine register (cycle 6) gives the wire from the crossbar to the slice a cycle of its own. It adds one in the matcher, where the tag compare has a register of its own (cycle 8), and saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule. No further register can be added on this path without exceeding the limit.
+The first egress flit is on the pins 17 cycles after the last contribution was sampled. The plan's budget was 15 cycles. The RTL adds two cycles at the top, where the grant is registered in the crossbar (cycle 3) and again in the port before the granted slot is read (cycle 4). It adds one in the matcher, where the tag compare has a register of its own (cycle 7), and saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule. A spine register on each crossbar output was tried and taken out again (see runs/): it needed a seventh credit and a deeper slice input FIFO, and the larger slice no longer routed clean. It would bring the latency to 18, the limit.
 
 A write (the first contribution to a position, or a placement in concatenate mode) passes through the adder with -0 as the other operand. Writes and adds therefore have the same latency, and the subnormal flush and the NaN rule apply to every value written.
 
@@ -176,7 +173,7 @@ Repeat hits on one position
 
 A contribution to a position whose earlier contribution is still in the adder waits for that result. It issues when the earlier operation is in the last adder stage and takes the result from the write-back register one cycle later, so dependent operations on one position issue three cycles apart.
 
-Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 9 to 12. The first, a write, issues in cycle 10 and writes back in cycle 14. The second waits in the side queue, issues in cycle 13 with the forwarded result and writes back in cycle 17, and the third and fourth write back in cycles 20 and 23. Completion follows the last write-back, and the first egress flit leaves in cycle 27, the uncontended 18 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
+Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 8 to 11. The first, a write, issues in cycle 9 and writes back in cycle 13. The second waits in the side queue, issues in cycle 12 with the forwarded result and writes back in cycle 16, and the third and fourth write back in cycles 19 and 22. Completion follows the last write-back, and the first egress flit leaves in cycle 26, the uncontended 17 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
 
 Receive port
 ~~~~~~~~~~~~
@@ -190,14 +187,14 @@ The credit flop returns one credit a cycle. A credit is counted at the edge of t
 Crossbar
 ~~~~~~~~
 
-The allocator matches ports to slices afresh every cycle. It takes a perfect match (one grant for every port and every slice) whenever the requests hold one, and otherwise a wavefront over the 4x4 request matrix, in both cases in an order that rotates every cycle. Each port sends at most one flit a cycle and each slice takes at most one. The grant is registered in the crossbar (cycle 3) and selects the port's flit at the next edge (cycle 4). The flit passes the crossbar multiplexer into the output register (cycle 5) and then the spine register (cycle 6), which drives the slice's input pins. The output register is placed near the crossbar and the spine register near its slice, so the wire along the spine has a cycle of its own. The spine register holds the complement of the flit because the library's flops have only an inverted output, and the output register ahead of it holds the true flit, so neither needs an inverter on its bits.
+The allocator matches ports to slices afresh every cycle. It takes a perfect match (one grant for every port and every slice) whenever the requests hold one, and otherwise a wavefront over the 4x4 request matrix, in both cases in an order that rotates every cycle. Each port sends at most one flit a cycle and each slice takes at most one. The grant is registered in the crossbar (cycle 3) and selects the port's flit at the next edge (cycle 4). The flit passes the crossbar multiplexer into the output register (cycle 5), which drives the slice's input pins and holds the complement of the flit, because the library's flops have only an inverted output.
 
-The crossbar holds a credit counter for each slice, reset to ``SLICE_CREDITS`` (7), and a registered flag that tells the next match whether a credit is left. It sends only with a credit, and the slice returns one credit for each flit that leaves its input register or FIFO toward the matcher. The credit loop is seven cycles (the grant in cycle 3, the select, the output register, the spine register, the slice input register, the slice's credit flop, and the counter and flag in cycle 9), and a credit spent at one grant serves the grant seven cycles later. Seven credits sustain one flit a cycle with none to spare. With six, a slice would take at most six flits in seven cycles.
+The crossbar holds a credit counter for each slice, reset to ``SLICE_CREDITS`` (6), and a registered flag that tells the next match whether a credit is left. It sends only with a credit, and the slice returns one credit for each flit that leaves its input register or FIFO toward the matcher. The credit loop is six cycles (the grant in cycle 3, the select, the output register, the slice input register, the slice's credit flop, and the counter and flag in cycle 8), and a credit spent at one grant serves the grant six cycles later. Six credits sustain one flit a cycle with none to spare.
 
 Slice input
 ~~~~~~~~~~~
 
-The slice input register captures the flit from the crossbar. A FIFO of six entries stands behind it and is bypassed when empty. The register and the FIFO together hold exactly the seven flits that the crossbar's credits allow. The matcher stalls the input when it cannot accept a flit, either because the accumulate datapath's side queue is full or because no context is free.
+The slice input register captures the flit from the crossbar. A FIFO of five entries stands behind it and is bypassed when empty. The register and the FIFO together hold exactly the six flits that the crossbar's credits allow. The matcher stalls the input when it cannot accept a flit, either because the accumulate datapath's side queue is full or because no context is free.
 
 Contexts
 ~~~~~~~~
@@ -277,7 +274,7 @@ The merger has a two-entry input stage for each slice and a two-entry output sta
 Throughput
 ----------
 
-A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3), which sets the credit flop at the same edge, through a sender that answers in the next cycle, the input register, the lookup and the checks to the next possible grant, five cycles, which eight credits cover. The crossbar's loop to a slice is seven cycles against seven credits.
+A receive port takes one flit a cycle, a slice absorbs one granule a cycle and an egress port sends one flit a cycle. The two credit loops do not limit these rates. The receive port's loop runs from a grant (cycle 3), which sets the credit flop at the same edge, through a sender that answers in the next cycle, the input register, the lookup and the checks to the next possible grant, five cycles, which eight credits cover. The crossbar's loop to a slice is six cycles against six credits.
 
 Concatenate mode. A 128-column embedding is eight granules. The four slices absorb four granules a cycle and complete one embedding every 8 / 4 = 2.0 cycles. Each embedding leaves as four flits, and the two egress ports send two flits a cycle, which is again one embedding every 2.0 cycles. Each slice emits half a flit a cycle and each egress port serves two slices, which fills the egress ports exactly. This needs the four ports' flits spread evenly over the slices, which the workload run provides by offsetting the shards' sample streams, as shards produce them. The workload run measures the figure (see runs/).
 
@@ -570,6 +567,6 @@ Port budgets count from the mean clock arrival at the port registers. The top's 
      - 3 ns
      - 10 ns
 
-The receive credit has the same flight across the die as the flits and takes the receive ports' budget. Every slice port meets a spine register of the top just outside the slice's pin edge. Of the 843.56 ps left after uncertainty, 450 ps on each side belong to the top (the spine register's clock-to-output, its wire and repeaters to the pin, and the clock skew between the two levels), which leaves the slice about 390 ps from its pin to its first register or from its last register to its pin. Every slice output comes from a flop and every slice input goes to a flop after at most a little logic, which makes 390 ps ample.
+The receive credit has the same flight across the die as the flits and takes the receive ports' budget. Every slice port meets a register of the top in the spine, just outside the slice's pin edge. Of the 843.56 ps left after uncertainty, 450 ps on each side belong to the top (the spine register's clock-to-output, its wire and repeaters to the pin, and the clock skew between the two levels), which leaves the slice about 390 ps from its pin to its first register or from its last register to its pin. Every slice output comes from a flop and every slice input goes to a flop after at most a little logic, which makes 390 ps ample.
 
 The two clocks are asynchronous. Every path between them ends at the first stage of a synchronizer or carries the held data of the handshake crossing, which is stable for at least two cycles of the capturing clock before it is captured. These paths are bounded by a maximum delay of one ``clk_core`` period, with clock latency ignored, in both directions, and hold is not checked across the clocks. Each reset pin is bounded by one period of its own clock to its synchronizer, and hold is not checked on it.

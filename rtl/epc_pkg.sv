@@ -5,7 +5,7 @@ package epc_pkg;
   localparam int POSITIONS = 8;
 
   // flits the slice input holds (input register and FIFO); the crossbar's credit count per slice
-  localparam int SLICE_CREDITS = 7;
+  localparam int SLICE_CREDITS = 6;
 
   typedef struct packed {
     logic [7:0]  table_id;

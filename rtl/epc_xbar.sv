@@ -201,10 +201,9 @@ module epc_xbar
     end
   end
 
-  // output registers, loaded two cycles after the match
+  // output registers: a granted port drives its flit two cycles after the match
   logic [3:0] select_q [4];
   logic [3:0] select_valid_q;
-  logic [3:0] out_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,21 +221,17 @@ module epc_xbar
     end
   end
 
-  // a spine register between the output register and each slice takes the wire to the slice
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid_q <= '0;
       slice_valid <= '0;
     end else begin
-      out_valid_q <= select_valid_q;
-      slice_valid <= out_valid_q;
+      slice_valid <= select_valid_q;
     end
   end
 
   for (genvar s = 0; s < 4; s++) begin : gen_out
-    logic         out_clk;
-    logic         spine_clk;
-    flit_meta_t   meta;
+    logic       out_clk;
+    flit_meta_t meta;
     logic [511:0] data;
 
     always_comb begin
@@ -256,35 +251,18 @@ module epc_xbar
       .gclk    (out_clk)
     );
 
-    flit_meta_t   out_meta_q;
-    logic [511:0] out_data_q;
+    // The register holds the complement because the library's flip-flops have only an
+    // inverted output. The slice pins are then driven without an inverter on every bit.
+    flit_meta_t   meta_n_q;
+    logic [511:0] data_n_q;
 
     always_ff @(posedge out_clk) begin
-      out_meta_q <= meta;
-      out_data_q <= data;
+      meta_n_q <= ~meta;
+      data_n_q <= ~data;
     end
 
-    epc_clock_gate u_spine_gate (
-      .clk     (clk),
-      .en      (out_valid_q[s]),
-      .scan_en (scan_en),
-      .rst     (rst),
-      .gclk    (spine_clk)
-    );
-
-    // The library's flip-flops have only an inverted output. The spine register holds the
-    // complement, so the output register's inverted output feeds it and its own drives the
-    // slice pins, with no inverter on any bit.
-    flit_meta_t   spine_meta_n_q;
-    logic [511:0] spine_data_n_q;
-
-    always_ff @(posedge spine_clk) begin
-      spine_meta_n_q <= ~out_meta_q;
-      spine_data_n_q <= ~out_data_q;
-    end
-
-    assign slice_meta[s] = ~spine_meta_n_q;
-    assign slice_data[s] = ~spine_data_n_q;
+    assign slice_meta[s] = ~meta_n_q;
+    assign slice_data[s] = ~data_n_q;
   end
 
 `ifndef SYNTHESIS
