@@ -99,6 +99,36 @@ routed timing was read on global-route estimates; from then on on extracted wire
      - 0
      - 12,852 um2 final (65%)
      - slice_extracted_timing.rst
+   * - slice-9
+     - 34fca36
+     - detailed route (stopped)
+     - +23.1 / 0
+     - not reached
+     - not reached
+     - none reported
+     - 484
+     - 13,166 um2 after the tree (65%)
+     - slice_spine_register.rst
+   * - slice-10
+     - 34fca36, halo 3.24 um
+     - detailed route (stopped)
+     - not kept
+     - not reached
+     - not reached
+     - none reported
+     - 332
+     - not kept
+     - slice_spine_register.rst
+   * - slice-11
+     - 4348ece
+     - GDS
+     - not kept
+     - +14.6 / 0
+     - +12.6
+     - none reported
+     - 0
+     - final, see slice sign-off 2
+     - slice_spine_register.rst
 
 The top's runs up to placement are recorded in top_floorplan_place.rst, which also gives
 the trials that set its pins and density. Slack is at the slow corner on ideal clocks,
