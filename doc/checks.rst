@@ -112,7 +112,8 @@ to ``build/LEVEL/gate``.
      - no
    * - ``unconstrained``, ``unclocked``, ``check_setup``
      - ``check_setup -verbose``: an endpoint without a constraint, a register clock pin
-       without a clock, a loop, a register on several clocks or a generated clock fault
+       without a clock, a loop, a register on several clocks or a generated clock fault,
+       from placement on, where the scan chains are stitched
      - no
    * - ``macros``
      - a macro that is unplaced, outside the die, off the manufacturing grid or on

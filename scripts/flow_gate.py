@@ -224,7 +224,8 @@ def judge(args, level, out, gate, stage):
     expected = {"sdc", "macros"} | ({"placement", "supply"} if stage != "floorplan" else set()) | \
         ({"setup_"} if stage in ROUTED else set())
     found = {name if not name.startswith("setup_") else "setup_" for name in results}
-    if status != 0 or not expected <= found or not os.path.isfile(os.path.join(gate, "check_setup.txt")):
+    setup_report = os.path.join(gate, "check_setup.txt")
+    if status != 0 or not expected <= found or (stage != "floorplan" and not os.path.isfile(setup_report)):
         verdict("session", True, f"the OpenROAD session ended with {status}, see {gate}/session.log")
     for name, (figure, items) in results.items():
         if not SLACK.match(name):
@@ -233,8 +234,8 @@ def judge(args, level, out, gate, stage):
             verdict(name, True, "no constrained path")
         else:
             verdict(name, float(figure) < 0, f"{figure} ps")
-    if os.path.isfile(os.path.join(gate, "check_setup.txt")):
-        for name, lines in setup_findings(os.path.join(gate, "check_setup.txt")).items():
+    if os.path.isfile(setup_report):
+        for name, lines in setup_findings(setup_report).items():
             verdict(name, bool(lines), f"{len(lines)} lines", lines)
 
     # wires and the router's own violations

@@ -25,7 +25,6 @@ foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs $kit_macro_lefs] {
 }
 read_def $::env(GATE_DEF)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Constraints. Every warning of the reading fails the gate, because each one names an
 # object that matched nothing or a command that was dropped.
@@ -46,8 +45,11 @@ if {[info exists ::clock_tree_built]} {
 
 # Endpoints without a constraint, registers without a clock, loops and clocks. Ports
 # without a delay are left to the sign-off command's early run, because the resets are
-# bounded by set_max_delay alone.
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $gate/check_setup.txt
+# bounded by set_max_delay alone. The scan inputs of a floorplan are not stitched yet,
+# so its endpoints are judged from placement on.
+if {$stage ne "floorplan"} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $gate/check_setup.txt
+}
 
 # macros: placed, inside the die, on the manufacturing grid and clear of one another
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
