@@ -11,3 +11,9 @@ if {[info exists cts_max_skew]} {
 if {[info exists cts_max_slew]} {
     lappend cts_tool_options -max_slew $cts_max_slew
 }
+
+# repeaters against crosstalk on nets over and into hardened blocks, off where the
+# level's settings turn them off
+if {[info exists crosstalk_repair] && !$crosstalk_repair} {
+    set_signoff_parts -noise_cures 0
+}
