@@ -35,6 +35,13 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
+# scan enable
+# scan_en changes only between shift and capture, at the shift rate, and reaches the
+# scan flops of both clocks. Like a reset it is bounded by one core period to every scan
+# enable, because a budget on clk_core cannot be carried over to the ring's flops.
+set_max_delay 869.56 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
 # port budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -68,8 +75,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 # The core chains pass straight between these pins and the slices' scan pins, where the
 # slice itself takes 450 ps of the period. A budget of 100 ps at the top's pins leaves
 # the spine's wiring room within one period; the pins carry no functional data.
-set scan_core_in [get_ports {scan_en scan_in[*]}]
-set scan_core_in [delete_from_list $scan_core_in [get_ports {scan_in[44]}]]
+set scan_core_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[44]}]]
 set scan_core_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[44]}]]
 set_input_delay {*}$core -max 100 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in

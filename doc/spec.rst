@@ -446,7 +446,7 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - Edge
      - Pins
    * - North
-     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their descriptor SRAMs and buffers
+     - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their buffers, beside their descriptor SRAMs
    * - South
      - Egress ports centred on the spine, ``tx0`` west and ``tx1`` east of the centre line, under the merger
    * - East
@@ -454,9 +454,9 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - West
      - Clocks, resets and scan
 
-The four descriptor SRAMs (16.72 x 84 um each) stand in a row along the north edge, each under its own port's pins, turned so that they are 84 um wide and their pins face south into the band. A flit's descriptor is read as the flit enters, addressed by the table field of the input register, so the SRAM, the input register and the checks sit together under the pins. The west pair is flipped so that each SRAM's address and enable pins lie at its end nearer its port's control pins. The receive pins' wires cross the SRAMs on M5 and M7. Below the north band the spine holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the slice outputs to the merger, and no macro.
+The four descriptor SRAMs (16.72 x 84 um each) stand upright in the north band, flush with the north edge, each beside its own port with its pins toward the port's logic. A flit's descriptor is read as the flit enters, addressed by the table field of the input register, and the SRAM's address and enable pins are at its north end, near the input register. ``rx1`` and ``rx2`` stand back to back at the spine's centre line, ``rx0`` and ``rx3`` 10 um in from the core's west and east edges, outside the receive pins. No receive bus crosses an SRAM on its way into the spine, and the spine beside the slices holds no macro: below the band it holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the slice outputs to the merger.
 
-An earlier floorplan placed the SRAMs in the spine beside the north slices, in two columns of two with their pins toward the spine's centre line. Over an SRAM only M6 runs east and west, so every pin of a north slice had to cross a column on M6, and global routing overflowed by 6,347 tracks, 4,576 of them over the columns. With the SRAMs in the north band the slices' pins turn on M2, M4 and M6 beside them.
+Two earlier floorplans failed at routing. With the SRAMs in the spine beside the north slices, in two columns of two, only M6 ran east and west over them, so every pin of a north slice had to cross a column on M6, and global routing overflowed by 6,347 tracks, 4,576 of them over the columns. Turned on their side in a row under the north edge, the SRAMs' M4 pins lay along a horizontal edge inside their own obstruction, and the router reached them only with shorts. The run records give both (see runs/).
 
 Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the bands and the channel.
 
@@ -478,15 +478,15 @@ Spine width. Beside the north slices the spine carries the four receive buses on
      - 64 nm
      - 15.6
 
-M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about half its tracks, because its lower tracks are shared with the cells' pin access. The spine's 76 um therefore hold about 3,700 vertical tracks for about 3,400 wires at the busiest height, and a north slice's 1,135 pins leave its edge onto 156 x (20.8 + 15.6) = 5,680 tracks of M4 and M6.
+M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about half its tracks, because its lower tracks are shared with the cells' pin access. The spine's 96 um therefore hold about 4,700 vertical tracks for about 3,400 wires at the busiest height (72%), and a north slice's 1,135 pins leave its edge onto 156 x (20.8 + 15.6) = 5,680 tracks of M4 and M6. A spine of 76 um would hold about 3,700 tracks; the extra width also keeps the outline near square beside the tall north band.
 
-North band. The SRAM row takes 4 x 84 um and three gaps of 2.16 um, 342.5 um of the core's 345 um, and is 16.72 um tall with a halo of 2.16 um. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers and checks about 8,000 um2 of cells, with the input registers about 9,000 um2 (estimate). The 40 um under the SRAMs hold 13,800 um2, and the buffers nearest the crossbar spread into the spine below. The 545 input pins of a port, in its 45 um of the edge, use a third of the 1,640 tracks of M5 and M7 over the SRAMs there. The band is 16.72 + 2.16 + 40 = 59 um.
+North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and the crossbar's cells nearest the ports can stand there too.
 
 South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there.
 
 Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm), so each slice stands on a row boundary that is also an M4 track of the top, every 2.16 um, the least common multiple of the row height and the M4 pitch. The south band becomes 25.92 um and the channel between the north and south slices 8.10 um, the largest such channel within 10 um. The channel carries the 95 clock, reset and scan wires from the west edge to the spine on 294 tracks of M4 and M6.
 
-Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 76.03 + 134.51 = 345.05 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 59.13 = 405.27 um tall, and with its margins of 2.16 um the die is 349.38 x 409.59 um. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
+Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 96.01 + 134.51 = 365.04 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 86.40 = 432.54 um tall, and with its margins of 2.16 um the die is 369.36 x 436.86 um, 1.18 times as tall as it is wide. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
 
 Layers and power grid
 ---------------------

@@ -18,17 +18,17 @@ set core_margin 2.16
 #
 # Spine. Beside the north slices the spine carries the four receive buses down to the
 # crossbar (4 x 574 wires: flit, metadata, requests and grants) and the north slices'
-# outputs to the merger (2 x 546). No macro stands there, so M3, M5 and M7 are all
-# free: across 76 um, M5 and M7 give 76 x (20.8 + 15.6) = 2,766 vertical tracks less
-# 134 for the M7 straps, and half of M3 adds 1,056, about 3,700 in all. Each north
-# slice's 1,135 pins leave its spine-facing edge on M4 and turn on M2, M4 or M6 with
-# 156 x (20.8 + 15.6) = 5,680 horizontal tracks beside it.
+# outputs to the merger (2 x 546), about 3,400 wires at the busiest height. No macro
+# stands there, so M3, M5 and M7 are all free: across 96 um, M5 and M7 give
+# 96 x (20.8 + 15.6) = 3,494 vertical tracks less about 150 for the M7 straps, and half
+# of M3 adds 1,334, about 4,700 in all (72% used). Each north slice's 1,135 pins leave
+# its spine-facing edge on M4 onto 156 x (20.8 + 15.6) = 5,680 horizontal tracks of M4
+# and M6. The width also keeps the outline near square with the tall north band.
 #
-# North band. The descriptor SRAMs stand in a row under the north edge (below), and the
-# receive ports' input registers, lookup and credit buffers fill the 40 um under them,
-# about 9,000 um2 of cells over 13,800 um2, with the rest of the buffers in the spine
-# below. The receive pins' wires cross the SRAMs on M5 and M7: the 545 pins of a port in
-# 45 um take a third of the 1,640 tracks there.
+# North band. It is as tall as an SRAM standing upright with its halo, 86.4 um (below).
+# The receive ports' input registers, lookup and credit buffers, about 9,000 um2 of cells
+# with scan flops, take 37% of the 24,000 um2 that the SRAMs leave, and the crossbar's
+# cells nearest the ports can stand there too.
 #
 # South band. The merger's egress stages sit above the egress pins, about 1,100 um2 of
 # cells with scan flops. 25 um across the spine and 40 um on either side holds them at
@@ -37,9 +37,9 @@ set core_margin 2.16
 # Channel. The clock, reset and scan pins enter here from the west edge and run to the
 # spine, where the slices' control pins are. The channel is at most 10 um, and the
 # slices' grid (below) makes it 8.1 um: 95 wires on 294 horizontal tracks of M4 and M6.
-set north_band 59.0
+set north_band 86.4
 set south_band 25.0
-set spine_width 76.0
+set spine_width 96.0
 set channel 10.0
 set slice_pin_pitch 0.048
 set slice_pin in_valid
@@ -55,28 +55,37 @@ set slice_places {
 }
 
 # Descriptor SRAMs. A flit's descriptor is read as the flit enters, addressed by the
-# table field of the input register, so each SRAM lies under its own port's pins, in a
-# row along the north edge, turned so that its pins face south into the band where the
-# input register and the checks sit. Standing in the spine instead, two columns of
-# SRAMs left only M6 over them for the north slices' pins to cross, which overflowed by
-# 4,576 tracks. The four SRAMs with gaps of 2.16 um take 342.5 of the core's 345 um.
-# The west pair is flipped so that every SRAM's address and enable pins are at its end
-# nearer its port's control pins.
+# table field of the input register, so each SRAM stands upright in the north band
+# beside its port, flush with the north edge, where its address and enable pins (at its
+# north end) meet the input register. rx1 and rx2 stand back to back at the spine's
+# centre line, rx0 and rx3 near the band's ends outside the receive pins, each with its
+# pins toward its port. No receive bus crosses an SRAM on its way into the spine, and
+# beside the north slices the spine holds no macro.
+#
+# Two floorplans were routed before this one. With the SRAMs in the spine beside the north
+# slices, only M6 ran east and west over them for the slices' pins, and global routing
+# overflowed by 6,347 tracks. Turned on their side in a row under the north edge, their
+# M4 pins lay along a horizontal edge inside their obstruction, and the router reached
+# them only with shorts (1,856 of 3,336 violations).
 set descriptor_master fakeram_256x128
 set descriptor_name {u_rx(\d)\.u_desc}
-set descriptor_row {
-    0 MXR90
-    1 MXR90
-    2 R90
-    3 R90
+set descriptor_places {
+    0 {at west orient MY}
+    1 {at centre orient R0}
+    2 {at centre orient MY}
+    3 {at east orient R0}
 }
-set descriptor_gap 2.16
+
+# The end SRAMs stand 10 um in from the core's edge, so the ring's pins on the east edge
+# reach the band past the SRAM's M4 obstruction.
+set descriptor_edge_strip 10.0
 set descriptor_pin addr_in[0]
 set macro_halo 2.16
 
-# The SRAMs' M4 supply pins run north and south once turned, along the M7 straps, so M6
-# straps over them join the two.
-set descriptor_grid {layer M6 width 0.288 pitch 5.4 offset 1.0}
+# A pin under an M5 track draws the router into a via on the pin, which the pins beside
+# it cannot take, so the SRAMs' pins (12 nm inside their edge) sit at this phase between
+# two M5 tracks, counted from the outside of the SRAM.
+set descriptor_pin_phase 0.625
 
 # taps: ASAP7 needs a tap within 30 um of every cell on both wells
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -127,9 +136,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Scan. Twelve chains on clk_core from chain 32 and one on clk_ring (chain 44); chains
-# 0 to 31 are the slices' own. About 25,500 flops make top chains of about 2,100.
+# 0 to 31 are the slices' own. About 26,500 flops make top chains of about 2,210.
 set scan_groups {clk_core 32 12 clk_ring 44 1}
-set scan_max_length 2200
+set scan_max_length 2300
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_keep {}
 set scan_first_stages {*stage1_q* *sync1_q*}
@@ -141,3 +150,30 @@ set scan_band 5.4
 set place_density 0.80
 set port_buffer BUFx2_ASAP7_75t_R
 
+# clock tree
+# The tree is built of LVT buffers. The slices' timing views carry their own insertion
+# (about 205 ps from the clock pin at the slow corner), and the tree balances to it, so
+# the spine's registers and the slices' boundary flops are clocked together. The skew
+# bound keeps every register near the mean arrival that the port budgets count from.
+# The SRAMs hang on the register tree, and hold repair pads their inputs for the 50 ps
+# hold of their view. clk_ring gets a tree of its own.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_slew 80
+set cts_cluster_size 30
+set cts_cluster_diameter 25
+
+# timing repair after the tree, on global routes and on extracted wires
+set hold_margin 5
+set setup_margin 0
+
+# No repeaters against crosstalk on the nets over and into the slices: no limit asks
+# for them, and on extracted wires they took 2,754 buffers on 2,596 nets, whose routes
+# were torn up again.
+set crosstalk_repair 0
+
+# routing and finish; fill of both flavours, so each gap takes the implant of the
+# cells beside it
+set route_drc_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

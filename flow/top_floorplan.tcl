@@ -120,15 +120,8 @@ foreach {west east} [list $core_margin $spine_west $spine_east $core_east] {
     create_blockage -soft -region [list $west $channel_bottom $east $channel_top]
 }
 
-# descriptor SRAMs in a row under the north edge, turned, so each is as wide as it was tall
-set descriptor_span [expr {[dict size $descriptor_row] * $descriptor_height + ([dict size $descriptor_row] - 1) * $descriptor_gap}]
-set x [expr {$core_margin + [sites [expr {($core_width - $descriptor_span) / 2}]] * $site_width}]
-set descriptor_bottom [expr {$core_margin + floor(($core_top - $descriptor_width - $core_margin) / $row_height) * $row_height}]
-set descriptor_x {}
-dict for {port orient} $descriptor_row {
-    dict set descriptor_x $port $x
-    set x [expr {$x + [sites [expr {$descriptor_height + $descriptor_gap}]] * $site_width}]
-}
+# descriptor SRAMs, upright in the north band, each moved onto the M4 tracks and its pins to
+# the set phase between M5 tracks
 set placed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $descriptor_master} {
@@ -137,22 +130,35 @@ foreach inst [$block getInsts] {
     if {![regexp $descriptor_name [$inst getName] -> port]} {
         error "floorplan: [$inst getName] does not tell its receive port"
     }
-    set x [dict get $descriptor_x $port]
-    place_macro -macro_name [$inst getName] -location [list $x $descriptor_bottom] \
-        -orientation [dict get $descriptor_row $port] -exact
-    set dx [track_shift $inst $descriptor_pin M5 x]
-    set dy [track_shift $inst $descriptor_pin M4 y]
-    if {$descriptor_bottom + $dy + $descriptor_width > $core_top} {
-        set dy [expr {$dy - [track_pitch M4 y]}]
+    set place [dict get $descriptor_places $port]
+    switch [dict get $place at] {
+        west { set x [expr {$core_margin + [sites $descriptor_edge_strip] * $site_width}] }
+        east { set x [expr {$core_margin + floor(($core_east - $descriptor_edge_strip - $descriptor_width - $core_margin) / $site_width) * $site_width}] }
+        centre {
+            if {[dict get $place orient] eq "R0"} {
+                set x [expr {$core_margin + floor(($spine_centre - $descriptor_width - $core_margin) / $site_width) * $site_width}]
+            } else {
+                set x [expr {$core_margin + [sites [expr {$spine_centre - $core_margin}]] * $site_width}]
+            }
+        }
     }
+    set phase [expr {[dict get $place orient] eq "R0" ? $descriptor_pin_phase : 1 - $descriptor_pin_phase}]
+    set y [expr {$core_margin + floor(($core_top - $descriptor_height - $core_margin) / $slice_step) * $slice_step}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $place orient] -exact
+    set pitch [track_pitch M5 x]
+    set dx [expr {fmod([track_shift $inst $descriptor_pin M5 x] + $phase * $pitch, $pitch)}]
+    if {[dict get $place orient] eq "R0"} {
+        set dx [expr {$dx - $pitch}]
+    }
+    set dy [track_shift $inst $descriptor_pin M4 y]
     $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list [expr {$x + $dx}] [expr {$descriptor_bottom + $dy}]] \
-        -orientation [dict get $descriptor_row $port] -exact
+    place_macro -macro_name [$inst getName] -location [list [expr {$x + $dx}] [expr {$y + $dy}]] \
+        -orientation [dict get $place orient] -exact
     $inst setPlacementStatus FIRM
     lappend placed $port
 }
-if {[lsort $placed] ne [lsort [dict keys $descriptor_row]]} {
-    error "floorplan: placed descriptor SRAMs of ports [lsort $placed], expected [lsort [dict keys $descriptor_row]]"
+if {[lsort $placed] ne [lsort [dict keys $descriptor_places]]} {
+    error "floorplan: placed descriptor SRAMs of ports [lsort $placed], expected [lsort [dict keys $descriptor_places]]"
 }
 
 # taps and end caps; rows are cut around the macros with the halo as keep-out
@@ -190,7 +196,7 @@ foreach group $egress_groups {
         -region bottom:[format %.3f $west]-[format %.3f [expr {$west + $egress_span}]]
     set west [expr {$west + $egress_span}]
 }
-set_io_pin_constraint -pin_names [port_names $ring_pins] -region right:[format %.3f $north_bottom]-[format %.3f [expr {$descriptor_bottom - $macro_halo}]]
+set_io_pin_constraint -pin_names [port_names $ring_pins] -region right:[format %.3f $north_bottom]-[format %.3f $core_top]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.3f $channel_bottom]-[format %.3f $channel_top]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
@@ -238,14 +244,9 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch [dict get $pdn_cut_pitch V7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch V8]
 define_pdn_grid -name slices -macro -cells [$slice_master getName] -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
-# The SRAMs' grid has no halo: the row spans the core, and a halo cut the top grid's M7
-# straps short of the band's last rows (PDN-0179).
-define_pdn_grid -name descriptors -macro -cells $descriptor_master -voltage_domains CORE
-add_pdn_stripe -grid descriptors -layer [dict get $descriptor_grid layer] -width [dict get $descriptor_grid width] \
-    -pitch [dict get $descriptor_grid pitch] -offset [dict get $descriptor_grid offset] \
-    -spacing [expr {[dict get $descriptor_grid pitch] / 2 - [dict get $descriptor_grid width]}]
-add_pdn_connect -grid descriptors -layers {M4 M6}
-add_pdn_connect -grid descriptors -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
+define_pdn_grid -name descriptors -macro -cells $descriptor_master -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid descriptors -layers {M4 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
 pdngen
 
 # every bump lies on an M9 strap of its own net

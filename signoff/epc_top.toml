@@ -1,5 +1,8 @@
-include = "signoff/epc_top.limits.toml"
+include = ["signoff/epc_top.limits.toml", "flow/epc_top.bumps.toml"]
 design = "designs/epc_top.json"
+
+# the top holds 83,000 instances beside four slices, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/epc_top/synth.v"
@@ -13,6 +16,13 @@ sdc = ["constraints/epc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/epc_top.shift.sdc"]
+
+# scan enable: drive only, bounded by set_max_delay like the resets
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
 
 # scan ports are idle in functional operation; the core chains pass straight to the
 # slices' scan pins, which take 450 ps themselves
