@@ -1,5 +1,5 @@
 # Merges a routed DEF with the cells' GDS into one GDS; run by KLayout as
-#   klayout -zz -r scripts/def2gds.py -rd def=DEF -rd gds=OUT -rd tech=LYT -rd cells="GDS ..."
+#   klayout -zz -r scripts/def2gds.py -rd def=DEF -rd gds=OUT -rd tech=LYT -rd cells="GDS ..." [-rd blocks="GDS ..."]
 # The LEF views of the technology file give the DEF its vias and pins. Cells without a
 # layout of their own (the SRAM stand-ins) keep their LEF abstract.
 
@@ -30,10 +30,19 @@ for path in cell_files:
         target.copy_tree(cell)
         replaced.add(cell.name)
 
+# The GDS of a hardened block brings its own cells, and those that it shares with the
+# design are the same library cells, so each of its cells takes the place of the one of
+# the same name.
+blocks = globals().get("blocks", "").split()
+options = db.LoadLayoutOptions()
+options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in blocks:
+    design.read(path, options)
+
 used = {instance.cell.name for instance in design.top_cell().each_inst()}
 missing = sorted(name for name in used if "_ASAP7_75t_" in name and name not in replaced)
 if missing:
     sys.exit(f"def2gds: no layout for {', '.join(missing[:10])}")
 
 design.write(out_file)
-print(f"def2gds: {len(replaced)} cells from {len(cell_files)} files into {out_file}")
+print(f"def2gds: {len(replaced)} cells from {len(cell_files)} files and {len(blocks)} blocks into {out_file}")
