@@ -1,6 +1,6 @@
 name,figure,value
 epc_slice,bench_cycles_per_embedding,2
-epc_slice,bench_latency_cycles,16
+epc_slice,bench_latency_cycles,17
 epc_slice,cell_area_um2,8253.24
 epc_slice,core_area_um2,19755.6
 epc_slice,die_area_um2,20992.3
@@ -12,4 +12,4 @@ epc_slice,power_mw,189.516
 epc_slice,setup_slack_ns,0.027452
 epc_slice,synth_cells,48885
 epc_slice,timed_endpoints,69621
-epc_slice,wire_length_um,395986
+epc_slice,wire_length_um,395985
