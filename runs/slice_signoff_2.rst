@@ -72,7 +72,7 @@ signoff/epc_slice.toml --record``. It took 34 minutes on a loaded machine::
      - 17, 2.0
      - 18, 2.0
 
-The IR drop is 0.07 mV inside its limit, and the macros' power behind it is an estimate
+The IR drop is 0.05 mV inside its limit of 7.0 mV, and the macros' power behind it is an estimate
 (typical-only views and the planning figure of 4 mW each), so the slice's power grid has no
 margin to spare. Slack on paths through the staging macros rests on their typical-only
 views with the 10% derate and is an estimate too.

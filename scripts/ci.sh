@@ -8,19 +8,21 @@ rm -rf "$logs"
 mkdir -p "$logs"
 begin=$SECONDS
 
-# Cores. The two function runs (mutants) are the longest steps, so each keeps a quarter
-# of the machine from start to end, and the flow takes the rest. Once the slice is
-# routed, its gate and checks take four of the flow's cores and the top's flow the
-# others. Every count is pinned, so that 15 cores are used and none is asked for twice.
+# Cores. The function runs (mutants) are the longest steps and hold their cores from
+# start to end: the top's run, whose bench covers every module, a third of them, and the
+# slice's a fifth. The flow takes the rest. Once the slice is routed, its gate (two
+# sessions of one thread) and its other checks (one thread) take three of the flow's
+# cores, and the top's flow the others, which the top's checks take over after it. With
+# 15 cores that is 5, 3 and 7, then 4 for the top; every count is pinned, so no core is
+# asked for twice.
 cores=${CI_CORES:-$(nproc)}
-function_cores=$(( cores >= 8 ? cores / 4 : 1 ))
-flow_threads=$(( cores - 2 * function_cores ))
-check_threads=$(( flow_threads >= 6 ? 2 : 1 ))
-top_threads=$(( flow_threads - 2 * check_threads ))
+top_function_cores=$(( cores / 3 > 1 ? cores / 3 : 1 ))
+slice_function_cores=$(( cores / 5 > 1 ? cores / 5 : 1 ))
+flow_threads=$(( cores - top_function_cores - slice_function_cores ))
 [ "$flow_threads" -ge 1 ] || flow_threads=1
-[ "$top_threads" -ge 1 ] || top_threads=1
-echo "$cores cores: $function_cores for each function run, $flow_threads for the slice's flow," \
-    "$top_threads for the top's, $check_threads for each check"
+top_threads=$(( flow_threads > 4 ? flow_threads - 3 : 1 ))
+echo "$cores cores: $top_function_cores and $slice_function_cores for the function runs of the top and" \
+    "the slice, $flow_threads for the slice's flow, $top_threads for the top's flow and checks"
 
 # A step may run in the background, so its verdict goes to a file. A step of the
 # project's own checks may stay open where signoff/pending lists its key, and then fails
@@ -81,17 +83,19 @@ flow() {
 # the early run reads the placed layout, or the synthesized netlist of a level that does not place
 early() {
     local level=$1
+    local threads=$2
     local database=build/$level/place.def
     [ -f "$database" ] || database=build/$level/synth.v
-    signoff_run "build/ci/early_$level" "signoff/$level.toml" --early "$database" -j "$check_threads"
+    signoff_run "build/ci/early_$level" "signoff/$level.toml" --early "$database" -j "$threads"
 }
 
-# the gate, two sessions of one thread, beside the level's other checks
+# the gate beside the level's other checks, which run one after another
 level_checks() {
     local level=$1
+    local threads=$2
     step "gate_$level" make THREADS=1 LEVEL="$level" gate &
-    step "eqcheck_$level" --pending "eqcheck/$level" make THREADS="$check_threads" LEVEL="$level" eqcheck
-    step "early_$level" early "$level"
+    step "eqcheck_$level" --pending "eqcheck/$level" make THREADS="$threads" LEVEL="$level" eqcheck
+    step "early_$level" early "$level" "$threads"
     step "floorplan_$level" --pending "check/$level" make LEVEL="$level" check
     wait
 }
@@ -99,17 +103,17 @@ level_checks() {
 # Function of both levels, from start to end. The slice is tested where it stands,
 # through the top's bench. Coverage joins the list at RTL freeze.
 function_checks=lock,design,bench,mutants
-for level in epc_slice epc_top; do
-    step "function_$level" signoff_run "build/ci/function_$level" "signoff/$level.toml" --only "$function_checks" \
-        -j "$function_cores" &
-done
+step function_epc_top signoff_run build/ci/function_epc_top signoff/epc_top.toml --only "$function_checks" \
+    -j "$top_function_cores" &
+step function_epc_slice signoff_run build/ci/function_epc_slice signoff/epc_slice.toml --only "$function_checks" \
+    -j "$slice_function_cores" &
 
 # the slice, its views, then the top beside the slice's checks
 flow epc_slice "$flow_threads"
-step abstract_epc_slice make THREADS="$top_threads" LEVEL=epc_slice abstract
-level_checks epc_slice &
+step abstract_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
+level_checks epc_slice 1 &
 flow epc_top "$top_threads"
-level_checks epc_top
+level_checks epc_top "$top_threads"
 wait
 
 passed=$(grep -lE 'pass|open' "$logs"/*.status | wc -l)
