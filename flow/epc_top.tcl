@@ -54,27 +54,29 @@ set slice_places {
     3 {column east row south orient MY}
 }
 
-# Descriptor SRAMs. A flit's descriptor is read as the flit enters, addressed by the
-# table field of the input register, so each SRAM stands upright in the north band
-# beside its port, flush with the north edge, where its address and enable pins (at its
-# north end) meet the input register. rx1 and rx2 stand back to back at the spine's
-# centre line, rx0 and rx3 near the band's ends outside the receive pins, each with its
-# pins toward its port. No receive bus crosses an SRAM on its way into the spine, and
-# beside the north slices the spine holds no macro.
+# Descriptor SRAMs. Each stands upright in the north band, flush with the north edge,
+# with its address and enable pins at its north end. They stand in pairs near the band's
+# ends, rx0 and rx1 in the west and rx2 and rx3 in the east, each pair with its pins
+# toward a channel of 20 um between them, so that the band's middle and the spine's
+# mouth, where the receive buses turn down beside the north slices, hold no macro. No
+# receive bus crosses an SRAM on its way into the spine.
 #
-# Two floorplans were routed before this one. With the SRAMs in the spine beside the north
-# slices, only M6 ran east and west over them for the slices' pins, and global routing
-# overflowed by 6,347 tracks. Turned on their side in a row under the north edge, their
-# M4 pins lay along a horizontal edge inside their obstruction, and the router reached
-# them only with shorts (1,856 of 3,336 violations).
+# Three floorplans were routed before this one. With the SRAMs in the spine beside the
+# north slices, only M6 ran east and west over them for the slices' pins, and global
+# routing overflowed by 6,347 tracks. Turned on their side in a row under the north edge,
+# their M4 pins lay along a horizontal edge inside their obstruction, and the router
+# reached them only with shorts. With rx1 and rx2 back to back at the spine's centre line,
+# the 31 um mouths beside them took the receive buses, those SRAMs' pins and the north
+# slices' input pins at once, and detailed routing stalled at about 200 violations there.
 set descriptor_master fakeram_256x128
 set descriptor_name {u_rx(\d)\.u_desc}
 set descriptor_places {
     0 {at west orient MY}
-    1 {at centre orient R0}
-    2 {at centre orient MY}
+    1 {at west_inner orient R0}
+    2 {at east_inner orient MY}
     3 {at east orient R0}
 }
+set descriptor_lookup_channel 20.0
 
 # The end SRAMs stand 10 um in from the core's edge, so the ring's pins on the east edge
 # reach the band past the SRAM's M4 obstruction.
@@ -144,10 +146,12 @@ set scan_keep {}
 set scan_first_stages {*stage1_q* *sync1_q*}
 set scan_band 5.4
 
-# Placement. The top's cells take about 28% of the core and gather in the bands and the
-# spine; a target density of 0.8 keeps each unit compact, which shortens the receive
-# ports' arrival logic after the input pins.
-set place_density 0.80
+# Placement. The top's cells take about 20% of the core outside the macros, and gather in
+# the north band and the spine. A target density of 0.65 spreads the receive ports over
+# the band instead of packing them into the spine's top at 75%, where the clock tree and
+# the hold buffers then left the router 30,571 violations by its own estimate. The input
+# register behind the receive pins keeps the ports' arrival logic off the pins' budget.
+set place_density 0.65
 set port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree

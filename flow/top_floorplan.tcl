@@ -131,16 +131,12 @@ foreach inst [$block getInsts] {
         error "floorplan: [$inst getName] does not tell its receive port"
     }
     set place [dict get $descriptor_places $port]
+    set inner [expr {$descriptor_edge_strip + $descriptor_width + $descriptor_lookup_channel}]
     switch [dict get $place at] {
         west { set x [expr {$core_margin + [sites $descriptor_edge_strip] * $site_width}] }
+        west_inner { set x [expr {$core_margin + [sites $inner] * $site_width}] }
+        east_inner { set x [expr {$core_margin + floor(($core_east - $inner - $descriptor_width - $core_margin) / $site_width) * $site_width}] }
         east { set x [expr {$core_margin + floor(($core_east - $descriptor_edge_strip - $descriptor_width - $core_margin) / $site_width) * $site_width}] }
-        centre {
-            if {[dict get $place orient] eq "R0"} {
-                set x [expr {$core_margin + floor(($spine_centre - $descriptor_width - $core_margin) / $site_width) * $site_width}]
-            } else {
-                set x [expr {$core_margin + [sites [expr {$spine_centre - $core_margin}]] * $site_width}]
-            }
-        }
     }
     set phase [expr {[dict get $place orient] eq "R0" ? $descriptor_pin_phase : 1 - $descriptor_pin_phase}]
     set y [expr {$core_margin + floor(($core_top - $descriptor_height - $core_margin) / $slice_step) * $slice_step}]
