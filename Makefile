@@ -127,8 +127,11 @@ $(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py $(GDS_BLOCKS)
 check: $(OUT)/place.odb
 	openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
-picture: $(OUT)/place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/place.def PICTURE=$(OUT)/reports/place.png \
+# the top reads the slice's LEF, and is drawn at 0.18 um a pixel so that its cells show
+PICTURE_STAGE ?= place
+picture: $(OUT)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/$(PICTURE_STAGE).def PICTURE=$(OUT)/reports/$(PICTURE_STAGE).png \
+	    $(if $(filter epc_top,$(LEVEL)),PICTURE_LEFS=$(SLICE)/epc_slice.lef PICTURE_RESOLUTION=0.18) \
 	    openroad -exit -no_splash -no_init scripts/picture.tcl
 
 vt-report: $(OUT)/place.odb
