@@ -17,6 +17,7 @@ package epc_bench_pkg;
 
   localparam int VALUES_NORMAL = 0;
   localparam int VALUES_SPECIAL = 1;
+  localparam int VALUES_TIE = 2;
 
   localparam int PORTS_BY_SHARD = -1;
   localparam int PORTS_RANDOM = -2;
@@ -369,6 +370,24 @@ package epc_bench_pkg;
       return v;
     endfunction
 
+    // Two operands of one exponent and sign whose FP32 sum carries out and lands exactly
+    // half-way in both roundings: the FP32 guard bit is set with nothing below it, and the
+    // rounded FP32 value has 0x8000 in its low half with an even BF16 part. A sticky bit
+    // taken wrongly here moves the BF16 result by one unit.
+    function logic [63:0] tie_pair();
+      logic [24:0] sum;
+      logic [24:0] first;
+      logic [24:0] second;
+      logic [7:0] exponent;
+      logic sign;
+      sum = {1'b1, 6'($urandom_range(0, 62)), 18'h10001};
+      first = (sum >> 1) + 25'($urandom_range(0, 16'h7000)) - 25'h3800;
+      second = sum - first;
+      exponent = 8'($urandom_range(110, 140));
+      sign = 1'($urandom_range(0, 1));
+      return {sign, exponent, first[22:0], sign, exponent, second[22:0]};
+    endfunction
+
     // values for the contributions to one column of one position, left in column[0 to count-1]
     logic [31:0] column[32];
 
@@ -402,6 +421,8 @@ package epc_bench_pkg;
           pair = special_pairs[$urandom_range(0, special_pairs.size() - 1)];
           if ($urandom_range(0, 1))
             pair = {pair[31:0], pair[63:32]};
+        end else if (kind == VALUES_TIE) begin
+          pair = tie_pair();
         end else begin
           pair = {full_value(), full_value()};
           if ($urandom_range(0, 3) == 0)

@@ -976,6 +976,14 @@ module epc_tb;
     end
     write_ctrl(1);
     drain(2000);
+
+    // Every context of every slice is abandoned once, at a limit of four ticks, so each
+    // context's age counts through bit 2 before it expires.
+    write_ctrl(4);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < CONTEXT_LIMIT; i++)
+        b.send_embedding(59, b.free_sample(59, s), PORTS_RANDOM, VALUES_NORMAL, 1'b1, i % 2);
+    drain(6 * TICK + 2000);
     write_ctrl(0);
     check_counters();
     b.note($sformatf("RX_ERR %0d %0d %0d %0d, DROP %0d %0d %0d %0d, AGED %0d %0d %0d %0d", b.model_rx_err[0],
@@ -1348,6 +1356,20 @@ module epc_tb;
     drain(2000);
     check_counters();
     b.release_ports();
+
+    // descriptors in the last two rows are cleared by the sweep as well
+    load_table(254, pairs);
+    load_table(255, late);
+    core_phase();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_up();
+    for (int p = 0; p < 4; p++) begin
+      junk.header = make_header(254 + p % 2, $urandom_range(0, 65535), 0, 0);
+      junk.data = {16{$urandom}};
+      b.port_queue[p].push_back(junk);
+    end
+    settle_counters();
+    check_counters();
   endtask
 
   // run 9: ring reset alone, swept across a core access, while traffic flows
@@ -1629,6 +1651,11 @@ module epc_tb;
   task automatic test_fp_special();
     table_config tables[$];
     int ids[$];
+    int chains[$];
+    int map[$];
+    int sample;
+    int samples[4];
+    flit_t chain_flits[4][16];
 
     tables.push_back(b.new_table(1'b1, 1, '{0}, '{1}));
     tables.push_back(b.new_table(1'b1, 3, '{0, 2}, '{2, 1}));
@@ -1655,6 +1682,63 @@ module epc_tb;
       wait_cycles(20);
     end
     drain(3000);
+
+    // carry-out sums on a rounding tie, on every lane of every slice
+    for (int n = 0; n < 8; n++)
+      b.send_embedding(ids[5], b.free_sample(ids[5], n % 4), PORTS_RANDOM, VALUES_TIE, 1'b1, -1);
+    drain(2000);
+
+    // dependent-add chains of several lengths on two positions, every slice at once
+    chains = '{2, 3, 5, 8, 12, 16};
+    foreach (chains[k]) begin
+      map.delete();
+      repeat (chains[k]) map.push_back(0);
+      load_table(120 + k, b.new_table(1'b0, 2, map, '{2}));
+    end
+    for (int n = 0; n < 3; n++)
+      foreach (chains[k])
+        for (int slice = 0; slice < 4; slice++)
+          b.send_embedding(120 + k, b.free_sample(120 + k, slice), PORTS_RANDOM, VALUES_NORMAL, 1'b1, -1);
+    drain(4000);
+
+    // the same chains with gaps of up to three cycles between flits, so the adder's side
+    // queue fills and empties at every depth while the next one arrives
+    for (int n = 0; n < 8; n++)
+      foreach (chains[k]) begin
+        sample = b.free_sample(120 + k, (n + k) % 4);
+        b.make_contributions(b.loaded[120 + k], VALUES_NORMAL);
+        b.shuffle_made();
+        b.reserve(120 + k, sample, 1'b0);
+        foreach (b.made[i]) begin
+          b.queue_flit($urandom_range(0, 3), 120 + k, sample, b.made[i]);
+          wait_cycles($urandom_range(0, n % 4));
+        end
+      end
+    drain(4000);
+
+    // A chain of sixteen into one position on each slice, one port a slice: a burst, a
+    // gap, then the rest back to back. The gap is swept so that a contribution meets the
+    // side queue's last entry as it issues.
+    map.delete();
+    repeat (16) map.push_back(0);
+    load_table(126, b.new_table(1'b0, 1, map, '{1}));
+    for (int burst = 3; burst <= 8; burst++)
+      for (int gap = 1; gap <= 8; gap++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          samples[slice] = b.free_sample(126, slice);
+          b.make_contributions(b.loaded[126], VALUES_NORMAL);
+          b.reserve(126, samples[slice], 1'b0);
+          foreach (b.made[i])
+            chain_flits[slice][i] = b.flit_of(126, samples[slice], b.made[i]);
+        end
+        for (int i = 0; i < 16; i++) begin
+          for (int slice = 0; slice < 4; slice++)
+            b.port_queue[slice].push_back(chain_flits[slice][i]);
+          wait_cycles(i == burst - 1 ? gap + 1 : 1);
+        end
+        drain(1000);
+      end
+
     b.mix_tables = ids;
     b.traffic_ports = PORTS_RANDOM;
     b.traffic_values = VALUES_SPECIAL;
