@@ -135,7 +135,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - DR-25
      - The descriptor SRAMs stood in the spine beside the north slices. Over an SRAM only M6 runs east and west, so each north slice's 1,135 pins had to cross an SRAM column on M6. Global routing of the placed top overflowed by 6,347 tracks, 9.4% of the die over capacity and 198% at the worst, 4,576 of the tracks over the SRAM columns.
      - serious
-     - The SRAMs stand upright in the north band, flush with the north edge, each beside its own port where the lookup follows the input register. The spine beside the slices holds no macro and is 96 um wide.
+     - The SRAMs stand upright in the north band, flush with the north edge, in pairs near the band's ends. The spine and its top, where the receive buses turn down, hold no macro, and the spine is 96 um wide.
      - Global route and detailed routing of the top (see runs/)
 
 One further point was examined and is not a fault. Clock insertion delay seemed to consume the 430 ps and 350 ps port budgets. Port budgets are counted from the mean clock arrival at the port registers, so only the spread of those registers' arrivals counts, and the clock tree keeps them within 30 ps of their mean at every corner.

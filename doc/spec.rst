@@ -454,9 +454,9 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - West
      - Clocks, resets and scan
 
-The four descriptor SRAMs (16.72 x 84 um each) stand upright in the north band, flush with the north edge, each beside its own port with its pins toward the port's logic. A flit's descriptor is read as the flit enters, addressed by the table field of the input register, and the SRAM's address and enable pins are at its north end, near the input register. ``rx1`` and ``rx2`` stand back to back at the spine's centre line, ``rx0`` and ``rx3`` 10 um in from the core's west and east edges, outside the receive pins. No receive bus crosses an SRAM on its way into the spine, and the spine beside the slices holds no macro: below the band it holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the slice outputs to the merger.
+The four descriptor SRAMs (16.72 x 84 um each) stand upright in the north band, flush with the north edge, with their address and enable pins at their north ends. They stand in pairs near the band's ends, ``rx0`` and ``rx1`` in the west and ``rx2`` and ``rx3`` in the east, each pair with its pins toward a channel of 20 um between them, and the outer SRAM of each pair 10 um in from the core's edge. The band's middle and the spine's top, where the receive buses turn down beside the north slices, hold no macro, and no receive bus crosses an SRAM on its way into the spine. Below the band the spine holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the slice outputs to the merger.
 
-Two earlier floorplans failed at routing. With the SRAMs in the spine beside the north slices, in two columns of two, only M6 ran east and west over them, so every pin of a north slice had to cross a column on M6, and global routing overflowed by 6,347 tracks, 4,576 of them over the columns. Turned on their side in a row under the north edge, the SRAMs' M4 pins lay along a horizontal edge inside their own obstruction, and the router reached them only with shorts. The run records give both (see runs/).
+Three earlier floorplans failed at routing. With the SRAMs in the spine beside the north slices, in two columns of two, only M6 ran east and west over them, so every pin of a north slice had to cross a column on M6, and global routing overflowed by 6,347 tracks, 4,576 of them over the columns. Turned on their side in a row under the north edge, the SRAMs' M4 pins lay along a horizontal edge inside their own obstruction, and the router reached them only with shorts. With ``rx1`` and ``rx2`` back to back at the spine's centre line, the 31 um on either side of them had to take the receive buses, those SRAMs' pins and the north slices' input pins at once, and detailed routing stalled there. The run records give all three (see runs/).
 
 Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the bands and the channel.
 
@@ -480,7 +480,7 @@ Spine width. Beside the north slices the spine carries the four receive buses on
 
 M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about half its tracks, because its lower tracks are shared with the cells' pin access. The spine's 96 um therefore hold about 4,700 vertical tracks for about 3,400 wires at the busiest height (72%), and a north slice's 1,135 pins leave its edge onto 156 x (20.8 + 15.6) = 5,680 tracks of M4 and M6. A spine of 76 um would hold about 3,700 tracks; the extra width also keeps the outline near square beside the tall north band.
 
-North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and the crossbar's cells nearest the ports can stand there too.
+North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and placement spreads them over the band at a target density of 0.65 rather than packing them into the spine's top.
 
 South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there.
 

@@ -165,3 +165,132 @@ with the slice's placed timing views.
      - 6,347 tracks, at most 198%
      - 103,133 um2 placed (74%)
      - top_floorplan_place.rst
+
+From top-13 on, the top takes the routed slice's timing views. Runs top-13 to top-22 moved
+the descriptor SRAMs out of the spine (top_descriptor_srams.rst); top-23 is the top's
+layout to GDS (top_route.rst). Placed slack is on ideal clocks, routed slack on extracted
+wires at the slow corner (setup) and the fast corner (hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Placed WNS / TNS
+     - Routed WNS / TNS
+     - Routed hold
+     - Global-route overflow
+     - Router violations
+     - Cell and macro area (utilization)
+     - Record
+   * - top-13
+     - 7074303
+     - detailed route (extraction refused)
+     - +10.4 / 0
+     - not reached
+     - not reached
+     - none, 3.1% of the die over what detailed routing fills with ease
+     - 3,336, 1,856 of them at the turned SRAMs' pins
+     - 102,780 um2 placed (73%)
+     - top_descriptor_srams.rst
+   * - top-14
+     - 7074303
+     - global route
+     - -82.4 / -1,496
+     - not reached
+     - not reached
+     - none, 8.2%
+     - not reached
+     - 103,070 um2 placed (70%)
+     - top_descriptor_srams.rst
+   * - top-15
+     - 7074303
+     - global route
+     - -73.1 / -560
+     - not reached
+     - not reached
+     - 5,552 tracks, 12.2%
+     - not reached
+     - 103,033 um2 placed (70%)
+     - top_descriptor_srams.rst
+   * - top-16
+     - 7074303
+     - global route
+     - -59.1 / -2,460
+     - not reached
+     - not reached
+     - 2 tracks, 6.4%
+     - not reached
+     - 103,042 um2 placed (68%)
+     - top_descriptor_srams.rst
+   * - top-17
+     - 7074303
+     - global route
+     - -44.2 / -5,544
+     - not reached
+     - not reached
+     - none, 2.8%
+     - not reached
+     - 102,961 um2 placed (69%)
+     - top_descriptor_srams.rst
+   * - top-18
+     - 7074303
+     - global route
+     - not kept
+     - not reached
+     - not reached
+     - none, 1.9%
+     - not reached
+     - not kept
+     - top_descriptor_srams.rst
+   * - top-19
+     - 6d25440
+     - second detailed route (stopped)
+     - +67.8 / 0
+     - no setup miss (first route)
+     - not kept
+     - none
+     - 5 after the first route, 1,562 when stopped
+     - 103,641 um2 placed (66%)
+     - top_descriptor_srams.rst
+   * - top-20
+     - 4348ece
+     - detailed route (stopped)
+     - +69.1 / 0
+     - not reached
+     - not reached
+     - none
+     - 194 when stopped
+     - 102,992 um2 placed (65%)
+     - top_descriptor_srams.rst
+   * - top-21
+     - 4348ece
+     - clock tree
+     - +49.1 / 0
+     - not reached
+     - not reached
+     - not run
+     - 7,864 by the router's estimate
+     - not kept
+     - top_descriptor_srams.rst
+   * - top-22
+     - 4348ece
+     - clock tree
+     - +62.1 / 0
+     - not reached
+     - not reached
+     - not run
+     - none by the router's estimate
+     - 103,525 um2 after the tree (66%)
+     - top_descriptor_srams.rst
+   * - top-23
+     - 4348ece
+     - GDS
+     - +62.1 / 0
+     - +33.7 / 0
+     - +9.5
+     - none
+     - 0 (2 before the finish stage's cure)
+     - 103,695 um2 final (66%)
+     - top_route.rst

@@ -77,6 +77,17 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a reset synchronizer in its own domain"
 
+# reserved bits of the ports, as Lakelet-EPC interface, Flit header and Egress ports, defines them
+[[allow]]
+what = "constant_output"
+names = ["tx0_tag[28]", "tx0_tag[29]", "tx0_tag[30]", "tx0_tag[31]", "tx1_tag[28]", "tx1_tag[29]", "tx1_tag[30]", "tx1_tag[31]"]
+reason = "egress tag bits 31:28 are reserved and always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["rx0_header[31]", "rx1_header[31]", "rx2_header[31]", "rx3_header[31]"]
+reason = "flit header bit 31 is reserved and ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
