@@ -93,3 +93,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"
+
+[[allow]]
+what = "constant_output"
+names = ["tx0_tag[28]", "tx0_tag[29]", "tx0_tag[30]", "tx0_tag[31]", "tx1_tag[28]", "tx1_tag[29]", "tx1_tag[30]", "tx1_tag[31]"]
+reason = "reserved bits of the egress tag, zero by the interface's tag format"
+
+[[allow]]
+what = "unread_input"
+names = ["rx0_header[31]", "rx1_header[31]", "rx2_header[31]", "rx3_header[31]"]
+reason = "reserved bit of the flit header, ignored by the interface's header format"
