@@ -76,8 +76,9 @@ export FLOW_SLICE := $(SLICE)
 
 $(OUT)/synth.inputs: $(SLICE_VIEWS)
 
-# the top's GDS takes in the slice's own
+# the top's GDS takes in the slice's own, placed by the slice's LEF
 GDS_BLOCKS := $(SLICE)/final.gds
+GDS_LEFS := $(SLICE)/epc_slice.lef
 
 $(SLICE_VIEWS) &: FORCE
 	$(MAKE) LEVEL=epc_slice OUT=$(SLICE) NETLIST=$(SLICE)/synth.v abstract
@@ -120,7 +121,7 @@ finish: $(OUT)/final.gds
 
 $(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py $(GDS_BLOCKS)
 	klayout -zz -r scripts/def2gds.py -rd def=$(OUT)/final.def -rd gds=$@ \
-	    -rd tech=$(KIT)/klayout/asap7.lyt -rd cells="$(wildcard $(KIT)/gds/*.gds)" -rd blocks="$(GDS_BLOCKS)" > $(OUT)/logs/gds.log 2>&1 \
+	    -rd tech=$(KIT)/klayout/asap7.lyt -rd cells="$(wildcard $(KIT)/gds/*.gds)" -rd blocks="$(GDS_BLOCKS)" -rd lefs="$(GDS_LEFS)" > $(OUT)/logs/gds.log 2>&1 \
 	    || { tail -20 $(OUT)/logs/gds.log; exit 1; }
 
 # checks and pictures of the placed design

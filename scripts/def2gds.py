@@ -1,8 +1,10 @@
 # Merges a routed DEF with the cells' GDS into one GDS; run by KLayout as
-#   klayout -zz -r scripts/def2gds.py -rd def=DEF -rd gds=OUT -rd tech=LYT -rd cells="GDS ..." [-rd blocks="GDS ..."]
+#   klayout -zz -r scripts/def2gds.py -rd def=DEF -rd gds=OUT -rd tech=LYT -rd cells="GDS ..." \
+#       [-rd blocks="GDS ..." -rd lefs="LEF ..."]
 # The LEF views of the technology file give the DEF its vias and pins. Cells without a
 # layout of their own (the SRAM stand-ins) keep their LEF abstract.
 
+import os
 import re
 import sys
 
@@ -13,10 +15,16 @@ def_file = globals()["def"]
 out_file = globals()["gds"]
 cell_files = globals()["cells"].split()
 
+# A hardened block's LEF gives the DEF reader the block's size, which it needs to place a
+# mirrored copy where the DEF puts it.
 technology = db.Technology()
 technology.load(tech_file)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = list(config.lef_files) + [os.path.abspath(path) for path in globals().get("lefs", "").split()]
+options.lefdef_config = config
 design = db.Layout()
-design.read(def_file, technology.load_layout_options)
+design.read(def_file, options)
 
 replaced = set()
 for path in cell_files:
@@ -34,10 +42,10 @@ for path in cell_files:
 # design are the same library cells, so each of its cells takes the place of the one of
 # the same name.
 blocks = globals().get("blocks", "").split()
-options = db.LoadLayoutOptions()
-options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in blocks:
-    design.read(path, options)
+    design.read(path, merge)
 
 used = {instance.cell.name for instance in design.top_cell().each_inst()}
 missing = sorted(name for name in used if "_ASAP7_75t_" in name and name not in replaced)
