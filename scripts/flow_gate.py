@@ -9,6 +9,7 @@ nothing fails fails too.
 """
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -26,16 +27,36 @@ def may_stay_open(name):
     return name in ("route", "drc") or bool(SLACK.match(name))
 
 
+def current(out, stamp, output):
+    """A stage's output is current when it is newer than the stamp of the stage's inputs
+    and every file that the stamp names still has the hash recorded there."""
+    stamp = os.path.join(out, stamp + ".inputs")
+    output = os.path.join(out, output)
+    if not os.path.isfile(stamp) or not os.path.isfile(output) or os.path.getmtime(output) < os.path.getmtime(stamp):
+        return False
+    with open(stamp) as handle:
+        for line in handle:
+            match = re.match(r"^([0-9a-f]{64})  (.+)$", line.rstrip("\n"))
+            if match:
+                if not os.path.isfile(match.group(2)):
+                    return False
+                digest = hashlib.sha256()
+                with open(match.group(2), "rb") as source:
+                    for block in iter(lambda: source.read(1 << 20), b""):
+                        digest.update(block)
+                if digest.hexdigest() != match.group(1):
+                    return False
+    return True
+
+
 def reached(out):
-    """The furthest stage whose database is at least as new as that of the stage before it."""
+    """The furthest stage that is current, with every stage before it."""
     latest = None
-    previous = 0.0
-    for stage in ["synth"] + STAGES:
-        path = os.path.join(out, stage + (".v" if stage == "synth" else ".odb"))
-        if not os.path.isfile(path) or os.path.getmtime(path) < previous:
+    for stage, stamp, output in [("synth", "synth", "synth.v")] + \
+            [(stage, "finish" if stage == "final" else stage, stage + ".odb") for stage in STAGES]:
+        if not current(out, stamp, output):
             break
         latest = stage
-        previous = os.path.getmtime(path)
     return latest
 
 
@@ -60,26 +81,6 @@ def read_results(path):
                 if fields[0]:
                     results[fields[0]] = (fields[1], fields[2:])
     return results
-
-
-def setup_findings(path):
-    """Lines of check_setup -verbose by kind: unconstrained endpoints, unclocked pins, the rest."""
-    findings = {"unconstrained": [], "unclocked": [], "check_setup": []}
-    kind = "check_setup"
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            if re.match(r"^(Warning|Error)", text):
-                lowered = text.lower()
-                if "unconstrained" in lowered:
-                    kind = "unconstrained"
-                elif "unclocked" in lowered or "no clock" in lowered:
-                    kind = "unclocked"
-                else:
-                    kind = "check_setup"
-            if text:
-                findings[kind].append(text)
-    return findings
 
 
 def router_violations(path):
@@ -221,11 +222,13 @@ def judge(args, level, out, gate, stage):
 
     # a session that stops before its last check fails, whatever it found
     results = read_results(os.path.join(gate, "results.tsv"))
-    expected = {"sdc", "macros"} | ({"placement", "supply"} if stage != "floorplan" else set()) | \
-        ({"setup_"} if stage in ROUTED else set())
+    expected = {"sdc", "macros"}
+    if stage != "floorplan":
+        expected |= {"unconstrained", "unclocked", "check_setup", "placement", "supply"}
+    if stage in ROUTED:
+        expected |= {"setup_"}
     found = {name if not name.startswith("setup_") else "setup_" for name in results}
-    setup_report = os.path.join(gate, "check_setup.txt")
-    if status != 0 or not expected <= found or (stage != "floorplan" and not os.path.isfile(setup_report)):
+    if status != 0 or not expected <= found:
         verdict("session", True, f"the OpenROAD session ended with {status}, see {gate}/session.log")
     for name, (figure, items) in results.items():
         if not SLACK.match(name):
@@ -234,9 +237,6 @@ def judge(args, level, out, gate, stage):
             verdict(name, True, "no constrained path")
         else:
             verdict(name, float(figure) < 0, f"{figure} ps")
-    if os.path.isfile(setup_report):
-        for name, lines in setup_findings(setup_report).items():
-            verdict(name, bool(lines), f"{len(lines)} lines", lines)
 
     # wires and the router's own violations
     if stage in ROUTED:

@@ -7,10 +7,12 @@ file mkdir $gate
 set results [open $gate/results.tsv w]
 
 # one line a check: name, count or figure, the first items
+set begin [clock seconds]
 proc result {name figure {items {}}} {
-    global results
+    global results begin
     puts $results [join [concat [list $name $figure] [lrange $items 0 9]] "\t"]
     flush $results
+    puts "gate: $name $figure, [expr {[clock seconds] - $begin}] s"
 }
 
 # libraries at the slow and the fast corner
@@ -49,6 +51,40 @@ if {[info exists ::clock_tree_built]} {
 # so its endpoints are judged from placement on.
 if {$stage ne "floorplan"} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $gate/check_setup.txt
+    set handle [open $gate/check_setup.txt]
+    set lines [split [read $handle] "\n"]
+    close $handle
+
+    # An endpoint that only a port without input delay reaches counts as unconstrained
+    # even where a set_max_delay bounds its paths (scan_en at the top), so only one
+    # without a finite setup slack is kept.
+    set findings [dict create unconstrained {} unclocked {} check_setup {}]
+    set kind check_setup
+    foreach line $lines {
+        if {[regexp {^(Warning|Error)} $line]} {
+            set kind [expr {[string match -nocase *unconstrained* $line] ? "unconstrained" :
+                [regexp -nocase {unclocked|no clock} $line] ? "unclocked" : "check_setup"}]
+            if {$kind eq "check_setup"} {
+                dict lappend findings $kind $line
+            }
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            if {$kind eq "unconstrained"} {
+                set object [get_pins -quiet $name]
+                if {$object eq ""} {
+                    set object [get_ports -quiet $name]
+                }
+                set slack [expr {$object eq "" ? "INF" : [get_property $object slack_max]}]
+                if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                    dict lappend findings $kind $name
+                }
+            } else {
+                dict lappend findings $kind $name
+            }
+        }
+    }
+    dict for {kind items} $findings {
+        result $kind [llength $items] $items
+    }
 }
 
 # macros: placed, inside the die, on the manufacturing grid and clear of one another
