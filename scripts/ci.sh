@@ -8,16 +8,15 @@ rm -rf "$logs"
 mkdir -p "$logs"
 begin=$SECONDS
 
-# Cores. The function runs (mutants) are the longest steps and hold their cores from
-# start to end: the top's run, whose bench covers every module, a third of them, and the
-# slice's a fifth. The flow takes the rest. Once the slice is routed, its gate (two
-# sessions of one thread) and its other checks (one thread) take three of the flow's
-# cores, and the top's flow the others, which the top's checks take over after it. With
-# 15 cores that is 5, 3 and 7, then 4 for the top; every count is pinned, so no core is
-# asked for twice.
+# Cores. The function runs (mutants) hold their cores from start to end: the top's
+# run, whose bench covers every module, takes 4 of 15 and the slice's 2. The flow takes
+# the rest, 9, while the slice is built. Once the slice is routed, its gate (two
+# sessions of one thread) and its other checks (one thread) take three of these, and the
+# top's flow the other 6, which the top's checks share after it. Every count is pinned,
+# so no core is asked for twice.
 cores=${CI_CORES:-$(nproc)}
-top_function_cores=$(( cores / 3 > 1 ? cores / 3 : 1 ))
-slice_function_cores=$(( cores / 5 > 1 ? cores / 5 : 1 ))
+top_function_cores=$(( cores * 4 / 15 > 1 ? cores * 4 / 15 : 1 ))
+slice_function_cores=$(( cores * 2 / 15 > 1 ? cores * 2 / 15 : 1 ))
 flow_threads=$(( cores - top_function_cores - slice_function_cores ))
 [ "$flow_threads" -ge 1 ] || flow_threads=1
 top_threads=$(( flow_threads > 4 ? flow_threads - 3 : 1 ))
@@ -89,14 +88,22 @@ early() {
     signoff_run "build/ci/early_$level" "signoff/$level.toml" --early "$database" -j "$threads"
 }
 
-# the gate beside the level's other checks, which run one after another
-level_checks() {
-    local level=$1
-    local threads=$2
-    step "gate_$level" make THREADS=1 LEVEL="$level" gate &
-    step "eqcheck_$level" --pending "eqcheck/$level" make THREADS="$threads" LEVEL="$level" eqcheck
-    step "early_$level" early "$level" "$threads"
-    step "floorplan_$level" --pending "check/$level" make LEVEL="$level" check
+# The slice's gate runs beside its other checks, which follow one another on one thread.
+# The top's four checks run side by side and share the top's cores.
+slice_checks() {
+    step gate_epc_slice make THREADS=1 LEVEL=epc_slice gate &
+    step eqcheck_epc_slice --pending eqcheck/epc_slice make THREADS=1 LEVEL=epc_slice eqcheck
+    step early_epc_slice early epc_slice 1
+    step floorplan_epc_slice --pending check/epc_slice make LEVEL=epc_slice check
+    wait
+}
+
+top_checks() {
+    local threads=$(( top_threads / 3 > 1 ? top_threads / 3 : 1 ))
+    step gate_epc_top make THREADS=1 LEVEL=epc_top gate &
+    step eqcheck_epc_top --pending eqcheck/epc_top make THREADS="$threads" LEVEL=epc_top eqcheck &
+    step early_epc_top early epc_top "$threads" &
+    step floorplan_epc_top --pending check/epc_top make LEVEL=epc_top check
     wait
 }
 
@@ -111,9 +118,9 @@ step function_epc_slice signoff_run build/ci/function_epc_slice signoff/epc_slic
 # the slice, its views, then the top beside the slice's checks
 flow epc_slice "$flow_threads"
 step abstract_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
-level_checks epc_slice 1 &
+slice_checks &
 flow epc_top "$top_threads"
-level_checks epc_top "$top_threads"
+top_checks
 wait
 
 passed=$(grep -lE 'pass|open' "$logs"/*.status | wc -l)
