@@ -89,8 +89,9 @@ Flow gate
 ---------
 
 CI runs the gate on every level after the flow, and ``make signoff`` runs it on the
-finished layouts. ``scripts/flow_gate.py`` finds the furthest stage whose database is at
-least as new as the one before it. OpenROAD then reads that stage's DEF with the slow and
+finished layouts. ``scripts/flow_gate.py`` finds the furthest stage that is current: its
+database is newer than the stamp of its inputs, and every file that the stamp names still
+has the recorded hash. OpenROAD then reads that stage's DEF with the slow and
 fast corners and the level's functional SDC (``scripts/flow_gate.tcl``). A routed stage is
 timed with the parasitics that the routing stage extracted. Slack before routing is not
 judged, because it rests on estimates that the flow and OpenROAD make differently. A
@@ -111,9 +112,9 @@ to ``build/LEVEL/gate``.
      - a warning while the SDC is read, such as an object that matches nothing
      - no
    * - ``unconstrained``, ``unclocked``, ``check_setup``
-     - ``check_setup -verbose``: an endpoint without a constraint, a register clock pin
-       without a clock, a loop, a register on several clocks or a generated clock fault,
-       from placement on, where the scan chains are stitched
+     - ``check_setup -verbose``: an endpoint without a finite setup slack, a register
+       clock pin without a clock, a loop, a register on several clocks or a generated
+       clock fault, from placement on, where the scan chains are stitched
      - no
    * - ``macros``
      - a macro that is unplaced, outside the die, off the manufacturing grid or on
