@@ -94,12 +94,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"
 
-[[allow]]
-what = "constant_output"
-names = ["tx0_tag[28]", "tx0_tag[29]", "tx0_tag[30]", "tx0_tag[31]", "tx1_tag[28]", "tx1_tag[29]", "tx1_tag[30]", "tx1_tag[31]"]
-reason = "reserved bits of the egress tag, zero by the interface's tag format"
+# register ring to core handshake: request, acknowledge and the core's ready state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ready_q", "u_ring_cdc.core_ack_q", "u_ring_cdc.ring_req_q"]
+reason = "four-phase request and acknowledge, and the core's ready state, each through a two-stage synchronizer"
 
-[[allow]]
-what = "unread_input"
-names = ["rx0_header[31]", "rx1_header[31]", "rx2_header[31]", "rx3_header[31]"]
-reason = "reserved bit of the flit header, ignored by the interface's header format"
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_cdc.ring_ready_q"]
+reason = "the ring side's reset state, which ends the core side's access, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.core_status_q", "u_ring_cdc.core_rdata_q"]
+reason = "held response, loaded before the core raises its acknowledge and captured by the ring side after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.held_write_q", "u_ring_cdc.held_wdata_q", "u_ring_cdc.held_desc_lo_q", "u_ring_cdc.held_address_q"]
+reason = "held request, loaded before the ring raises its request and captured by the core side after the synchronized request rises"
