@@ -44,6 +44,16 @@ What followed:
 * lvs: the GDS merge placed the two mirrored slices (NE and SE) off their places. The
   merge now places them by the slice's LEF (37fb384); no run has checked the new GDS.
 
+Static IR drop failed by far, after the record above was first written::
+
+    FAIL  ir           0 of 2 items passed, 2552 s
+            fail drop/VDD: 11.977 % (at most 2), 83.8 mV at u_slice2 (69.417, 104.037)
+            fail drop/VSS: 11.848 % (at most 2), 82.9 mV at u_slice1 (299.943, 270.513)
+
+The worst points lie inside the slices, so the top's M7 straps down to the slices' M6
+supply pins (or the number of those connections) carry the slices' current poorly. This is
+the next work at the top; it was not diagnosed further in this session.
+
 Slack passed in every mode at the slow and fast corners (39 items), so the top meets
 1.15 GHz on the slices' timing views; flat timing with the routed slices was not run.
 Until a whole run passes, the top is not signed off.
