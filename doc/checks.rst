@@ -94,10 +94,11 @@ database is newer than the stamp of its inputs, and every file that the stamp na
 has the recorded hash. OpenROAD then reads that stage's DEF with the slow and
 fast corners and the level's functional SDC (``scripts/flow_gate.tcl``). A routed stage is
 timed with the parasitics that the routing stage extracted. Slack before routing is not
-judged, because it rests on estimates that the flow and OpenROAD make differently. A
-second OpenROAD session traces the wires of every signal net from pin to pin, joining
-shapes that touch on one layer and the two layers of each via. The reports are written
-to ``build/LEVEL/gate``.
+judged, because it rests on estimates that the flow and OpenROAD make differently. Two
+more OpenROAD sessions run beside it: one checks the supplies
+(``scripts/flow_gate_supply.tcl``), and one traces the wires of every signal net from pin
+to pin, joining shapes that touch on one layer and the two layers of each via. The
+reports are written to ``build/LEVEL/gate``.
 
 .. list-table::
    :header-rows: 1

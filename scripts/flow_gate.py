@@ -205,7 +205,13 @@ def judge(args, level, out, gate, stage):
         verdict("inputs", True, f"missing: {', '.join(missing)}")
         return verdicts
 
-    # the wire check reads the layout in a session of its own, beside the main one
+    # the supplies and the wires are checked in sessions of their own, beside the main one
+    env = dict(os.environ, FLOW_LEVEL=level, FLOW_OUT=out, GATE_STAGE=stage, GATE_DIR=gate,
+               GATE_DEF=def_path, GATE_SDC=sdc, GATE_SPEF=spef)
+    supply = None
+    if stage != "floorplan":
+        supply = start(["openroad", "-exit", "-no_splash", "-no_init", "-threads", "1", "scripts/flow_gate_supply.tcl"],
+                       os.path.join(gate, "supply.log"), env)
     wires = None
     wires_report = os.path.join(gate, "wires.txt")
     if stage in ROUTED:
@@ -215,21 +221,22 @@ def judge(args, level, out, gate, stage):
         wires = start(["openroad", "-python", "-exit", "-no_splash", "-no_init", os.path.abspath(__file__),
                        "--level", level, "--out", out, "--opens", def_path, lefs, wires_report],
                       os.path.join(gate, "wires.log"))
-    env = dict(os.environ, FLOW_LEVEL=level, FLOW_OUT=out, GATE_STAGE=stage, GATE_DIR=gate,
-               GATE_DEF=def_path, GATE_SDC=sdc, GATE_SPEF=spef)
     status = start(["openroad", "-exit", "-no_splash", "-no_init", "-threads", args.threads, "scripts/flow_gate.tcl"],
                    os.path.join(gate, "session.log"), env).wait()
+    supply_status = supply.wait() if supply else 0
 
     # a session that stops before its last check fails, whatever it found
     results = read_results(os.path.join(gate, "results.tsv"))
+    results.update(read_results(os.path.join(gate, "supply.tsv")))
     expected = {"sdc", "macros"}
     if stage != "floorplan":
         expected |= {"unconstrained", "unclocked", "check_setup", "placement", "supply"}
     if stage in ROUTED:
         expected |= {"setup_"}
     found = {name if not name.startswith("setup_") else "setup_" for name in results}
-    if status != 0 or not expected <= found:
-        verdict("session", True, f"the OpenROAD session ended with {status}, see {gate}/session.log")
+    if status != 0 or supply_status != 0 or not expected <= found:
+        verdict("session", True, f"the OpenROAD sessions ended with {status} and {supply_status}, "
+                f"see {gate}/session.log and supply.log")
     for name, (figure, items) in results.items():
         if not SLACK.match(name):
             verdict(name, int(figure) > 0, f"{figure} found", items)

@@ -127,44 +127,12 @@ if {$stage eq "floorplan"} {
     exit
 }
 
-# legal placement of every cell
+# legal placement of every cell; the supplies are checked in a session of their own
 if {[catch {check_placement -verbose -report_file_name $gate/placement.rpt} message]} {
     result placement 1 [list $message]
 } else {
     result placement 0
 }
-
-# Supplies. Every supply pin must be on a supply net, and each supply net's shapes must
-# be in one piece with every instance on it.
-set supplies {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        lappend supplies $net
-    }
-}
-set bad {}
-if {[llength $supplies] == 0} {
-    lappend bad "no supply net"
-}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set kind [[$iterm getMTerm] getSigType]
-        if {$kind ni {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne $kind} {
-            lappend bad "[$inst getName]/[[$iterm getMTerm] getName] on no [string tolower $kind] net"
-        }
-    }
-}
-foreach net $supplies {
-    set name [$net getName]
-    if {[catch {check_power_grid -net $name -error_file $gate/grid_$name.rpt} message]} {
-        lappend bad "$name: $message"
-    }
-}
-result supply [llength $bad] $bad
 
 # Worst slack at both corners, on the parasitics that the routing stage extracted. Slack
 # before routing rests on estimates, which the flow and this session make differently,
