@@ -10,16 +10,16 @@ begin=$SECONDS
 
 # Cores. The function runs (mutants) hold their cores from start to end: the top's
 # run, whose bench covers every module, takes 4 of 15 and the slice's 2. The flow takes
-# the rest, 9, while the slice is built. Once the slice is routed, its gate (two
-# sessions of one thread) and its other checks (one thread) take three of these, and the
-# top's flow the other 6, which the top's checks share after it. Every count is pinned,
+# the rest, 9, while the slice is built. Once the slice is routed, its gate (three
+# sessions of one thread) and its other checks (one thread) take four of these, and the
+# top's flow the other 5, which the top's checks share after it. Every count is pinned,
 # so no core is asked for twice.
 cores=${CI_CORES:-$(nproc)}
 top_function_cores=$(( cores * 4 / 15 > 1 ? cores * 4 / 15 : 1 ))
 slice_function_cores=$(( cores * 2 / 15 > 1 ? cores * 2 / 15 : 1 ))
 flow_threads=$(( cores - top_function_cores - slice_function_cores ))
 [ "$flow_threads" -ge 1 ] || flow_threads=1
-top_threads=$(( flow_threads > 4 ? flow_threads - 3 : 1 ))
+top_threads=$(( flow_threads > 5 ? flow_threads - 4 : 1 ))
 echo "$cores cores: $top_function_cores and $slice_function_cores for the function runs of the top and" \
     "the slice, $flow_threads for the slice's flow, $top_threads for the top's flow and checks"
 
@@ -89,7 +89,8 @@ early() {
 }
 
 # The slice's gate runs beside its other checks, which follow one another on one thread.
-# The top's four checks run side by side and share the top's cores.
+# The top's four checks run side by side, and its early run, the longest, takes the
+# cores that the gate and the others leave.
 slice_checks() {
     step gate_epc_slice make THREADS=1 LEVEL=epc_slice gate &
     step eqcheck_epc_slice --pending eqcheck/epc_slice make THREADS=1 LEVEL=epc_slice eqcheck
@@ -99,10 +100,9 @@ slice_checks() {
 }
 
 top_checks() {
-    local threads=$(( top_threads / 3 > 1 ? top_threads / 3 : 1 ))
     step gate_epc_top make THREADS=1 LEVEL=epc_top gate &
-    step eqcheck_epc_top --pending eqcheck/epc_top make THREADS="$threads" LEVEL=epc_top eqcheck &
-    step early_epc_top early epc_top "$threads" &
+    step eqcheck_epc_top --pending eqcheck/epc_top make THREADS=1 LEVEL=epc_top eqcheck &
+    step early_epc_top early epc_top "$top_threads" &
     step floorplan_epc_top --pending check/epc_top make LEVEL=epc_top check
     wait
 }
