@@ -3,61 +3,6 @@ set corners {setup hold}
 set start route
 source flow/load.tcl
 
-# Markers that the router left where a pin's only way in passes too near a neighbour are
-# cured by moving the cells: each cell that a marker names, and each cell on a net that
-# one names, gets a site of room on either side, the placement is made legal again, and
-# every net of a cell that moved is routed again. A clean route reports no marker.
-set markers $out/reports/route_drc.rpt
-set nets {}
-set cells {}
-if {[file exists $markers]} {
-    set handle [open $markers]
-    foreach {-> kind name} [regexp -all -inline {(net|inst):(\S+)} [read $handle]] {
-        set name [string map {\\ {}} $name]
-        if {$kind eq "net" && $name ni [concat VDD VSS $nets]} {
-            lappend nets $name
-        } elseif {$kind eq "inst" && $name ni $cells} {
-            lappend cells $name
-        }
-    }
-    close $handle
-}
-foreach name $nets {
-    foreach iterm [[$block findNet $name] getITerms] {
-        set cell [[$iterm getInst] getName]
-        if {$cell ni $cells} {
-            lappend cells $cell
-        }
-    }
-}
-if {[llength $cells]} {
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
-    global_route -start_incremental
-    set_placement_padding -instances [get_cells [lmap cell $cells { string map {[ \\[ ] \\]} $cell }]] -left 1 -right 1
-    detailed_placement
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq [$inst getLocation]} {
-            continue
-        }
-        incr moved
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $out/reports/finish_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_drc_iterations
-    puts "finish: [llength $nets] nets with router markers, $moved cells moved and their nets routed again"
-}
-
 # fill and supplies
 filler_placement $fill_cells
 global_connect
