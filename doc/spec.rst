@@ -504,7 +504,7 @@ Layers and power grid
      - M1 to M7 (M7 vertical only over the slices)
      - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
 
-The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, about 90 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array, and an M9 strap runs through every bump column. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
 
 Timing budgets
 --------------

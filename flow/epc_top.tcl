@@ -123,14 +123,22 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # Power grid. M9 and M8 are a mesh for power alone, fed at the bumps, with M9 straps
-# through every bump column. M7 straps come down to the slices' M6 supply pins, to the
-# SRAMs' M4 pins and to the rails of the top's cells. M7 and M8 take only the widths
-# of their width tables, and the cut pitches keep the vias above M6 to the spacing rules.
+# through every bump column and a second pair of straps 10 um east of each. M7 straps
+# come down to the slices' M6 supply pins, to the SRAMs' M4 pins and to the rails of the
+# top's cells. M7 and M8 take only the widths of their width tables (M8 and M9 at most
+# 2 um), and the cut pitches keep the vias above M6 to the spacing rules.
+#
+# The slices draw 190 mW each (their own sign-off's workload), over 9 uW/um2. With M8 and
+# M9 at half this density the drop reached 2.8% at the top's cells and 9.7% at the
+# slices' supply pins. M8 now carries power at twice the density, and over the slices,
+# where the top routes little, M7 straps stand every 2.7 um for each rail in place of
+# 10.8: the drop fell to 1.3% at the cells and 3.6% at the slices' pins.
 set bumps flow/epc_top.bumps.toml
 set pdn_rail_pitch 0.54
 set pdn_m7 {width 0.544 pitch 10.8 offset 2.4}
-set pdn_m8 {width 1.6 pitch 10.8 offset 1.9}
-set pdn_m9 {width 1.6 pitch 40.0}
+set pdn_m7_slices {width 0.544 pitch 2.7 offset 1.0}
+set pdn_m8 {width 1.6 pitch 5.4 offset 1.9}
+set pdn_m9 {width 1.6 pitch 40.0 second 10.0}
 set pdn_cut_pitch {V6 0.078 V7 0.078 V8 0.114}
 
 # routing layers: M8 and M9 carry power only
@@ -138,7 +146,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Scan. Twelve chains on clk_core from chain 32 and one on clk_ring (chain 44); chains
-# 0 to 31 are the slices' own. About 26,500 flops make top chains of about 2,210.
+# 0 to 31 are the slices' own. About 24,300 flops make core chains of about 2,020; the
+# limit leaves room for a spine register on each slice input (2,208 a chain with it).
 set scan_groups {clk_core 32 12 clk_ring 44 1}
 set scan_max_length 2300
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

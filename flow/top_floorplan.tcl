@@ -196,7 +196,7 @@ set_io_pin_constraint -pin_names [port_names $ring_pins] -region right:[format %
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.3f $channel_bottom]-[format %.3f $channel_top]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
-# bumps, one feed point a bump for each rail
+# feed points of the bumps on each rail
 set feeds {VDD {} VSS {}}
 set handle [open $bumps]
 set net ""
@@ -232,14 +232,20 @@ foreach {layer strap} [list M7 $pdn_m7 M8 $pdn_m8] {
     add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
         -pitch $pitch -offset [dict get $strap offset]
 }
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-    -offset $m9_offset -starts_with POWER
+foreach shift [list 0 [dict get $pdn_m9 second]] {
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+        -offset [expr {$m9_offset + $shift}] -starts_with POWER
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch [dict get $pdn_cut_pitch V7]
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [dict get $pdn_cut_pitch V8]
 define_pdn_grid -name slices -macro -cells [$slice_master getName] -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width [dict get $pdn_m7_slices width] \
+    -spacing [expr {[dict get $pdn_m7_slices pitch] / 2 - [dict get $pdn_m7_slices width]}] \
+    -pitch [dict get $pdn_m7_slices pitch] -offset [dict get $pdn_m7_slices offset]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch [dict get $pdn_cut_pitch V7]
 define_pdn_grid -name descriptors -macro -cells $descriptor_master -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid descriptors -layers {M4 M7} -cut_pitch [dict get $pdn_cut_pitch V6]
@@ -271,9 +277,9 @@ dict for {net points} $feeds {
     }
 }
 if {[llength $missed]} {
-    error "floorplan: [llength $missed] bumps off their M9 straps, such as [lindex $missed 0]"
+    error "floorplan: [llength $missed] feed points off their M9 straps, such as [lindex $missed 0]"
 }
-puts "floorplan: [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS bumps on their M9 straps"
+puts "floorplan: [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS feed points on their M9 straps"
 
 # scan flops in place of the plain ones
 source flow/scan_swap.tcl
