@@ -92,6 +92,58 @@ spine's top, to the slice's ``in_meta`` pin, about 200 um of wire with three rep
 (+33.7 ps). The worst hold paths are scan shifts between the flops of one slot
 (+9.5 ps).
 
+Denser power grid (top-24)
+--------------------------
+
+The first whole sign-off run (top_signoff_1.rst) failed static IR drop at 12.0% against the
+top's 2.0%, with the worst points at the slices' supply pins. The slices draw 190 mW each
+(their own run's workload), over 9 uW/um2. The solver of that run, repeated on copies of
+the routed top with other grids (the bumps fed over 16 um of their straps from the second
+row on), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop at the top's cells
+     - Worst drop at the slices' pins
+   * - as top-23, one feed point a bump
+     - 5.4%
+     - 12.0%
+   * - as top-23, bumps fed over their pads
+     - 2.8%
+     - 9.7%
+   * - M8 every 5.4 um, a second M9 strap beside each bump column
+     - 1.3%
+     - 7.8%
+   * - as above, and M7 every 2.7 um over the slices
+     - 1.3%
+     - 3.6%
+
+The last grid was taken (068bce4), and the route stage now cures any marker that its last
+detailed route leaves, where CI's gate reads them (a900fdc). The flow ran again from the
+floorplan (top-24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, top-24
+     - Result
+   * - Placement
+     - WNS +66.4 ps, TNS 0; 102,939 um2 (65%)
+   * - Clock tree and repair
+     - 2,051 buffers on ``clk_core`` and 49 on ``clk_ring``; setup +9.2 ps, hold +6.0 ps
+   * - Detailed routes
+     - the first from 10,993 violations to 0, the second from 112 to 0; no marker to cure
+   * - Finish
+     - setup +8.3 ps, hold +11.5 ps, TNS 0; 103,439 um2 of cells and macros (66%)
+   * - Hold buffers
+     - 1.27% of the top's own cell area
+   * - GDS
+     - 241 MB, with the slice's GDS at all four places
+
+The worst setup path is again a crossbar output register to a south slice's input pins.
+
 Not checked
 -----------
 
