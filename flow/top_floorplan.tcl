@@ -281,6 +281,66 @@ if {[llength $missed]} {
 }
 puts "floorplan: [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS feed points on their M9 straps"
 
+# The slice's abstract gives its supply stripes as abutting pieces. A via from an M7 strap
+# onto a joint would be cut in two, so no strap of a rail may cover a joint of that rail's
+# pins, with 0.1 um of room for the via's enclosure.
+set joints 0
+set covered {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} {
+        continue
+    }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set ends {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                set rect [$geometry getBox]
+                $transform apply $rect
+                dict lappend ends [$rect yMin] [$rect xMin] [$rect xMax]
+            }
+        }
+        set places {}
+        dict for {y xs} $ends {
+            foreach x [lsort -integer $xs] {
+                if {[llength [lsearch -all -exact -integer $xs $x]] == 2} {
+                    lappend places [list $x $y]
+                }
+            }
+        }
+        set places [lsort -unique $places]
+        incr joints [llength $places]
+        set outline [$inst getBBox]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"
+                        || [$box xMax] < [$outline xMin] || [$box xMin] > [$outline xMax]
+                        || [$box yMax] < [$outline yMin] || [$box yMin] > [$outline yMax]} {
+                    continue
+                }
+                foreach place $places {
+                    lassign $place x y
+                    if {$x > [$box xMin] - 100 * $dbu / 1000 && $x < [$box xMax] + 100 * $dbu / 1000
+                            && $y >= [$box yMin] && $y <= [$box yMax]} {
+                        lappend covered "[$inst getName] [$net getName] [um $x] [um $y]"
+                    }
+                }
+            }
+        }
+    }
+}
+if {[llength $covered]} {
+    error "floorplan: [llength $covered] joints of the slices' supply pins under an M7 strap of their rail, such as [lindex $covered 0]"
+}
+puts "floorplan: $joints joints of the slices' supply pins, none under an M7 strap of their rail"
+
 # scan flops in place of the plain ones
 source flow/scan_swap.tcl
 
