@@ -49,7 +49,7 @@ Each Liberty model is written in a session with its corner alone, from a copy of
 Instantiating the block
 -----------------------
 
-The block is instantiated as ``epc_top`` without parameters. Its outline is derived in Lakelet-EPC specification, Floorplan (about 390 x 370 um), and is fixed at RTL freeze.
+The block is instantiated as ``epc_top`` without parameters. Its outline is 369.36 x 436.86 um (161,358 um2), as derived in Lakelet-EPC specification, Floorplan, and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

@@ -422,14 +422,16 @@ A build-time script (scripts/techview.py) derives from the installed ASAP7 kit a
 Floorplan
 ---------
 
-The outlines below are derived from estimates and are fixed at RTL freeze, when the first synthesis gives the cell areas.
+The outlines were first derived from estimates and are fixed at RTL freeze from the synthesized cell areas. The slice is 134.51 x 156.06 um (20,992 um2) and the top 369.36 x 436.86 um (161,358 um2).
 
 Slice
 ~~~~~
 
 The slice holds about 13,000 flops, at 0.36 um2 for a scan flop (``SDFHx1``) about 4,700 um2, and about as much again in logic, repair buffers and the clock tree, about 9,000 um2 of cells in all (estimate). The 16 macros take 16 x 8.36 x 33.6 = 4,494 um2. At 66% utilization (standard cells and macros over the core) the core is (9,000 + 4,494) / 0.66 = 20,400 um2.
 
-The macros stand in four columns of four, each column as tall as the core, which leaves no short rows above, below or between them. The core height is four macros, 498 rows of 0.27 um (134.46 um), and the width follows from the area, about 152 um. With a margin of 2.16 um on each side the slice is about 156 x 139 um. The floorplan script computes the outline by the same rule from the synthesized netlist, with the scan flops counted exactly and an allowance for repair and the clock tree, and the outline it gives is in the run records (see runs/).
+The macros stand in four columns of four, each column as tall as the core, which leaves no short rows above, below or between them. A channel of 17.28 um across the core after the second macro row gives the wires between the lanes and the control channel M2 and M4. The core is 562 rows of 0.27 um (151.74 um) tall, for 4 x 33.6 + 17.28 = 151.68 um of macros and channel, and its width follows from the area.
+
+The floorplan script computes the outline by this rule from the synthesized netlist. At RTL freeze synthesis gives 6,709 um2 of cells, the scan swap adds 959 um2 (13,158 flops, counted exactly), and the allowance of 13% for repair, the clock tree, taps and port buffers adds 872 um2. With the 4,494 um2 of macros at 66% the core is 130.19 x 151.74 um (19,755 um2), and with a margin of 2.16 um on each side the slice is 134.51 x 156.06 um, 20,992 um2. The routed slice uses 65.1% of its core (run slice-11).
 
 From the edge opposite the pins, the columns hold bank 0 of macros 0 to 3, bank 1 of macros 0 to 3, bank 0 of macros 4 to 7 and bank 1 of macros 4 to 7. Lanes 0 to 7 (the adders, forwarding multiplexers and side-queue bits of macros 0 to 3) sit between the first two columns, and lanes 8 to 15 between the last two. Macro k of each bank sits beside lanes ``2k`` and ``2k + 1``, in the same row, and each 64-bit part of a granule stays within its row. The bank-0 columns are mirrored so that the pins of both columns (on one edge, on M4) face the lanes between them. The two lane channels hold the accumulate unit's cells, and the control channel between the last column and the pins holds the input FIFO, the matcher and the readout.
 
@@ -486,7 +488,7 @@ South band. The merger holds about 6,500 flops in its input and output skid buff
 
 Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm), so each slice stands on a row boundary that is also an M4 track of the top, every 2.16 um, the least common multiple of the row height and the M4 pitch. The south band becomes 25.92 um and the channel between the north and south slices 8.10 um, the largest such channel within 10 um. The channel carries the 95 clock, reset and scan wires from the west edge to the spine on 294 tracks of M4 and M6.
 
-Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 96.01 + 134.51 = 365.04 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 86.40 = 432.54 um tall, and with its margins of 2.16 um the die is 369.36 x 436.86 um, 1.18 times as tall as it is wide. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
+Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 96.01 + 134.51 = 365.04 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 86.40 = 432.54 um tall, and with its margins of 2.16 um the die is 369.36 x 436.86 um (161,358 um2), 1.18 times as tall as it is wide. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
 
 Layers and power grid
 ---------------------
@@ -505,6 +507,8 @@ Layers and power grid
      - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
 
 The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+
+The drop analysis at the top takes a slice's current in at the centre of each shape of its supply pins. The slice's abstract therefore gives each M6 supply stripe as abutting pieces of 2.7 um, one for each M7 strap of its rail above, so that the current enters along the stripes as the slice's cells draw it and not on one line down the slice's middle. The metal is the same as in the slice's layout. No M7 strap of a rail may cover a joint between two pieces of that rail's pins, because its via would be cut in two, and the top's floorplan script stops if one does.
 
 Timing budgets
 --------------
