@@ -1,7 +1,7 @@
 Lakelet-EPC design checks
 =========================
 
-Five checks complement the sign-off command. Each runs from make on one level, after the
+Six checks complement the sign-off command. Each runs from make on one level, after the
 flow, and reads that level's newest layout stage: the finished layout where it exists, or
 else the furthest of routing, clock tree and placement whose database is at least as new as
 the stage before it. Each check prints the stage it read. A check fails on a fault, and also
@@ -26,6 +26,9 @@ step are listed in the README of the tools folder (tools/).
    * - ``make flat-timing LEVEL=epc_top``
      - the netlists and parasitics of the top and of the slice
      - no setup or hold slack is negative in either mode at either corner
+   * - ``make check LEVEL=...``
+     - the placed DEF and the level's settings in ``flow/``
+     - the floorplan and the scan chains are as the level's settings give them
    * - ``make gate LEVEL=...``
      - the DEF of the newest layout stage, with its parasitics once it is routed
      - the layout is constrained, legal, supplied and routed, and what fails is listed
@@ -150,3 +153,24 @@ check: the DEF with the wires of net ``_000001_`` removed (``unrouted _000001_``
 with one of the four ``VIA12`` of that net removed (``open _000001_: 1 of 4 pins apart``),
 and the functional SDC with one more line that names the port ``in_flit_valid``, which the
 slice does not have (``[WARNING STA-0366] port 'in_flit_valid' not found.``).
+
+Floorplan
+---------
+
+``scripts/check_floorplan.tcl`` holds the placed DEF to the settings of its level. In a
+slice it checks the 66% utilization, the staging macros in their columns, rows and
+orientations, their keep-outs, the taps, the pins on the spine-facing edge in their order,
+signal routing up to M6 and the chains and ``scan_en`` tree. At the top it checks that the
+channel between the north and south slices is at most 10 um, the gap between the west and
+east slices is the spine as set, the slices and descriptor SRAMs stand in their places and
+orientations clear of one another and of their halos, every pin group lies on its edge, layers
+and span, and no signal lies above M7. Each of the 45 chains runs from ``scan_in[i]`` to
+``scan_out[i]`` on one clock within the level's length limit, and chain i below 32 passes
+chain i mod 8 of slice i / 8, which counts as one link.
+
+Each check of the top failed once on a copy of the placed DEF with one fault: a descriptor
+SRAM moved onto another, a slice unmirrored, moved 2.16 um south or 1.08 um into the spine,
+a flop beside an SRAM, the spine's inner taps removed, a receive pin on M4 or swapped with
+another port's, a signal wire on M8, a flop taken off its chain or clocked from
+``clk_core`` in chain 44, two chains of a slice swapped, one slice's ``scan_en`` cut, and
+the chain length limit lowered to 2,000.
