@@ -9,6 +9,8 @@ package epc_bench_pkg;
   localparam int FIRST_CREDIT_MAX = 272;
   localparam int RING_IGNORED_EDGES = 5;
   localparam int LATENCY_MAX = 18;
+  // the uncontended path as built
+  localparam int LATENCY_PIPELINE = 17;
   localparam int TICK = 256;
 
   // outputs are quiet from this rising edge after a reset falls
@@ -100,6 +102,7 @@ package epc_bench_pkg;
     logic [31:0] held_tag[2];
     logic [511:0] held_data[2];
     int port_current[2];
+    int last_slice[2];
 
     // pin values for the next rising edge
     bit drive_ready[2];
@@ -170,6 +173,7 @@ package epc_bench_pkg;
         held_tag[q] = '0;
         held_data[q] = '0;
         port_current[q] = -1;
+        last_slice[q] = -1;
         egress_flits[q] = 0;
         drive_ready[q] = 1'b0;
       end
@@ -259,6 +263,7 @@ package epc_bench_pkg;
       model_ctrl = 0;
       for (int q = 0; q < 2; q++) begin
         port_current[q] = -1;
+        last_slice[q] = -1;
         hold_pending[q] = 1'b0;
       end
     endfunction
@@ -274,6 +279,7 @@ package epc_bench_pkg;
       embedding e;
 
       egress_flits[q]++;
+      last_slice[q] = sample & 3;
       if (tag[31:28] != 4'd0)
         fail($sformatf("tx%0d tag %h has reserved bits set", q, tag));
       if ((sample & 1) != q)
@@ -524,10 +530,14 @@ package epc_bench_pkg;
     endfunction
 
     function bit half_sent();
-      for (int q = 0; q < 2; q++)
-        if (port_current[q] >= 0 && live.exists(port_current[q]) && live[port_current[q]].flits() == 4 &&
-            live[port_current[q]].next_index == 2)
+      embedding e;
+      for (int q = 0; q < 2; q++) begin
+        if (port_current[q] < 0 || !live.exists(port_current[q]))
+          continue;
+        e = live[port_current[q]];
+        if (e.flits() == 4 && e.next_index == 2)
           return 1'b1;
+      end
       return 1'b0;
     endfunction
 
@@ -763,6 +773,7 @@ package epc_bench_pkg;
     function void egress_step(int q, logic rst_n, logic valid, logic [31:0] tag, logic [511:0] data);
       bit ready;
       int key;
+      embedding e;
 
       ready = next_ready(q);
       drive_ready[q] = ready;
@@ -787,9 +798,14 @@ package epc_bench_pkg;
       if (valid === 1'b1) begin
         if ($isunknown(data))
           fail($sformatf("tx%0d data unknown: %h", q, data));
+        // The handle is read only after exists() in a statement of its own: the simulator
+        // may evaluate both sides of && and would insert a null entry for an unknown tag.
         key = key_of(int'(tag[23:16]), int'(tag[15:0]));
-        if (tag[25:24] == 2'd0 && live.exists(key) && live[key].first_valid_cycle < 0)
-          live[key].first_valid_cycle = cycle;
+        if (tag[25:24] == 2'd0 && live.exists(key)) begin
+          e = live[key];
+          if (e.first_valid_cycle < 0)
+            e.first_valid_cycle = cycle;
+        end
         if (ready) begin
           egress_transfer(q, tag, data);
         end else begin

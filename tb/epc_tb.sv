@@ -458,21 +458,41 @@ module epc_tb;
 
   // run 2: uncontended latency, from the edge that samples the last contribution to tx valid
 
+  // The pipeline has no stage that depends on the slice, port or context, so every
+  // uncontended case gives one figure. A case is compared only when its egress port last
+  // carried the same slice, because a change of slice there may cost a cycle.
+  int settled_latency = -1;
+
   task automatic latency_case(int table_id, int slice, int port, int split, int allowance, output int latency);
     int sample = b.free_sample(table_id, slice);
     int key = b.key_of(table_id, sample);
+    int others;
+    bit same_slice = b.last_slice[slice % 2] == slice;
     b.make_contributions(b.loaded[table_id], VALUES_NORMAL);
     b.reserve(table_id, sample, 1'b0);
     for (int i = 0; i < split; i++)
       b.queue_flit(port, table_id, sample, b.made[i]);
     wait_cycles(40);
+    others = b.live_on_slice(slice) - ((split > 0) ? 1 : 0);
     for (int i = split; i < b.made.size(); i++)
       b.queue_flit(port, table_id, sample, b.made[i]);
     wait_gone(key, 400);
-    latency = b.latency_of.exists(key) ? b.latency_of[key] : 999;
-    if (latency > LATENCY_MAX + allowance)
+    latency = 999;
+    if (b.latency_of.exists(key))
+      latency = b.latency_of[key];
+    if (latency > LATENCY_MAX + allowance) begin
       b.fail($sformatf("latency %0d cycles on table %0d slice %0d port %0d, limit %0d", latency, table_id, slice, port,
-                     LATENCY_MAX + allowance));
+                       LATENCY_MAX + allowance));
+    end else if (allowance == 0) begin
+      if (latency > LATENCY_PIPELINE)
+        b.fail($sformatf("latency %0d cycles on table %0d slice %0d port %0d, the pipeline takes %0d", latency,
+                         table_id, slice, port, LATENCY_PIPELINE));
+      else if (same_slice && settled_latency < 0)
+        settled_latency = latency;
+      else if (same_slice && latency != settled_latency)
+        b.fail($sformatf("latency %0d cycles on table %0d slice %0d port %0d with %0d other embeddings open, %0d before",
+                         latency, table_id, slice, port, others, settled_latency));
+    end
   endtask
 
   task automatic test_latency();
@@ -483,6 +503,9 @@ module epc_tb;
     table_config single = b.new_table(1'b0, 1, '{0}, '{1});
     table_config chain = b.new_table(1'b0, 1, '{0, 0, 0, 0}, '{1});
     table_config wide_sum = b.new_table(1'b0, 8, '{0, 0}, '{8});
+    flit_t held[$];
+    int sample;
+    logic [63:0] value;
 
     start_block();
     load_table(30, pair_sum);
@@ -503,7 +526,31 @@ module epc_tb;
       latency_case(34, slice, slice, 8, 0, latency);
       worst = (latency > worst) ? latency : worst;
     end
+
+    // Every context of every slice once, each embedding alone: the contexts below the one
+    // measured hold open embeddings, so the next allocation takes the lowest free context.
+    for (int slice = 0; slice < 4; slice++) begin
+      held.delete();
+      for (int depth = 0; depth < CONTEXT_LIMIT; depth++) begin
+        latency_case(32, slice, depth % 4, 0, 0, latency);
+        worst = (latency > worst) ? latency : worst;
+        if (depth == CONTEXT_LIMIT - 1)
+          break;
+        sample = b.free_sample(30, slice);
+        b.make_contributions(pair_sum, VALUES_NORMAL);
+        b.reserve(30, sample, 1'b0);
+        b.queue_flit(depth % 4, 30, sample, b.made[0]);
+        held.push_back(b.flit_of(30, sample, b.made[1]));
+      end
+      ring_read(ADDR_OCCUPANCY + slice, value);
+      if (value !== 64'(CONTEXT_LIMIT - 1))
+        b.fail($sformatf("OCCUPANCY%0d reads %0d with %0d embeddings open", slice, value, CONTEXT_LIMIT - 1));
+      foreach (held[i])
+        b.port_queue[i % 4].push_back(held[i]);
+      drain(1000);
+    end
     $display("FIGURE latency_cycles %0d", worst);
+    b.note($sformatf("%0d cycles when the egress port last carried the same slice", settled_latency));
 
     // each contribution to the same position still in the adder adds three cycles
     for (int slice = 0; slice < 4; slice++) begin
