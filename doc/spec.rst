@@ -158,13 +158,10 @@ The table gives the uncontended path of the last contribution of an embedding, a
      - BF16 rounding, packing
      - Slice output register
    * - 16
-     - Merger input
-     - Merger input register in the spine
-   * - 17
      - Egress
      - Egress output register, flit on the pins
 
-The first egress flit is on the pins 17 cycles after the last contribution was sampled. The plan's budget was 15 cycles. The RTL adds two cycles at the top, where the grant is registered in the crossbar (cycle 3) and again in the port before the granted slot is read (cycle 4). It adds one in the matcher, where the tag compare has a register of its own (cycle 7), and saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule. A spine register on each crossbar output was tried and taken out again (see runs/): it needed a seventh credit and a deeper slice input FIFO, and the larger slice no longer routed clean. It would bring the latency to 18, the limit.
+The first egress flit is on the pins 16 cycles after the last contribution was sampled when its egress port last carried the same slice. The merger registers the ready it gives each slice, so a port that passes from the other slice takes one cycle more, and the latency is then 17 cycles. The latency run measures every context of every slice and reports the larger figure, 17. The plan's budget was 15 cycles. The RTL adds two cycles at the top, where the grant is registered in the crossbar (cycle 3) and again in the port before the granted slot is read (cycle 4). It adds one in the matcher, where the tag compare has a register of its own (cycle 7). It saves one in the readout, which reads the staging memory in the cycle after the write-back instead of forwarding the written granule, and one in the merger, which has no input register in the spine. A spine register on each crossbar output was tried and taken out again (see runs/): it needed a seventh credit and a deeper slice input FIFO, and the larger slice no longer routed clean. It would bring the latency to 18, the limit.
 
 A write (the first contribution to a position, or a placement in concatenate mode) passes through the adder with -0 as the other operand. Writes and adds therefore have the same latency, and the subnormal flush and the NaN rule apply to every value written.
 
@@ -173,7 +170,7 @@ Repeat hits on one position
 
 A contribution to a position whose earlier contribution is still in the adder waits for that result. It issues when the earlier operation is in the last adder stage and takes the result from the write-back register one cycle later, so dependent operations on one position issue three cycles apart.
 
-Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 8 to 11. The first, a write, issues in cycle 9 and writes back in cycle 13. The second waits in the side queue, issues in cycle 12 with the forwarded result and writes back in cycle 16, and the third and fourth write back in cycles 19 and 22. Completion follows the last write-back, and the first egress flit leaves in cycle 26, the uncontended 17 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
+Take sum mode with four shards in lockstep, each sending granule 0 of one sample on its own port in cycle 0. The crossbar delivers them to the slice one a cycle, and the matcher issues them in cycles 8 to 11. The first, a write, issues in cycle 9 and writes back in cycle 13. The second waits in the side queue, issues in cycle 12 with the forwarded result and writes back in cycle 16, and the third and fourth write back in cycles 19 and 22. Completion follows the last write-back, and the first egress flit leaves in cycle 25, or 26 when the port passes from the other slice, the uncontended 16 or 17 cycles plus three for each of the three further contributions. The statement in Lakelet-EPC interface, Rates and latency, follows from this case.
 
 Receive port
 ~~~~~~~~~~~~
