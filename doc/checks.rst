@@ -174,3 +174,8 @@ a flop beside an SRAM, the spine's inner taps removed, a receive pin on M4 or sw
 another port's, a signal wire on M8, a flop taken off its chain or clocked from
 ``clk_core`` in chain 44, two chains of a slice swapped, one slice's ``scan_en`` cut, and
 the chain length limit lowered to 2,000.
+
+The top's floorplan script itself stops when a bump's feed point misses its M9 strap, and
+when an M7 strap of a rail covers a joint between two pieces of that rail's supply pins in
+the slice's abstract. The joint check stopped a floorplan built on an abstract whose VDD
+joints were laid under the VDD straps (5,264 joints covered).

@@ -168,9 +168,10 @@ with the slice's placed timing views.
 
 From top-13 on, the top takes the routed slice's timing views. Runs top-13 to top-22 moved
 the descriptor SRAMs out of the spine (top_descriptor_srams.rst); top-23 is the top's
-layout to GDS (top_route.rst), and top-24 the same with a denser power grid. Placed slack
-is on ideal clocks, routed slack on extracted wires at the slow corner (setup) and the fast
-corner (hold).
+layout to GDS (top_route.rst), top-24 the same with a denser power grid, and top-25 the
+same again on the slice abstract whose supply stripes are given in pieces
+(top_signoff_2.rst). Placed slack is on ideal clocks, routed slack on extracted wires at
+the slow corner (setup) and the fast corner (hold).
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,13 @@ corner (hold).
      - 0
      - 103,439 um2 final (66%)
      - top_route.rst
+   * - top-25
+     - 4348ece
+     - GDS
+     - +66.4 / 0
+     - +8.3 / 0
+     - +11.5
+     - none
+     - 0
+     - 103,439 um2 final (66%)
+     - top_signoff_2.rst
