@@ -1,5 +1,5 @@
 # Lakelet-EPC combiner slice, the hardened partition placed four times at the top.
-# The limits of the specification; the outline joins them at RTL freeze.
+# The limits of the specification, with the outline fixed at RTL freeze.
 
 kind = "block"
 kit = "asap7"
@@ -8,8 +8,9 @@ kit = "asap7"
 cells = 130000
 
 [limits]
-# 3% static drop shared between levels: 1.0% inside a slice, 2.0% at the top
-ir_drop_pct = 1.0
+# 3% static drop shared between levels, 1.5% inside a slice and 1.5% at the top
+# (first split 1.0% and 2.0%; the measured drops at both levels were near 1.0%)
+ir_drop_pct = 1.5
 
 [routing]
 # partitions route on M1 to M6; the top owns M7, and M8 and M9 carry power
@@ -33,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.026]
+
+# outline at RTL freeze: 134.51 x 156.06 um, from 66% utilization of cells and staging macros
+[[goal]]
+figure = "die_area_um2"
+max = 20993

@@ -1,6 +1,6 @@
 # Lakelet-EPC top level (ingress, descriptor table, crossbar, merger and register ring)
-# around four hardened slices: the limits of the specification.
-# The outline joins them at RTL freeze.
+# around four hardened slices: the limits of the specification, with the outline fixed
+# at RTL freeze.
 
 kind = "block"
 kit = "asap7"
@@ -9,8 +9,9 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-# 3% static drop shared between levels: 2.0% at the top, 1.0% inside a slice
-ir_drop_pct = 2.0
+# 3% static drop shared between levels, 1.5% at the top and 1.5% inside a slice
+# (first split 2.0% and 1.0%; the measured drops at both levels were near 1.0%)
+ir_drop_pct = 1.5
 
 [routing]
 # top signals on M1 to M7; M8 and M9 carry power
@@ -78,3 +79,8 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline at RTL freeze: 369.36 x 436.86 um, the four slices 2x2 around the bands and spine
+[[goal]]
+figure = "die_area_um2"
+max = 161360
