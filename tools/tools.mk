@@ -36,6 +36,10 @@ define export_layout
 endef
 
 # $(1): name of the check, $(2): the netlist that eqcheck proves against the RTL
+define prove_equivalence
+	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(OUT) $(1) $(2) $(BLACKBOXES)
+endef
+
 define eqcheck
 	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(OUT) $(1) $(2) $(BLACKBOXES)
 endef
@@ -55,3 +59,16 @@ define flat_timing
 	laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(OUT)/logs/flat_$(1).log 2>&1 \
 	    || { tail -20 $(OUT)/logs/flat_$(1).log; exit 1; }
 endef
+
+# presence of every command and folder that the flow, the checks and CI use
+.PHONY: check-tools
+check-tools:
+	@absent=""; \
+	for command in signoff gatesyn laypnr poppy eqcheck openroad klayout verilator tclsh python3; do \
+	    command -v $$command > /dev/null || absent="$$absent $$command"; \
+	done; \
+	for folder in "$(FLOW_HOME)/platforms/asap7" /opt/signoff; do \
+	    [ -d "$$folder" ] || absent="$$absent $$folder"; \
+	done; \
+	if [ -n "$$absent" ]; then echo "missing:$$absent"; exit 1; fi; \
+	echo "tools present"
