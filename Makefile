@@ -21,6 +21,7 @@ export FLOW_CORNER := $(CORNER)
 
 # tool commands
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 .PHONY: all kit synth cellcount floorplan place cts route finish picture check vt-report designs model FORCE
 all: place
@@ -143,15 +144,15 @@ CHECKS := $(OUT)/checks
 CHECK_LEFS = $(wildcard $(KIT)/lef/*.lef) $(if $(filter epc_top,$(LEVEL)),$(SLICE)/epc_slice.lef)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: eqcheck eqcheck-synth eqcheck-layout scan-shift hold-share flat-timing
-eqcheck: eqcheck-synth eqcheck-layout
+.PHONY: equivalence equivalence-synth equivalence-layout scan-shift hold-share flat-timing
+equivalence: equivalence-synth equivalence-layout
 
-eqcheck-synth: $(OUT)/rtl_files.txt
-	$(call eqcheck,synth,$(OUT)/synth.v)
+equivalence-synth: $(OUT)/rtl_files.txt
+	$(call prove_equivalence,synth,$(OUT)/synth.v)
 
-eqcheck-layout: $(OUT)/rtl_files.txt
+equivalence-layout: $(OUT)/rtl_files.txt
 	$(call export_layout,$(OUT),$(CHECKS)/layout.v)
-	$(call eqcheck,layout,$(CHECKS)/layout.v)
+	$(call prove_equivalence,layout,$(CHECKS)/layout.v)
 
 scan-shift:
 	$(call export_layout,$(OUT),$(CHECKS)/layout.v)

@@ -14,7 +14,7 @@ step are listed in the README of the tools folder (tools/).
    * - Target
      - Reads
      - Passes when
-   * - ``make eqcheck LEVEL=...``
+   * - ``make equivalence LEVEL=...``
      - the RTL, the synthesized netlist and the newest layout netlist
      - both netlists are proved equal to the RTL
    * - ``make scan-shift LEVEL=...``
@@ -144,8 +144,8 @@ An open item of the gate stands in ``signoff/pending`` under ``gate/LEVEL/CHECK`
 without a colon, so the sign-off command leaves it to the project. Its reason begins with
 the figure, and for ``route`` with the stage reached and a colon (``place:``), which must
 be the stage that the flow reached. A row under which nothing fails, and a row for a check
-that may not stay open, fail the gate. In CI, ``make eqcheck`` and ``make check`` of a level
-may stay open in the same way under ``eqcheck/LEVEL`` and ``check/LEVEL``, and fail once
+that may not stay open, fail the gate. In CI, ``make equivalence`` and ``make check`` of a level
+may stay open in the same way under ``equivalence/LEVEL`` and ``check/LEVEL``, and fail once
 they pass while their row is still listed.
 
 Each of the following failed the gate on the routed slice, whose own layout passes every

@@ -93,7 +93,7 @@ early() {
 # cores that the gate and the others leave.
 slice_checks() {
     step gate_epc_slice make THREADS=1 LEVEL=epc_slice gate &
-    step eqcheck_epc_slice --pending eqcheck/epc_slice make THREADS=1 LEVEL=epc_slice eqcheck
+    step equivalence_epc_slice --pending equivalence/epc_slice make THREADS=1 LEVEL=epc_slice equivalence
     step early_epc_slice early epc_slice 1
     step floorplan_epc_slice --pending check/epc_slice make LEVEL=epc_slice check
     wait
@@ -101,7 +101,7 @@ slice_checks() {
 
 top_checks() {
     step gate_epc_top make THREADS=1 LEVEL=epc_top gate &
-    step eqcheck_epc_top --pending eqcheck/epc_top make THREADS=1 LEVEL=epc_top eqcheck &
+    step equivalence_epc_top --pending equivalence/epc_top make THREADS=1 LEVEL=epc_top equivalence &
     step early_epc_top early epc_top "$top_threads" &
     step floorplan_epc_top --pending check/epc_top make LEVEL=epc_top check
     wait
