@@ -40,10 +40,6 @@ define prove_equivalence
 	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(OUT) $(1) $(2) $(BLACKBOXES)
 endef
 
-define eqcheck
-	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(OUT) $(1) $(2) $(BLACKBOXES)
-endef
-
 # $(1): folder of the testbench that scripts/scan_shift.py wrote
 define simulate_shift
 	cd $(1) && poppy sim -f files.f --top scan_shift_tb -nospecify --threads $(THREADS) > sim.log 2>&1 \
