@@ -68,3 +68,11 @@ check-tools:
 	done; \
 	if [ -n "$$absent" ]; then echo "missing:$$absent"; exit 1; fi; \
 	echo "tools present"
+
+# $(1): level, $(2): mode, $(3): corner, $(4): parasitics; the clock arrival of a finished level, for the hand-off
+define clock_arrival
+mkdir -p $(HANDOFF)/$(1)/clock && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SLICE=build/epc_slice \
+    FLOW_SDC=constraints/$(1).$(2).sdc FLOW_CORNER=$(3) ARRIVAL_SPEF=$(4) ARRIVAL_FILE=$(HANDOFF)/$(1)/clock/$(2)_$(3).txt \
+    laypnr -exit -no_splash -threads $(THREADS) scripts/clock_arrival.tcl > $(HANDOFF)/$(1)/clock/$(2)_$(3).log 2>&1 \
+    || { tail -20 $(HANDOFF)/$(1)/clock/$(2)_$(3).log; exit 1; }
+endef
