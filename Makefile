@@ -194,7 +194,19 @@ ci:
 # every level to GDS, each signed off whole, and the project's own checks
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	scripts/signoff.sh
+
+# views of the finished levels for chip integration, with a manifest; the parasitics are
+# those that the levels' sign-off runs extracted and timed
+HANDOFF := build/handoff
+SIGNOFF_OUT ?= build/signoff
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	for level in epc_slice epc_top; do for mode in func shift; do for corner in ss tt ff; do \
+	    $(call clock_arrival,$${level},$${mode},$${corner},$(SIGNOFF_OUT)/$${level}/parasitics/$$(echo $${corner} | tr a-z A-Z).spef) || exit 1; \
+	done; done; done
+	python3 scripts/handoff.py --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
 
 designs:
 	python3 scripts/design_json.py $(LEVEL)

@@ -6,64 +6,81 @@ cd "$(dirname "$0")/.."
 logs=build/release
 rm -rf "$logs"
 mkdir -p "$logs"
-threads=${THREADS:-4}
 begin=$SECONDS
 
+# Cores. The flows take 8 threads. While the top is built, the slice's sign-off takes 5
+# and its checks the remaining 2, one after the other. The top's sign-off then takes 11,
+# and the top's own checks 4 beside it. Every count is pinned.
+cores=${CORES:-$(nproc)}
+flow_threads=$(( cores >= 15 ? 8 : (cores + 1) / 2 ))
+slice_signoff_cores=$(( cores - flow_threads - 2 > 1 ? cores - flow_threads - 2 : 1 ))
+top_check_threads=$(( cores >= 8 ? 4 : 1 ))
+top_signoff_cores=$(( cores - top_check_threads > 1 ? cores - top_check_threads : 1 ))
+
+# A step may run in the background, so its verdict goes to a file.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" < /dev/null > "$logs/$name.log" 2>&1; then
         echo pass > "$logs/$name.status"
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name (from $((start - begin)) s, took $((SECONDS - start)) s)"
     else
         echo fail > "$logs/$name.status"
-        echo "FAIL $name ($((SECONDS - start)) s)"
+        echo "FAIL $name (from $((start - begin)) s, took $((SECONDS - start)) s)"
         tail -15 "$logs/$name.log" | sed 's/^/    /'
     fi
 }
 
-# Layout. Each stage is redone where its inputs changed, so a clean checkout builds
-# every level from the RTL. The slice and its views come first, because the top places
-# the slice's abstract.
-step build_epc_slice make THREADS="$threads" LEVEL=epc_slice finish
-step views_epc_slice make THREADS="$threads" LEVEL=epc_slice abstract
-step build_epc_top make THREADS="$threads" LEVEL=epc_top finish
+# A whole sign-off run passes on its exit code and its verdict line.
+signoff_run() {
+    signoff run "$1" -j "$2" || return 1
+    grep -q '^SIGNOFF PASS' "$logs/$3.log"
+}
 
-# An ECO is built by the Makefile's eco target, once one exists, and signed off by its
-# own configuration after the levels.
-if grep -q '^eco:' Makefile; then
-    step build_eco make THREADS="$threads" eco
-fi
-
-# the project's own checks
-for level in epc_slice epc_top; do
+# the project's own checks of one finished level, one after the other
+own_checks() {
+    local level=$1
+    local threads=$2
     step "vt_$level" python3 scripts/vt_report.py "build/$level/final.v"
     step "hold_share_$level" make THREADS="$threads" LEVEL="$level" hold-share
     step "scan_shift_$level" make THREADS="$threads" LEVEL="$level" scan-shift
     step "floorplan_$level" make LEVEL="$level" check
     step "gate_$level" make THREADS="$threads" LEVEL="$level" gate
-done
-step flat_timing make THREADS="$threads" LEVEL=epc_top flat-timing
-step xcheck_reset scripts/xcheck_reset.sh build/release/xcheck
-
-# One whole sign-off at a time, the slice first: the top's run reads the slice's report
-# under build/signoff.
-signoff_run() {
-    signoff run "$1" ${SIGNOFF_CORES:+-j "$SIGNOFF_CORES"} || return 1
-    grep -q '^SIGNOFF PASS' "$logs/$2.log"
+    step "equivalence_$level" make THREADS="$threads" LEVEL="$level" equivalence
 }
-configs="signoff/epc_slice.toml signoff/epc_top.toml"
-for config in signoff/*.toml; do
-    case "$config" in
-        *.limits.toml | signoff/epc_slice.toml | signoff/epc_top.toml) ;;
-        *) configs="$configs $config" ;;
-    esac
-done
-for config in $configs; do
-    name=signoff_$(basename "$config" .toml)
-    step "$name" signoff_run "$config" "$name"
-done
+
+echo "$cores cores: $flow_threads for the flows, $slice_signoff_cores for the slice's sign-off," \
+    "$top_signoff_cores for the top's, $top_check_threads for the top's own checks"
+
+# Layout. Each stage is redone where its inputs changed, so a clean checkout builds
+# every level from the RTL. The slice and its views come first, because the top places
+# the slice's abstract.
+step build_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice finish
+step views_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
+
+# The slice is signed off while the top is built. One whole sign-off runs at a time, and
+# the top's run reads the slice's report under build/signoff.
+slice_side() {
+    step signoff_epc_slice signoff_run signoff/epc_slice.toml "$slice_signoff_cores" signoff_epc_slice
+    own_checks epc_slice 2
+}
+slice_side &
+step build_epc_top make THREADS="$flow_threads" LEVEL=epc_top finish
+wait
+
+# the top's sign-off beside its own checks
+top_checks() {
+    own_checks epc_top "$top_check_threads"
+    step flat_timing make THREADS="$top_check_threads" LEVEL=epc_top flat-timing
+    step xcheck_reset scripts/xcheck_reset.sh build/release/xcheck
+}
+top_checks &
+step signoff_epc_top signoff_run signoff/epc_top.toml "$top_signoff_cores" signoff_epc_top
+wait
+
+# the views for chip integration, with the parasitics that sign-off extracted
+step handoff make THREADS="$top_check_threads" handoff
 
 passed=$(grep -l pass "$logs"/*.status | wc -l)
 failed=$(grep -l fail "$logs"/*.status | wc -l)
