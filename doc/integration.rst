@@ -121,4 +121,4 @@ The block has 45 scan chains, numbered as in Lakelet-EPC interface, Scan: chains
 Power
 -----
 
-The block's static IR-drop limit is 3% for each rail, counted from its M9 bump positions: 2.0% at the top and 1.0% inside each slice. The drop of the chip's grid and package above the bumps is outside this budget. The bumps stand 40 um apart for each rail. The planning figures for the macros are 4 mW for each of the 64 staging macros (256 mW) and 6 mW for each of the four descriptor macros (24 mW). The cells' power and the measured drop are in the run records (see runs/).
+The block's static IR-drop limit is 3% for each rail, counted from its M9 bump positions: 1.5% at the top and 1.5% inside each slice. The drop of the chip's grid and package above the bumps is outside this budget. The bumps stand 40 um apart for each rail. The planning figures for the macros are 4 mW for each of the 64 staging macros (256 mW) and 6 mW for each of the four descriptor macros (24 mW). The cells' power and the measured drop are in the run records (see runs/).

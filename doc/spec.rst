@@ -17,22 +17,50 @@ The design has two levels. The slice is hardened once and placed four times at t
      - Module
      - Instances
      - Contents
-     - Cells (estimate)
      - Macros
    * - Top
      - ``epc_top``
      - 1
      - Receive ports, descriptor table, crossbar, merger, register ring, resets
-     - About 40,000 own cells (the requirements state 30,000 until the first synthesis counts them)
      - 4 ``fakeram_256x128``
    * - Slice
      - ``epc_slice``
      - ``u_slice0`` (NW), ``u_slice1`` (NE), ``u_slice2`` (SW), ``u_slice3`` (SE)
      - Slice input, context matcher, accumulate datapath, staging memory, readout
-     - 65,000
      - 16 ``fakeregfile_128x64``
 
 The sizing parameter is ``LANES`` in the package ``epc_pkg``. Only ``LANES`` = 16 is built, and every figure in this document is for that value.
+
+Size
+~~~~
+
+The plan estimated 65,000 cells for each slice and 30,000 for the top, about 290,000 cells as placed with the 68 SRAMs (64 staging macros in the slices and four descriptor macros at the top). The table gives the plan corrected by synthesis and layout at RTL freeze. Cells are standard cells without fill, tap and decoupling cells, and the macros are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Synthesized
+     - As placed and routed
+     - Macros
+   * - Slice, each
+     - 65,000
+     - 48,690
+     - 56,039
+     - 16
+   * - Top, own cells
+     - 30,000
+     - 54,981
+     - 79,490
+     - 4
+   * - Whole design
+     - 290,000
+     - 249,741
+     - 303,646
+     - 68
+
+The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of each level (see runs/).
 
 Data flow
 ---------
@@ -503,7 +531,7 @@ Layers and power grid
      - M1 to M7 (M7 vertical only over the slices)
      - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
 
-The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.0% inside a slice, from its M6 pins down, and 2.0% at the top, from the bumps to the slices' pins and the top's cells. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.5% inside a slice, from its M6 pins down, and 1.5% at the top, from the bumps to the slices' pins and the top's cells. The first split gave the slice 1.0% and the top 2.0%. Once the top's grid met the slices' pins along their whole length, both levels measured near 1.0% (the slice 0.99%, the top 1.02% on VSS), so the slice had no margin and the top half its share unused. The equal split leaves each level about a third of its share, and the sum is unchanged. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
 
 The drop analysis at the top takes a slice's current in at the centre of each shape of its supply pins. The slice's abstract therefore gives each M6 supply stripe as abutting pieces of 2.7 um, one for each M7 strap of its rail above, so that the current enters along the stripes as the slice's cells draw it and not on one line down the slice's middle. The metal is the same as in the slice's layout. No M7 strap of a rail may cover a joint between two pieces of that rail's pins, because its via would be cut in two, and the top's floorplan script stops if one does.
 
