@@ -65,8 +65,8 @@
       "+test=sum_lockstep",
       "+test=random_targets",
       "+test=egress_stall",
-      "+test=errors",
-      "+test=ring",
+      "+test=errors+rx_count",
+      "+test=ring+lookup_queue",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",

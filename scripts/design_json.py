@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Write or update designs/LEVEL.json from rtl/ and the level's flow settings.
 
-The RTL file list, clocks, resets, macros and flow entries follow the flow; the other
-keys (bench, model, goal) are kept as they stand in an existing file.
+The RTL file list, clocks, resets, macros, flow entries and the bench's runs follow this
+script; the other keys (the rest of bench, model, goal) are kept as they stand in an
+existing file.
 """
 
 import argparse
@@ -26,6 +27,12 @@ LEVELS = {
     },
 }
 
+# Both levels run the top's testbench. Sign-off allows twelve runs, so a run may chain
+# several tests with "+", and they share one reset of the block.
+BENCH_RUNS = ["+test=workload", "+test=latency", "+test=sum_lockstep", "+test=random_targets",
+              "+test=egress_stall", "+test=errors+rx_count", "+test=ring+lookup_queue", "+test=core_reset",
+              "+test=ring_reset", "+test=both_resets", "+test=contract_edge", "+test=fp_special"]
+
 DEFAULTS = {"inc": [], "bench": None, "spec": "doc/spec.rst", "model": None,
             "goal": None, "lineage": {"kind": "own", "documents": []}}
 
@@ -47,6 +54,8 @@ def main():
     updated = dict(DEFAULTS)
     updated.update(design)
     updated.update(LEVELS[args.level])
+    if updated.get("bench"):
+        updated["bench"] = dict(updated["bench"], plusargs=list(BENCH_RUNS))
     updated["top"] = args.level
     updated["files"] = files
     updated["platform"] = "asap7"

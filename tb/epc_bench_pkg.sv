@@ -973,7 +973,7 @@ package epc_bench_pkg;
     endfunction
 
     function void check_counter(int index, logic [63:0] value);
-      int expected;
+      longint expected;
       string name;
       case (index / 4)
         0: expected = model_rx_err[index % 4];
@@ -981,6 +981,9 @@ package epc_bench_pkg;
         2: expected = model_aged[index % 4];
         default: expected = live_on_slice(index % 4);
       endcase
+      // the error counters saturate at 32 bits
+      if (index < 12 && expected > 64'hFFFF_FFFF)
+        expected = 64'hFFFF_FFFF;
       name = (index < 4) ? "RX_ERR" : (index < 8) ? "DROP" : (index < 12) ? "AGED" : "OCCUPANCY";
       if (value !== 64'(expected))
         fail($sformatf("%s%0d reads %0d, expected %0d", name, index % 4, value, expected));

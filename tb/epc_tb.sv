@@ -112,12 +112,43 @@ module epc_tb;
     end
   end
 
+  // Each embedding leaves an egress port whole: a transfer either starts an embedding at
+  // index 0 or continues the open one at its next index. A core reset that has acted ends
+  // the open embedding, so the first transfer after it starts at index 0 as well.
+  logic [26:0] egress_open_tag[2];
+  bit egress_open[2] = '{1'b0, 1'b0};
+  bit egress_armed = 1'b0;
+
+  // Called where tx_ready has just been driven for the next rising edge. Tag bits 23:0 name
+  // the embedding, 25:24 are the index and 26 marks the last flit.
+  function automatic void check_egress_whole();
+    for (int q = 0; q < 2; q++) begin
+      if (egress_armed && tx_valid[q] === 1'b1 && tx_ready[q] === 1'b1) begin
+        if (egress_open[q]) begin
+          a_egress_continues: assert (tx_tag[q][23:0] == egress_open_tag[q][23:0] &&
+                                      tx_tag[q][25:24] == egress_open_tag[q][25:24] + 2'd1)
+            else $error("tx%0d flit %h interleaved into the embedding of flit %h", q, tx_tag[q], egress_open_tag[q]);
+        end else begin
+          a_egress_starts: assert (tx_tag[q][25:24] == 2'd0)
+            else $error("tx%0d started an embedding at flit %h", q, tx_tag[q]);
+        end
+        egress_open[q] = !tx_tag[q][26];
+        egress_open_tag[q] = tx_tag[q][26:0];
+      end
+      if (!rst_core_n && b.core_low_edges >= CORE_RESET_ACT_EDGES) begin
+        egress_armed = 1'b1;
+        egress_open[q] = 1'b0;
+      end
+    end
+  endfunction
+
   // inputs change half a period after the rising edge that the outputs are read against
   always @(negedge clk_core) begin
     b.cycle = cycle;
     b.core_step(rst_core_n, tx_valid, tx_tag, tx_data, rx_credit);
     for (int q = 0; q < 2; q++)
       tx_ready[q] = b.drive_ready[q];
+    check_egress_whole();
     for (int p = 0; p < 4; p++) begin
       rx_valid[p] = b.drive_valid[p];
       rx_header[p] = b.drive_header[p];
@@ -412,8 +443,11 @@ module epc_tb;
     end
   endtask
 
+  bit block_up = 1'b0;
+
   // both resets fall before the first clock edge, so the synchronizers clear at once
   task automatic start_block();
+    block_up = 1'b1;
     #0.1;
     fork
       begin
@@ -1803,6 +1837,70 @@ module epc_tb;
     check_counters();
   endtask
 
+  // run 6, second part: RX_ERR0 counts a long stream of malformed flits on port 0
+
+  // The stream carries the counter past bit 12, and it is read with that bit set and again
+  // at the end, so every carry below bit 13 is seen at the ring.
+  localparam int RX_COUNT_FLITS = 4160;
+
+  task automatic test_rx_count();
+    int start;
+    int sent;
+
+    if (!block_up)
+      start_block();
+    b.mix_tables.delete();
+    b.traffic = TRAFFIC_OFF;
+    start = b.model_rx_err[0];
+    sent = 0;
+    while (sent < RX_COUNT_FLITS) begin
+      while (b.port_queue[0].size() < 16 && sent < RX_COUNT_FLITS) begin
+        b.send_malformed(0, 0);
+        sent++;
+        if (sent == 4096 + 32) begin
+          settle_counters();
+          check_counters();
+        end
+      end
+      @(negedge clk_core);
+    end
+    settle_counters();
+    check_counters();
+    b.note($sformatf("RX_ERR0 went from %0d to %0d", start, b.model_rx_err[0]));
+  endtask
+
+  // run 7, second part: descriptor writes while every port receives a flit each cycle
+
+  // At this rate a flit that meets a descriptor write waits in the receive buffer, and the
+  // flits behind it follow through the buffer's queue until the next gap. Writes to an unused
+  // table then meet that queue at many fill levels and pointer values.
+  task automatic test_lookup_queue();
+    table_config t = b.new_table(1'b1, 8, '{0, 2, 4, 6}, '{2});
+    table_config spare = b.new_table(1'b0, 4, '{0, 0}, '{4});
+    int start_count;
+
+    if (!block_up)
+      start_block();
+    load_table(16, t);
+    b.traffic_table = 16;
+    b.traffic_values = VALUES_NORMAL;
+    b.traffic_depth = 16;
+    b.traffic_budget = -1;
+    b.traffic = TRAFFIC_WORKLOAD;
+    wait_completions(b.completions + 40, 2000);
+    start_count = b.completions;
+    for (int i = 0; i < 16; i++) begin
+      spare.expected = 1 + i % 8;
+      load_table(17, spare);
+    end
+    if (b.completions - start_count < 100)
+      b.fail($sformatf("only %0d embeddings left during the descriptor writes", b.completions - start_count));
+    b.note($sformatf("%0d embeddings left during 16 descriptor writes", b.completions - start_count));
+    b.traffic = TRAFFIC_OFF;
+    drain(2000);
+    check_counters();
+  endtask
+
   // a short run for the four-state and random-start checks
 
   task automatic test_smoke();
@@ -1821,28 +1919,49 @@ module epc_tb;
     check_counters();
   endtask
 
-  // test selection: each test runs in a process of its own
+  // test selection
 
-  bit test_done = 1'b0;
+  // A run may chain tests with "+" (test=errors+rx_count). They run in order on one block,
+  // each in a process of its own, and only the first starts the block.
+  string selected[$];
+  int tests_finished = 0;
+
+  function automatic int order_of(string name);
+    foreach (selected[i])
+      if (selected[i] == name)
+        return i;
+    return -1;
+  endfunction
 
   initial begin
     int seed;
     int watchdog_us;
+    int from;
     bit known;
     string tests[$];
-    known = 1'b0;
     tests = '{"workload", "latency", "sum_lockstep", "random_targets", "egress_stall", "errors", "ring",
-              "core_reset", "ring_reset", "both_resets", "contract_edge", "fp_special", "smoke"};
+              "core_reset", "ring_reset", "both_resets", "contract_edge", "fp_special", "rx_count",
+              "lookup_queue", "smoke"};
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", b.test_name))
       b.test_name = "workload";
-    foreach (tests[i])
-      if (tests[i] == b.test_name)
-        known = 1'b1;
-    if (!known) begin
-      b.fail($sformatf("unknown test %s", b.test_name));
-      test_done = 1'b1;
+    from = 0;
+    for (int i = 0; i <= b.test_name.len(); i++) begin
+      if (i == b.test_name.len() || b.test_name[i] == "+") begin
+        selected.push_back(b.test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (selected[k]) begin
+      known = 1'b0;
+      foreach (tests[i])
+        if (tests[i] == selected[k])
+          known = 1'b1;
+      if (!known) begin
+        b.fail($sformatf("unknown test %s", selected[k]));
+        tests_finished = -1;
+      end
     end
     watchdog_us = 400;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -1854,7 +1973,7 @@ module epc_tb;
         $finish;
       end
     join_none
-    wait (test_done);
+    wait (tests_finished < 0 || tests_finished == selected.size());
     wait_cycles(20);
     if (b.errors == 0)
       $display("BENCH PASS");
@@ -1864,106 +1983,167 @@ module epc_tb;
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "workload") begin
+    turn = order_of("workload");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_workload();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "latency") begin
+    turn = order_of("latency");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_latency();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "sum_lockstep") begin
+    turn = order_of("sum_lockstep");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_sum_lockstep();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "random_targets") begin
+    turn = order_of("random_targets");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_random_targets();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "egress_stall") begin
+    turn = order_of("egress_stall");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_egress_stall();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "errors") begin
+    turn = order_of("errors");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_errors();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "ring") begin
+    turn = order_of("ring");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_ring();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "core_reset") begin
+    turn = order_of("core_reset");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_core_reset();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "ring_reset") begin
+    turn = order_of("ring_reset");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_ring_reset();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "both_resets") begin
+    turn = order_of("both_resets");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_both_resets();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "contract_edge") begin
+    turn = order_of("contract_edge");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_contract_edge();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "fp_special") begin
+    turn = order_of("fp_special");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_fp_special();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 
   initial begin
+    int turn;
     #0;
-    if (b.test_name == "smoke") begin
+    turn = order_of("lookup_queue");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
+      test_lookup_queue();
+      tests_finished++;
+    end
+  end
+
+  initial begin
+    int turn;
+    #0;
+    turn = order_of("rx_count");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
+      test_rx_count();
+      tests_finished++;
+    end
+  end
+
+  initial begin
+    int turn;
+    #0;
+    turn = order_of("smoke");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
       test_smoke();
-      test_done = 1'b1;
+      tests_finished++;
     end
   end
 

@@ -58,6 +58,20 @@ module epc_slice_tb;
 
   assign out_ready = ready_raw & ~out_ready_force;
 
+  // The accumulator issues a write (op_add low) without its hazard check, and a write queued
+  // behind an older op of its row would be held back by queue_same_older alone. Neither case
+  // arises, because a write is the first op on its staging row in a context, and a context is
+  // allocated again only after every op of its last owner has been written back. The check
+  // reaches inside the slice, so it stays out of the top's testbench.
+  always @(posedge clk) begin
+    if (dut.u_accum.rst === 1'b0 && dut.u_accum.op_valid && dut.u_accum.op_ready && !dut.u_accum.op_add) begin
+      a_write_alone: assert (dut.u_accum.incoming_in_flight == 4'd0 && dut.u_accum.incoming_match == 4'd0)
+        else fail($sformatf("write to staging row %h meets an older op of the row (adder %b, queue %b)",
+                            {dut.u_accum.op_ctx, dut.u_accum.op_position}, dut.u_accum.incoming_in_flight,
+                            dut.u_accum.incoming_match));
+    end
+  end
+
   // bookkeeping
 
   string  test = "random";
