@@ -32,9 +32,10 @@ step() {
     fi
 }
 
-# A whole sign-off run passes on its exit code and its verdict line.
+# A whole sign-off run passes on its exit code and its verdict line. It records its
+# figures in runs/signoff.csv, which the next run without --record compares with.
 signoff_run() {
-    signoff run "$1" -j "$2" || return 1
+    signoff run "$1" -j "$2" --record || return 1
     grep -q '^SIGNOFF PASS' "$logs/$3.log"
 }
 
