@@ -1,7 +1,7 @@
 Lakelet-EPC design checks
 =========================
 
-Six checks complement the sign-off command. Each runs from make on one level, after the
+Seven checks complement the sign-off command. Each runs from make on one level, after the
 flow, and reads that level's newest layout stage: the finished layout where it exists, or
 else the furthest of routing, clock tree and placement whose database is at least as new as
 the stage before it. Each check prints the stage it read. A check fails on a fault, and also
@@ -33,6 +33,9 @@ step are listed in the README of the tools folder (tools/).
      - the DEF of the newest layout stage, with its parasitics once it is routed
      - the layout is constrained, legal, supplied and routed, and what fails is listed
        in ``signoff/pending`` where it may be
+   * - ``make handoff``
+     - both finished levels, their sign-off runs' extraction and the committed constraints
+     - every view of the hand-off is present and not empty
 
 Equivalence
 -----------
@@ -179,3 +182,71 @@ The top's floorplan script itself stops when a bump's feed point misses its M9 s
 when an M7 strap of a rail covers a joint between two pieces of that rail's supply pins in
 the slice's abstract. The joint check stopped a floorplan built on an abstract whose VDD
 joints were laid under the VDD straps (5,264 joints covered).
+
+Hand-off
+--------
+
+``make handoff`` gathers the views of both finished levels into build/handoff/ and writes a
+manifest with each file's level, view, size, SHA-256, the target and the commit (with
+``+changes`` when tracked files differ from it). ``scripts/clock_arrival.tcl`` times each
+level in each mode at each corner with the parasitics of its sign-off run and gives the mean,
+earliest and latest arrival of each clock at the registers, and ``scripts/handoff.py``
+writes from the committed SDC a copy for each mode and corner in which every port budget is
+a number against the clock. It fails on a missing or empty view, on an SDC line that still
+refers to a clock arrival it cannot resolve, and on a Vt report that finds an SLVT cell. It
+failed on a build folder from which the slice's TT extraction had been taken away (13 views
+missing: that extraction and the 12 clock arrivals of a run that had not yet written them).
+
+Mutant survivors
+----------------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic. A
+survivor is answered with a test. Where no test can tell a mutant apart, the reason is
+given below, and the bench checks the rule that the case falls under. None of these is
+counted as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+     - Check of the rule
+   * - 4 (full draw)
+     - ``rtl/epc_accum.sv``: bit 3 of ``~queue_pick`` inverted in slice 1's
+       ``queue_same_older``
+     - Entry 0 of the side queue stops waiting for entry 3 of the same row one cycle late.
+       The age order and the equal hazard state of the two entries hide this for adds. Only a
+       write queued behind an older operation of its row would issue late, and a write is
+       the first operation on its row in a context, which is reallocated only after every
+       operation of the previous owner has been written back.
+     - ``a_write_alone`` in the slice unit bench fires if a write meets an older operation of
+       its row in the adder or the side queue
+   * - 11 (full draw)
+     - ``rtl/epc_merger.sv``: reset of egress port 0's owner register stuck off
+     - After a core reset the port starts with the slice that owned it before. That changes
+       only which of two waiting slices goes first, which Lakelet-EPC interface, Where
+       requests meet, leaves free, and at most one cycle of latency, within the limit.
+     - ``a_egress_starts`` and ``a_egress_continues`` in the top bench: each embedding
+       leaves whole from index 0, also after a core reset
+   * - 103 (control draw)
+     - ``rtl/epc_accum.sv``: ``op_add`` stuck at 1 in slice 2's ``incoming_ready``
+     - Only a write whose row still has an older operation in the adder could differ, which
+       the matcher never creates (as for mutant 4). In the twelve bench runs 156,929 writes
+       entered the four datapaths and none met an older operation of its row.
+     - ``a_write_alone``, as for mutant 4
+   * - 106 (control draw)
+     - ``rtl/epc_regs.sv``: bit 12 of counter 0 inverted in the saturated hold value
+     - The counter is changed only once it has saturated at 0xFFFF_FFFF, after 2^32 - 1
+       receive errors on port 0 (3.7 s of operation). The counters are read-only and cleared
+       only by a core reset, so no bench run reaches it.
+     - ``rx_count``: 4,160 malformed flits on port 0 carry ``RX_ERR0`` past bit 12, and the
+       ring reads it against the model
+
+Mutant 92 of the control draw (receive port 0's arrival-queue read pointer stuck) was a
+survivor until the ``lookup_queue`` test, which loads a table 16 times while every port
+takes a flit a cycle, so that lookups wait in the arrival queue. The slice unit bench, which
+holds ``a_write_alone``, is run by hand with the simulator and is neither part of sign-off
+nor of CI. Each assertion failed once on a faulted copy: ``a_egress_continues`` with the
+merger switching owner inside an embedding, ``a_egress_starts`` with a bench that never opens
+an embedding, and ``a_write_alone`` with every matcher operation made a write.
