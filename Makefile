@@ -23,7 +23,7 @@ export FLOW_CORNER := $(CORNER)
 include tools/tools.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all kit synth cellcount floorplan place cts route finish picture check vt-report designs model FORCE
+.PHONY: all kit synth cellcount floorplan place cts route finish picture check port-caps vt-report designs model FORCE
 all: place
 
 # technology view
@@ -135,6 +135,13 @@ picture: $(OUT)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/$(PICTURE_STAGE).def PICTURE=$(OUT)/reports/$(PICTURE_STAGE).png \
 	    $(if $(filter epc_top,$(LEVEL)),PICTURE_LEFS=$(SLICE)/epc_slice.lef PICTURE_RESOLUTION=0.18) \
 	    openroad -exit -no_splash -no_init scripts/picture.tcl
+
+# load on the clock, reset and scan-enable pins, for the integration notes
+port-caps:
+	FLOW_LEVEL=$(LEVEL) FLOW_OUT=$(OUT) PORT_CAPS_SPEF=$(or $(SIGNOFF_OUT),build/signoff)/$(LEVEL)/parasitics/SS.spef \
+	    openroad -exit -no_splash -no_init scripts/port_caps.tcl 2>&1 | sed -n '/^== /,$$p' > $(OUT)/reports/port_caps.txt
+	@grep -q "Total capacitance" $(OUT)/reports/port_caps.txt || { echo "port-caps: no figure in $(OUT)/reports/port_caps.txt"; exit 1; }
+	@grep -A4 "^== " $(OUT)/reports/port_caps.txt | grep -E "^== |Pin cap|Wire cap"
 
 vt-report: $(OUT)/place.odb
 	python3 scripts/vt_report.py $(OUT)/place.def
