@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 detailed_placement
 check_placement
 

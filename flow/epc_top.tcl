@@ -178,8 +178,13 @@ set cts_cluster_size 30
 set cts_cluster_diameter 25
 
 # timing repair after the tree, on global routes and on extracted wires
+# Hold repair keeps 40 ps of setup slack on the paths it pads. Without the guard it put
+# up to six hold cells on the stem of a receive pin, ahead of the port buffer that drives
+# the pin's nine flops, and took the port paths to +12.5 ps, while every branch kept over
+# 30 ps of hold slack at FF (run record on the receive-port setup margin).
 set hold_margin 5
 set setup_margin 0
+set hold_setup_margin 40
 
 # No repeaters against crosstalk on the nets over and into the slices: no limit asks
 # for them, and on extracted wires they took 2,754 buffers on 2,596 nets, whose routes

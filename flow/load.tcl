@@ -6,6 +6,7 @@ set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source flow/$level.tcl
 set corners [lmap corner $corners { string map [list setup $corner_setup hold $corner_hold] $corner }]
+set hold_guard [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
 
 # libraries
 if {[llength $corners] > 1} {

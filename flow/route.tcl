@@ -11,7 +11,7 @@ global_route -congestion_report_file $out/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 detailed_placement
 global_route -end_incremental
 
@@ -29,7 +29,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 
 # Hold buffers are the weakest cells and the last ones placed; on extracted wires two of
 # them drove 334 ps edges against the 320 ps limit, so slew is repaired after them.
