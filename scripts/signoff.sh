@@ -8,14 +8,15 @@ rm -rf "$logs"
 mkdir -p "$logs"
 begin=$SECONDS
 
-# Cores. The flows take 8 threads. While the top is built, the slice's sign-off takes 5
-# and its checks the remaining 2, one after the other. The top's sign-off then takes 11,
-# and the top's own checks 4 beside it. Every count is pinned.
+# Cores. The slice's flow takes 8 threads. Then the slice's sign-off takes 9, its own
+# checks 2, and the top's flow and checks 4. The top's sign-off waits for the slice's,
+# whose report it reads, and then takes 11 beside the top's checks. Every count is pinned.
 cores=${CORES:-$(nproc)}
 flow_threads=$(( cores >= 15 ? 8 : (cores + 1) / 2 ))
-slice_signoff_cores=$(( cores - flow_threads - 2 > 1 ? cores - flow_threads - 2 : 1 ))
-top_check_threads=$(( cores >= 8 ? 4 : 1 ))
-top_signoff_cores=$(( cores - top_check_threads > 1 ? cores - top_check_threads : 1 ))
+top_threads=$(( cores >= 8 ? 4 : 1 ))
+slice_check_threads=$(( cores >= 8 ? 2 : 1 ))
+slice_signoff_cores=$(( cores - top_threads - slice_check_threads > 1 ? cores - top_threads - slice_check_threads : 1 ))
+top_signoff_cores=$(( cores - top_threads > 1 ? cores - top_threads : 1 ))
 
 # A step may run in the background, so its verdict goes to a file.
 step() {
@@ -51,8 +52,8 @@ own_checks() {
     step "equivalence_$level" make THREADS="$threads" LEVEL="$level" equivalence
 }
 
-echo "$cores cores: $flow_threads for the flows, $slice_signoff_cores for the slice's sign-off," \
-    "$top_signoff_cores for the top's, $top_check_threads for the top's own checks"
+echo "$cores cores: $flow_threads for the slice's flow, $slice_signoff_cores for its sign-off and" \
+    "$slice_check_threads for its checks, $top_threads for the top's flow and checks, $top_signoff_cores for the top's sign-off"
 
 # Layout. Each stage is redone where its inputs changed, so a clean checkout builds
 # every level from the RTL. The slice and its views come first, because the top places
@@ -60,28 +61,36 @@ echo "$cores cores: $flow_threads for the flows, $slice_signoff_cores for the sl
 step build_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice finish
 step views_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
 
-# The slice is signed off while the top is built. One whole sign-off runs at a time, and
-# the top's run reads the slice's report under build/signoff.
-slice_side() {
-    step signoff_epc_slice signoff_run signoff/epc_slice.toml "$slice_signoff_cores" signoff_epc_slice
-    own_checks epc_slice 2
-}
-slice_side &
-step build_epc_top make THREADS="$flow_threads" LEVEL=epc_top finish
-wait
-
-# the top's sign-off beside its own checks
-top_checks() {
-    own_checks epc_top "$top_check_threads"
-    step flat_timing make THREADS="$top_check_threads" LEVEL=epc_top flat-timing
+# The slice is signed off and checked while the top is built and checked. One whole
+# sign-off runs at a time.
+step signoff_epc_slice signoff_run signoff/epc_slice.toml "$slice_signoff_cores" signoff_epc_slice &
+slice_signoff=$!
+own_checks epc_slice "$slice_check_threads" &
+top_side() {
+    step build_epc_top make THREADS="$top_threads" LEVEL=epc_top finish
+    own_checks epc_top "$top_threads"
+    step flat_timing make THREADS="$top_threads" LEVEL=epc_top flat-timing
     step xcheck_reset scripts/xcheck_reset.sh build/release/xcheck
 }
-top_checks &
-step signoff_epc_top signoff_run signoff/epc_top.toml "$top_signoff_cores" signoff_epc_top
+top_side &
+top=$!
+wait "$slice_signoff"
+
+# the top's sign-off, once its layout is finished
+wait_for_top_layout() {
+    while [ ! -f "$logs/build_epc_top.status" ]; do sleep 10; done
+    grep -q pass "$logs/build_epc_top.status"
+}
+if wait_for_top_layout; then
+    step signoff_epc_top signoff_run signoff/epc_top.toml "$top_signoff_cores" signoff_epc_top
+else
+    echo fail > "$logs/signoff_epc_top.status"
+    echo "FAIL signoff_epc_top: the top's layout was not built"
+fi
 wait
 
 # the views for chip integration, with the parasitics that sign-off extracted
-step handoff make THREADS="$top_check_threads" handoff
+step handoff make THREADS="$top_threads" handoff
 
 passed=$(grep -l pass "$logs"/*.status | wc -l)
 failed=$(grep -l fail "$logs"/*.status | wc -l)
