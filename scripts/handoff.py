@@ -35,8 +35,8 @@ def read_arrivals(path):
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            corner, clock, mean, earliest, latest, registers = line.split()
-            arrivals[clock] = (float(mean), float(earliest), float(latest), int(registers))
+            corner, clock, mean, earliest, latest, registers, early, late, reference = line.split()
+            arrivals[clock] = {"mean": float(mean), "early": float(early), "late": float(late), "reference": reference}
     if "clk_core" not in arrivals:
         sys.exit(f"handoff: {path} gives no arrival of clk_core")
     return arrivals
@@ -67,12 +67,16 @@ def standalone_sdc(source, corner, arrivals):
             if variable not in clock_of:
                 sys.exit(f"handoff: {source}: ${variable} is no clock arrival")
             clock = clock_of[variable]
-            mean = arrivals[clock][0]
-            # an input arrives the budget after the mean arrival; an output is required the
-            # budget before it, so the mean is taken off
-            number = float(value) + mean if kind == "input" else float(value) - mean
-            lines.append(f"# {value} ps budget {'after' if kind == 'input' else 'before'} the mean arrival "
-                         f"of {clock} at the registers ({mean:.1f} ps)")
+            arrival = arrivals[clock]
+            # Data is launched at the reference register's late arrival for setup and its
+            # early one for hold; an output is required against the capture at the early
+            # arrival for setup and the late one for hold.
+            late = (kind == "input") == (bound == "-max")
+            edge = arrival["late"] if late else arrival["early"]
+            number = float(value) + edge if kind == "input" else float(value) - edge
+            lines.append(f"# {value} ps budget {'after' if kind == 'input' else 'before'} the "
+                         f"{'late' if late else 'early'} arrival of {clock} at {arrival['reference']}, "
+                         f"the register nearest the mean arrival ({arrival['mean']:.1f} ps): {edge:.1f} ps")
             lines.append(f"{command} -clock {clock} {bound} {number:.1f} {objects}")
     lines += ["", "# the routed tree sets the latency", "set_propagated_clock [all_clocks]"]
     return "\n".join(lines) + "\n"
