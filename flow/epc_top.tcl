@@ -186,6 +186,13 @@ set hold_margin 5
 set setup_margin 0
 set hold_setup_margin 40
 
+# ECO at the finish. scan_en is bounded by one core period to every scan enable, clock
+# latency ignored. The slice's timing model counts the slice's clock insertion into its
+# scan_en setup, so the top's repair sees about 160 ps more than the flat top has, and the
+# flat timing of the top with the routed slices read -1.0 ps on scan_en into slice 2.
+# The distribution of scan_en is therefore swapped to LVT on the routed layout.
+set eco_lvt_ports {scan_en}
+
 # No repeaters against crosstalk on the nets over and into the slices: no limit asks
 # for them, and on extracted wires they took 2,754 buffers on 2,596 nets, whose routes
 # were torn up again.

@@ -3,6 +3,11 @@ set corners {setup hold}
 set start route
 source flow/load.tcl
 
+# ECO of the routed layout, where the level's settings ask for one
+if {[info exists eco_lvt_ports]} {
+    source flow/eco_vt.tcl
+}
+
 # fill and supplies
 filler_placement $fill_cells
 global_connect
