@@ -421,6 +421,8 @@ DFT
 
 The block has full scan. Every flop except the two asynchronously cleared stages of each reset synchronizer is a scan flop (ASAP7 has no scan flop with an asynchronous clear). Every clock gate is an ICG cell with its SE pin on ``scan_en``, which opens it for every shift.
 
+In ``func`` mode ``scan_en`` is bounded like a reset, by one core period from the pin to every scan enable with clock latency ignored. A slice's timing model counts the slice's clock insertion into the setup of its ``scan_en`` pin, so the top's repair and sign-off see about 160 ps more slack on this bound than the top timed flat with its routed slices. The top's finish stage therefore swaps every buffer and inverter that distributes ``scan_en`` from RVT to LVT on the routed layout, and the flat timing check judges the bound.
+
 .. list-table::
    :header-rows: 1
 

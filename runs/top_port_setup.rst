@@ -461,7 +461,18 @@ the finish stage, on its own extraction:
      - +11.5 ps
      - 0
 
-Sign-off's figures for the layout with the guard are in the release record.
+The first clean build with the guard passed every own check but one. The flat timing of
+the top with its routed slices read -1.0 ps (func, SS) on ``scan_en`` into slice 2, where
+top-25 had read +14.8 ps: the guard had left one more load on a ``BUFx2`` of the
+``scan_en`` tree (19.5 fF against 16.0 fF, 158 ps edge against 128 ps). The bound on
+``scan_en`` is one core period to every scan enable, with clock latency ignored. The slice's
+timing model counts the slice's clock insertion into its ``scan_en`` setup, so sign-off
+and the top's repair saw about 160 ps of slack on the same path and never improved it. The
+finish stage of the top now swaps the 933 buffers and inverters that distribute ``scan_en``
+from RVT to LVT, which leaves every wire as routed. On that layout the flat timing reads
++14.6 ps setup (a path inside a slice, as before) and +10.0 ps hold.
+
+Sign-off's figures for the layout with the guard and the ECO are in the release record.
 
 Not checked
 -----------
