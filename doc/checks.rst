@@ -243,6 +243,12 @@ counted as caught.
      - ``rx_count``: 4,160 malformed flits on port 0 carry ``RX_ERR0`` past bit 12, and the
        ring reads it against the model
 
+The slice's own draw leaves 5 (the reset term of the slice input register's clock-gate
+enable inverted), 18 (the rounding sticky bit of lane 4's adder losing its lowest bit) and
+26 (bit 5 of lane 9's exponent difference stuck at 0). They are within the draw's bar and
+have no test of their own yet. 26 needs an addition whose exponents differ by 32 or more in
+lane 9, and 18 a sum whose only sticky bit is the lowest one.
+
 Mutant 92 of the control draw (receive port 0's arrival-queue read pointer stuck) was a
 survivor until the ``lookup_queue`` test, which loads a table 16 times while every port
 takes a flit a cycle, so that lookups wait in the arrival queue. The slice unit bench, which

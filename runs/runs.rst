@@ -170,7 +170,8 @@ From top-13 on, the top takes the routed slice's timing views. Runs top-13 to to
 the descriptor SRAMs out of the spine (top_descriptor_srams.rst); top-23 is the top's
 layout to GDS (top_route.rst), top-24 the same with a denser power grid, and top-25 the
 same again on the slice abstract whose supply stripes are given in pieces
-(top_signoff_2.rst). Placed slack is on ideal clocks, routed slack on extracted wires at
+(top_signoff_2.rst). Top-26 adds the hold repair's setup guard and the ECO on ``scan_en``,
+and is the layout of release 1.0 (release_run.rst). Placed slack is on ideal clocks, routed slack on extracted wires at
 the slow corner (setup) and the fast corner (hold).
 
 .. list-table::
@@ -316,3 +317,13 @@ the slow corner (setup) and the fast corner (hold).
      - 0
      - 103,439 um2 final (66%)
      - top_signoff_2.rst
+   * - top-26
+     - 4348ece
+     - GDS
+     - +66.4 / 0
+     - +30.8 / 0
+     - +11.5
+     - none
+     - 0
+     - 103,442 um2 final (66%)
+     - top_port_setup.rst, release_run.rst
