@@ -10,3 +10,4 @@ Lakelet-EPC
    design_review
    integration
    checks
+   release

@@ -6,45 +6,50 @@ Lakelet-EPC is delivered as the hardened block ``epc_top``, which contains four 
 Hand-off views
 --------------
 
-Every view comes from one clean build of both levels. Make writes each level's outputs under build/LEVEL/ (``LEVEL`` is ``epc_slice`` or ``epc_top``, given as ``make TARGET LEVEL=...``) and the technology view under build/kit/. Generated views are never committed.
+``make handoff`` gathers the views of the signed-off layouts into build/handoff/, and ``make signoff`` runs it last, after both levels are signed off. The folder holds one subfolder for each level and one for the technology set-up, and a manifest (manifest.tsv) that gives each file's level, view, size in bytes, SHA-256, the make target and the commit it was built from. The views are generated and never committed. The target fails when a view is missing or empty.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Level
-     - Target
-     - File
-   * - GDS, with the cells' layouts merged in
-     - Top (and slice)
-     - ``finish``
-     - build/LEVEL/final.gds
-   * - LEF abstract
+     - View
+   * - ``LEVEL/LEVEL.gds``
+     - Both
+     - Finished layout with the cells' layouts merged in. The top's GDS holds the slice's own layout in each of the four places.
+   * - ``epc_slice/epc_slice.lef``
      - Slice
-     - ``abstract``
-     - build/epc_slice/epc_slice.lef
-   * - Liberty timing model, one a corner
+     - The abstract that the top placed. Its M6 supply stripes are given as abutting 2.7 um pieces (see Power).
+   * - ``epc_slice/epc_slice_CORNER.lib``
      - Slice
-     - ``abstract``
-     - build/epc_slice/epc_slice_ss.lib, ``_tt.lib``, ``_ff.lib``
-   * - Synthesized netlist
+     - Timing model at SS, TT and FF, each written in a session with its corner alone
+   * - ``LEVEL/LEVEL.final.v``
      - Both
-     - ``synth``
-     - build/LEVEL/synth.v
-   * - Final netlist and SPEF
+     - Netlist after routing, with the scan chains, the clock tree and the repair buffers
+   * - ``LEVEL/LEVEL.synth.v``
      - Both
-     - ``flat-timing`` (top), which exports both levels
-     - build/LEVEL/checks/layout.v, build/LEVEL/checks/layout.spef
-   * - SDC, by mode (``func``, ``shift``)
+     - Netlist after synthesis
+   * - ``LEVEL/LEVEL.ss_tt_ff.spef``
      - Both
-     - committed
-     - constraints/LEVEL.func.sdc, constraints/LEVEL.shift.sdc
-   * - Technology set-up
+     - Parasitics of the finished layout, as sign-off extracted them
+   * - ``LEVEL/LEVEL.MODE.CORNER.sdc``
      - Both
-     - ``kit``
-     - scripts/techview.py writes the RVT and LVT view of the installed ASAP7 kit into build/kit/, with build/kit/kit.tcl listing its files
+     - Constraints for ``func`` and ``shift`` at SS, TT and FF, standing alone
+   * - ``LEVEL/clock/MODE_CORNER.txt``
+     - Both
+     - Mean, earliest and latest arrival of each clock at the level's registers
+   * - ``LEVEL/vt_report.txt``
+     - Both
+     - Instances of each threshold flavour in the final netlist, with zero SLVT
+   * - ``technology/``
+     - Both
+     - ``techview.py``, which derives the RVT and LVT view from the installed ASAP7 kit, the list of barred cells (``dont_use.txt`` and its expansion), the view's files with their sources and hashes (``kit_manifest.tsv``), and every cell of the kit that the view leaves out (``removed_cells.tsv``, the SLVT and SRAM flavours)
 
-Each Liberty model is written in a session with its corner alone, from a copy of the functional SDC without the driving cell, so every model keeps its own clock-to-output and counts no driver on the clock port. For flat timing of the block, read the top's netlist and SPEF with the slice's netlist and SPEF under each instance path (``u_slice0`` to ``u_slice3``). The SRAM views are typical only, so every timing figure that involves an SRAM is an estimate.
+The kit has one set of extraction rules, so sign-off times SS, TT and FF on one extraction, and the SPEF is given once for the three corners. For timing at SS, read the SS Liberty of the kit's RVT and LVT cells and of the SRAM views (typical only, with the derate that the SDC sets on them), the final netlist, the SPEF and ``LEVEL.func.ss.sdc``. At the top, read the slice's SS timing model, or for flat timing the slice's final netlist with its SPEF under each instance path (``u_slice0`` to ``u_slice3``). Hold is read the same way at FF.
+
+The constraints are the committed ones with each port budget written as a number against the clock, and a comment before each number gives the rule. The budgets count from the register whose clock arrival is nearest the mean arrival at the level's registers (the reference register). An input arrives its maximum budget after the reference register's late arrival and its minimum budget after its early arrival. An output is required its maximum budget before the reference register's early arrival and its minimum budget before its late arrival. The arrivals come from the signed-off layout at that corner and mode (see Clocks and resets), so the numbers differ between corners. The clocks are propagated through the routed tree. The reference register is chosen at each corner alone, while sign-off chooses it over all corners, so the two can differ. On the released top the SS constraints read a worst setup slack of +16.2 ps against sign-off's +24.2 ps, which errs on the safe side.
+
+To rebuild the set, clone the repository, make ``build`` an empty folder (or a link to one) and run ``make signoff``. It builds both levels from the RTL, signs each off, runs the project's own checks and ends with ``make handoff``. On 15 cores this took 2 hours 35 minutes (see Lakelet-EPC release 1.0).
 
 Instantiating the block
 -----------------------
@@ -85,6 +90,68 @@ Clocks and resets
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's tree must deliver ``clk_core`` to the block so that the fabric's and the interaction unit's registers meet those budgets against that mean, and the block keeps its own port registers within 30 ps of it.
 
+The block's clock trees start at its clock pins. The table gives the arrival of each clock's rising edge at the registers after the pin, midway between the early and late arrival with the 5% derate, as the hand-off's clock files give it for ``func`` (``shift`` is the same within 0.1 ps). At the top it counts the top's own registers, and in the slice the slice's registers from the slice's pin. A slice's registers see the top's tree to the slice pin plus the slice's own.
+
+.. list-table:: Clock arrival at the registers, release 1.0 (mean, with the earliest and latest register)
+   :header-rows: 1
+
+   * - Clock and level
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, top
+     - 440.1 ps (426.9 to 456.1)
+     - 327.0 ps (316.7 to 343.3)
+     - 264.7 ps (253.3 to 281.0)
+   * - ``clk_ring``, top
+     - 310.1 ps (308.4 to 312.1)
+     - 243.8 ps (241.9 to 246.2)
+     - 206.6 ps (204.4 to 209.5)
+   * - ``clk_core``, slice
+     - 212.0 ps (198.4 to 226.2)
+     - 154.1 ps (143.8 to 168.1)
+     - 122.4 ps (112.2 to 135.7)
+
+The port budgets of Lakelet-EPC interface count from the top's register whose arrival is nearest the mean, at its late arrival for setup and its early arrival for hold. At SS that register's arrivals are 469.9 ps and 410.3 ps, so a receive input with its budget of 430 ps must be at the pin 899.9 ps after the clock edge at the block's ``clk_core`` pin at the latest, and may change from 410.3 ps after it. The hand-off's constraints give these numbers for each corner and mode.
+
+Each clock, reset and scan-enable pin drives one buffer next to the pin. The table gives the load that the chip sees at each pin, from ``make port-caps`` on the released layout.
+
+.. list-table:: Load on the clock and reset pins of the top (pin capacitance, rise to fall, and wire)
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+     - Wire
+   * - ``clk_core``
+     - 1.69 to 2.26 fF
+     - 1.90 to 2.44 fF
+     - 2.18 to 2.71 fF
+     - 2.29 fF
+   * - ``clk_ring``
+     - 1.69 to 2.26 fF
+     - 1.90 to 2.44 fF
+     - 2.18 to 2.71 fF
+     - 1.26 fF
+   * - ``rst_core_n``
+     - 0.37 to 0.51 fF
+     - 0.40 to 0.54 fF
+     - 0.44 to 0.58 fF
+     - 1.00 fF
+   * - ``rst_ring_n``
+     - 0.41 to 0.59 fF
+     - 0.46 to 0.63 fF
+     - 0.53 to 0.69 fF
+     - 0.82 fF
+   * - ``scan_en``
+     - 1.69 to 2.26 fF
+     - 1.90 to 2.44 fF
+     - 2.18 to 2.71 fF
+     - 0.33 fF
+
+The slice's own pins are characterized in its timing models (``clk_core`` 1.69 to 2.26 fF of pin and 7.51 fF of wire at SS).
+
 Both clocks must run whenever either reset is asserted. Reset sequence:
 
 #. With both clocks running, assert ``rst_core_n`` and ``rst_ring_n``, and hold the fabric's credit counters for the four receive ports in reset. After power-up both resets must be asserted.
@@ -121,4 +188,17 @@ The block has 45 scan chains, numbered as in Lakelet-EPC interface, Scan: chains
 Power
 -----
 
-The block's static IR-drop limit is 3% for each rail, counted from its M9 bump positions: 1.5% at the top and 1.5% inside each slice. The drop of the chip's grid and package above the bumps is outside this budget. The bumps stand 40 um apart for each rail. The planning figures for the macros are 4 mW for each of the 64 staging macros (256 mW) and 6 mW for each of the four descriptor macros (24 mW). The cells' power and the measured drop are in the run records (see runs/).
+The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at SS), and ground ``VSS``. The chip connects both at the block's M9 bump positions. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, and the VSS array is offset from the VDD array by 20 um in both directions. Each bump lands on an M9 strap of its rail over about 12 um. The block's mesh runs on M8 and M9 and reaches the slices' M6 supply pins through M7 straps every 2.7 um. Chip routing and the chip's grid must not enter the block below M9.
+
+The block's static IR-drop limit is 3% for each rail, counted from the bump positions: 1.5% at the top, from the bumps to the slices' pins and the top's cells, and 1.5% inside each slice, from its M6 pins down. The drop of the chip's grid and package above the bumps comes on top of this 3% and belongs to the chip's own budget. The slice's abstract gives each M6 supply stripe as abutting pieces of 2.7 um, one under each M7 strap of its rail, because the drop analysis feeds a block's current in at the centre of each supply pin shape. An integrator who places the slice elsewhere must put a strap of the rail over each piece and none over a joint between two pieces. The measured drop and power are in Lakelet-EPC release 1.0.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128`` and ``fakeregfile_128x64``) have typical-only timing views, and their power is taken from planning figures. These figures therefore rest on estimates:
+
+- every path into or out of an SRAM, at every corner, timed on the typical view with a derate of 10% on the macro,
+- the block's power, with the planning figures of 4 mW for each of the 64 staging macros (256 mW) and 6 mW for each of the four descriptor macros (24 mW),
+- the static IR drop at both levels, which takes the macros' current from the same planning figures.
+
+Every other figure comes from the kit's SS, TT and FF views of the standard cells.

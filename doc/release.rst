@@ -1,0 +1,344 @@
+Lakelet-EPC release 1.0
+=======================
+
+Release 1.0 is the hardened block ``epc_top`` with its four placed copies of the hardened slice ``epc_slice``, on ASAP7 with RVT and LVT cells at 1.15 GHz at SS (0.63 V, 100 C). Both levels are signed off: one clean ``make signoff`` gave SIGNOFF PASS for the slice and for the top, every check of the project's own passed, and the hand-off set was built from the same layouts. The release holds the design inputs of commit e0e6156, with the RTL frozen at 4348ece. Later commits change only documents and run records.
+
+Release run
+-----------
+
+The run was made on 26 December 2026 (01:40 to 04:15 UTC) from a fresh clone of e0e6156 with an empty build folder and an empty home folder, on a machine with 15 cores, with ``make signoff``. It built the technology view, synthesized and laid out both levels, signed off each level once and ran the own checks and the hand-off. It took 9,274 s (2 hours 35 minutes). The record with the sign-off summaries, the figures against the limits and what failed on the way is in runs/ (release run).
+
+.. list-table:: Steps of the release run (start and duration from the run's log)
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Duration
+     - Result
+   * - ``build_epc_slice``
+     - 0 s
+     - 270 s
+     - pass
+   * - ``views_epc_slice``
+     - 270 s
+     - 26 s
+     - pass
+   * - ``vt_epc_slice``
+     - 296 s
+     - 2 s
+     - pass
+   * - ``hold_share_epc_slice``
+     - 298 s
+     - 1 s
+     - pass
+   * - ``scan_shift_epc_slice``
+     - 299 s
+     - 8 s
+     - pass
+   * - ``floorplan_epc_slice``
+     - 307 s
+     - 13 s
+     - pass
+   * - ``gate_epc_slice``
+     - 320 s
+     - 140 s
+     - pass
+   * - ``equivalence_epc_slice``
+     - 460 s
+     - 43 s
+     - pass
+   * - ``build_epc_top``
+     - 296 s
+     - 560 s
+     - pass
+   * - ``vt_epc_top``
+     - 856 s
+     - 4 s
+     - pass
+   * - ``hold_share_epc_top``
+     - 860 s
+     - 2 s
+     - pass
+   * - ``scan_shift_epc_top``
+     - 862 s
+     - 22 s
+     - pass
+   * - ``floorplan_epc_top``
+     - 884 s
+     - 21 s
+     - pass
+   * - ``gate_epc_top``
+     - 905 s
+     - 423 s
+     - pass
+   * - ``equivalence_epc_top``
+     - 1,328 s
+     - 52 s
+     - pass
+   * - ``flat_timing``
+     - 1,380 s
+     - 65 s
+     - pass
+   * - ``xcheck_reset``
+     - 1,445 s
+     - 130 s
+     - pass
+   * - ``signoff_epc_slice``
+     - 296 s
+     - 1,312 s
+     - pass
+   * - ``signoff_epc_top``
+     - 1,608 s
+     - 7,576 s
+     - pass
+   * - ``handoff``
+     - 9,184 s
+     - 90 s
+     - pass
+
+The slice's sign-off and its own checks ran while the top was built and checked, and the top's sign-off started once the slice's report was written.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+   * - Slice (``epc_slice``)
+     - SIGNOFF PASS
+     - 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - Top (``epc_top``)
+     - SIGNOFF PASS
+     - 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Slice
+     - Top
+   * - Setup slack at SS, 1.15 GHz, 5% OCV, 26 ps uncertainty
+     - at least 0
+     - +27.5 ps
+     - +24.2 ps
+   * - Hold slack at FF, 8 ps uncertainty
+     - at least 0
+     - +12.1 ps
+     - +11.1 ps
+   * - Flat timing of the top with the routed slices (own check)
+     - at least 0
+     -
+     - +14.6 ps setup, +10.0 ps hold
+   * - Die area
+     - at most 20,993 um2 slice, 161,360 um2 top
+     - 20,992 um2
+     - 161,359 um2
+   * - Utilization
+     - 66%
+     - 65.1%
+     - not a partition
+   * - Plain channel between partitions
+     - at most 10 um
+     -
+     - 8.10 um (floorplan check)
+   * - Static IR drop, VDD and VSS
+     - 1.5% slice, 1.5% top
+     - 0.99% VDD, 0.83% VSS (6.95 mV)
+     - 0.85% VDD, 1.02% VSS (7.15 mV)
+   * - Hold buffers (own check)
+     - under 7% of cell area
+     - 1.07%
+     - 1.29%
+   * - SLVT instances (Vt report)
+     - 0
+     - 0
+     - 0
+   * - Sustained concatenate rate
+     - 2.0 cycles per embedding
+     - 2.0
+     - 2.0
+   * - Latency, last contribution to first egress flit
+     - at most 18 cycles
+     - 17
+     - 17 (16 when the port stays with its slice)
+   * - Coverage, lines and branches
+     - 90% each
+     - 97.3%, 100.0%
+     - 97.6%, 98.9%
+   * - Mutants caught, full and control draw
+     - 26 of 30, 14 of 20
+     - 90.0%, 100.0%
+     - 93.3%, 90.0%
+   * - Power, workload at TT (estimate)
+     -
+     - 189.5 mW
+     - 835.5 mW with the slices
+   * - Cells (plan 65,000 a slice, 30,000 top, 290,000 as placed)
+     -
+     - 48,690 synthesized, 56,039 placed
+     - 54,981 synthesized, 79,540 placed; 303,696 placed at both levels
+
+Hand-off
+--------
+
+``make handoff`` wrote 43 files to build/handoff/ with a manifest (build/handoff/manifest.tsv). The table lists the views, with the first 16 digits of each SHA-256 from the manifest of the release run. Lakelet-EPC integration notes, Hand-off views, says how each view is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Bytes
+     - SHA-256 (first 16)
+   * - ``epc_slice/epc_slice.gds``
+     - GDS, cells merged
+     - 77,646,510
+     - ``766c594834b32753``
+   * - ``epc_slice/epc_slice.final.v``
+     - netlist after routing
+     - 9,727,271
+     - ``c4b26ed9fb715df4``
+   * - ``epc_slice/epc_slice.synth.v``
+     - netlist after synthesis
+     - 6,576,143
+     - ``3529e0dc87336f2b``
+   * - ``epc_top/epc_top.gds``
+     - GDS, cells merged
+     - 240,819,584
+     - ``6f8c91460e297213``
+   * - ``epc_top/epc_top.final.v``
+     - netlist after routing
+     - 20,672,408
+     - ``43e5702fd02a234f``
+   * - ``epc_top/epc_top.synth.v``
+     - netlist after synthesis
+     - 7,949,996
+     - ``2e3c630dda12ee6e``
+   * - ``epc_slice/epc_slice.ss_tt_ff.spef``
+     - parasitics, ss, tt, ff
+     - 99,881,854
+     - ``bcbf06d6d8e49e7f``
+   * - ``epc_top/epc_top.ss_tt_ff.spef``
+     - parasitics, ss, tt, ff
+     - 206,472,328
+     - ``33b29d3ad756679e``
+   * - ``epc_slice/epc_slice.lef``
+     - LEF abstract
+     - 303,326
+     - ``46052d0f87ef4abb``
+   * - ``epc_slice/epc_slice_ss.lib``
+     - timing model, ss
+     - 2,890,866
+     - ``bb1eb642ff7f7736``
+   * - ``epc_slice/epc_slice_tt.lib``
+     - timing model, tt
+     - 2,872,826
+     - ``6704d58ba5eb3452``
+   * - ``epc_slice/epc_slice_ff.lib``
+     - timing model, ff
+     - 2,904,053
+     - ``ab1f55485603d4a5``
+   * - ``epc_slice/clock/func_ss.txt``
+     - clock arrival, func, ss
+     - 190
+     - ``cb4d8600361fe439``
+   * - ``epc_slice/epc_slice.func.ss.sdc``
+     - constraints, func, ss
+     - 2,172
+     - ``d4d84ccecd4a40e6``
+   * - ``epc_slice/epc_slice.func.tt.sdc``
+     - constraints, func, tt
+     - 2,144
+     - ``262802b3aa618939``
+   * - ``epc_slice/epc_slice.func.ff.sdc``
+     - constraints, func, ff
+     - 2,188
+     - ``aff4d8fc92bc1dec``
+   * - ``epc_slice/epc_slice.shift.ss.sdc``
+     - constraints, shift, ss
+     - 2,082
+     - ``c82bac7b2967fddc``
+   * - ``epc_slice/epc_slice.shift.tt.sdc``
+     - constraints, shift, tt
+     - 2,054
+     - ``16b8dd98b138c17c``
+   * - ``epc_slice/epc_slice.shift.ff.sdc``
+     - constraints, shift, ff
+     - 2,098
+     - ``5af602b4ba02e445``
+   * - ``epc_top/clock/func_ss.txt``
+     - clock arrival, func, ss
+     - 282
+     - ``55e4a700816e6650``
+   * - ``epc_top/epc_top.func.ss.sdc``
+     - constraints, func, ss
+     - 7,735
+     - ``b0f062faeabbdc66``
+   * - ``epc_top/epc_top.func.tt.sdc``
+     - constraints, func, tt
+     - 7,719
+     - ``eb720303f58ad6a8``
+   * - ``epc_top/epc_top.func.ff.sdc``
+     - constraints, func, ff
+     - 7,720
+     - ``e3f2451cf2c1425c``
+   * - ``epc_top/epc_top.shift.ss.sdc``
+     - constraints, shift, ss
+     - 3,830
+     - ``479ef98f10ea8e96``
+   * - ``epc_top/epc_top.shift.tt.sdc``
+     - constraints, shift, tt
+     - 3,822
+     - ``245330b40dfb6beb``
+   * - ``epc_top/epc_top.shift.ff.sdc``
+     - constraints, shift, ff
+     - 3,822
+     - ``895e3f6e4800a192``
+   * - ``epc_slice/vt_report.txt``
+     - Vt report
+     - 217
+     - ``f4a2cdde34a8131a``
+   * - ``epc_top/vt_report.txt``
+     - Vt report
+     - 245
+     - ``4779b0108da4cc2e``
+   * - ``technology/techview.py``
+     - technology set-up
+     - 10,875
+     - ``ca85f14323814c7c``
+   * - ``technology/dont_use.txt``
+     - technology set-up
+     - 809
+     - ``9a6d28aed7ac678f``
+   * - ``technology/kit_manifest.tsv``
+     - technology view's files
+     - 8,534
+     - ``224e8d0954ef83b5``
+   * - ``technology/dont_use_expanded.txt``
+     - cells barred in the flow
+     - 4,738
+     - ``031f42e0994969c3``
+   * - ``technology/removed_cells.tsv``
+     - cells left out of the view
+     - 29,294
+     - ``7209745c0e2e5fe7``
+
+Open and unchecked
+------------------
+
+Nothing is pending at either level (``signoff/pending`` is empty). These points stand beside the verdicts:
+
+- The SRAMs have typical-only timing views and planning power figures. Every path into or out of an SRAM, the power and the static IR drop at both levels are estimates (see Lakelet-EPC integration notes, Estimates).
+- The top's mutants were caught at 93.3% of the full draw (28 of 30) and 90.0% of the control draw (18 of 20). Survivors 4 and 11 (full draw) and 103 and 106 (control draw) change nothing that a bench run can reach or that the interface fixes, and the slice's draw leaves 5, 18 and 26, which have no test yet (Lakelet-EPC design checks, Mutant survivors).
+- The slice unit bench, which holds the assertion ``a_write_alone`` for mutants 4 and 103, is run by hand. Neither sign-off nor CI runs it.
+- The hand-off's SPEF is one extraction for SS, TT and FF, because the kit has one set of extraction rules. No minimum or maximum RC corner exists to extract.
+- The design has 303,696 cells as placed against the plan's 290,000 (Lakelet-EPC specification, Size).
+- The hand-off's constraints choose the reference register at each corner alone. At SS they read the top's worst setup slack as +16.2 ps against sign-off's +24.2 ps.
+- The protocol models (``make model``) are outside the release run and CI.
