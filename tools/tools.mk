@@ -18,6 +18,13 @@ define layout
 	    || { tail -30 $(OUT)/logs/$(1).log; exit 1; }
 endef
 
+# $(1): the ECO's folder, which holds a copy of the released database
+define eco_route
+	FLOW_OUT=$(1) ECO_NAME=$(ECO) ECO_PATCH=$(ECO_PATCH) ECO_SPARES=$(OUT)/spares.tsv \
+	laypnr -exit -no_splash -threads $(THREADS) flow/eco_route.tcl > $(1)/logs/eco_route.log 2>&1 \
+	    || { tail -30 $(1)/logs/eco_route.log; exit 1; }
+endef
+
 # $(1): the corner of one timing view; every corner runs in a session of its own
 define abstract
 	FLOW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) flow/abstract.tcl > $(OUT)/logs/abstract_$(1).log 2>&1 \
