@@ -29,5 +29,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# spare flops are kept from here on, now that the tree has reached their clock pins
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 write_db $out/cts.odb
 write_def $out/cts.def

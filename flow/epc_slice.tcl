@@ -86,6 +86,48 @@ set scan_band 5.4
 set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Spare cells. Each group holds what a metal-only fix of a next-state equation or a
+# decode needs, in RVT and in LVT, a scan flop with the gate of its synchronous reset
+# term, and the tie cells for all their inputs. Groups cover every row within the bound
+# of 20 um; the sites cover the rows within 15 um, which leaves room for the group's own
+# spread and for the sampling of the rows (every fourth row, every 2 um).
+set spare_group {
+    SDFHx1_ASAP7_75t_R 1
+    TIELOx1_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+    NAND2xp5_ASAP7_75t_R 2
+    NOR2xp33_ASAP7_75t_R 2
+    AOI21xp5_ASAP7_75t_R 1
+    OAI21xp5_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2xp5_ASAP7_75t_R 1
+    AND2x2_ASAP7_75t_R 1
+    INVx4_ASAP7_75t_R 1
+    BUFx4f_ASAP7_75t_R 1
+    NAND2xp5_ASAP7_75t_L 2
+    NOR2xp33_ASAP7_75t_L 2
+    AOI21xp5_ASAP7_75t_L 1
+    OAI21xp5_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    XOR2xp5_ASAP7_75t_L 1
+    AND2x2_ASAP7_75t_L 1
+    INVx4_ASAP7_75t_L 1
+    BUFx4f_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flop_clocks {}
+
+# The matcher's 32 contexts sit together in the control channel, where evenly spread
+# groups hold fewer two-input gates of a kind than there are contexts. Groups within reach
+# of the context registers hold one more of each, so that a fix of one gate in every
+# context finds a spare of its own within the bound.
+set spare_dense {
+    {u_match.g_context* u_match.ctx_*} {NAND2xp5_ASAP7_75t_R 1 NOR2xp33_ASAP7_75t_R 1 NAND2xp5_ASAP7_75t_L 1 NOR2xp33_ASAP7_75t_L 1}
+}
+set spare_bound 20
+set spare_margin 5
+set spare_sampling {4 2.0}
+
 # clock tree
 # The tree is built of LVT buffers. The skew bound keeps the registers on port paths near
 # their mean, which the port budgets count from. The slew aim of 80 ps holds at the slow

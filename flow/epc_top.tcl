@@ -163,6 +163,42 @@ set scan_band 5.4
 set place_density 0.65
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Spare cells. Each group holds what a metal-only fix of a next-state equation or a
+# decode needs, in RVT and in LVT, a scan flop with the gate of its synchronous reset
+# term, and the tie cells for all their inputs. A group within reach of the register ring
+# holds a flop on clk_ring as well. Groups cover every row within the bound
+# of 30 um; the sites cover the rows within 25 um, which leaves room for the group's own
+# spread and for the sampling of the rows (every sixth row, every 3 um).
+set spare_group {
+    SDFHx1_ASAP7_75t_R 1
+    TIELOx1_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+    NAND2xp5_ASAP7_75t_R 2
+    NOR2xp33_ASAP7_75t_R 2
+    AOI21xp5_ASAP7_75t_R 1
+    OAI21xp5_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2xp5_ASAP7_75t_R 1
+    AND2x2_ASAP7_75t_R 1
+    INVx4_ASAP7_75t_R 1
+    BUFx4f_ASAP7_75t_R 1
+    NAND2xp5_ASAP7_75t_L 2
+    NOR2xp33_ASAP7_75t_L 2
+    AOI21xp5_ASAP7_75t_L 1
+    OAI21xp5_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    XOR2xp5_ASAP7_75t_L 1
+    AND2x2_ASAP7_75t_L 1
+    INVx4_ASAP7_75t_L 1
+    BUFx4f_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flop_clocks {clk_ring}
+set spare_dense {}
+set spare_bound 30
+set spare_margin 5
+set spare_sampling {6 3.0}
+
 # clock tree
 # The tree is built of LVT buffers. The slices' timing views carry their own insertion
 # (about 205 ps from the clock pin at the slow corner), and the tree balances to it, so

@@ -22,6 +22,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $out/reports/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out/reports/final_hold_paths.txt
+report_checks -path_delay max -slack_max 100 -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 > $out/reports/final_ends_100.txt
 report_clock_skew -digits 1 > $out/reports/final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
 report_design_area

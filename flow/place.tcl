@@ -5,6 +5,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, to order the scan chains by location
 global_placement -density $place_density
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # timed placement from there
@@ -32,5 +33,6 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+write_spare_map $out/spares.tsv
 write_db $out/place.odb
 write_def $out/place.def

@@ -136,6 +136,7 @@ def main():
         take(level, os.path.join(folder, "final.gds"), f"{level}.gds", "GDS, cells merged")
         take(level, os.path.join(folder, "final.v"), f"{level}.final.v", "netlist after routing")
         take(level, os.path.join(folder, "synth.v"), f"{level}.synth.v", "netlist after synthesis")
+        take(level, os.path.join(folder, "spares.tsv"), f"{level}.spares.tsv", "spare map")
 
     # The kit has one set of extraction rules, so sign-off's corners may share one extraction:
     # each distinct file goes once, named by the corners that read it.
