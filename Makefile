@@ -60,7 +60,7 @@ $(OUT)/synth_hier.v: $(OUT)/synth.inputs
 # layout stages, each from the database of the one before
 LAYOUT_COMMON := flow/load.tcl $(SETTINGS) $(SDC_FUNC) $(KIT)/manifest.tsv
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl
-place_inputs := $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+place_inputs := $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/spare_sites.py
 cts_inputs := $(OUT)/place.odb flow/cts.tcl
 route_inputs := $(OUT)/cts.odb flow/route.tcl
 finish_inputs := $(OUT)/route.odb flow/finish.tcl
@@ -120,10 +120,50 @@ $(OUT)/$(LEVEL).lef: $(OUT)/$(LEVEL)_ss.lib
 # one GDS of the finished layout with the cells' own layouts
 finish: $(OUT)/final.gds
 
+# The GDS reads the kit's LEFs, the technology LEF first, and the blocks' LEFs, never the
+# views that a hardened level writes beside its own DEF.
+GDS_KIT_LEFS = $(KIT)/lef/asap7_tech.lef $(filter-out $(KIT)/lef/asap7_tech.lef,$(wildcard $(KIT)/lef/*.lef))
+
+# $(1): the folder of final.def
+define stream_gds
+	klayout -zz -r scripts/def2gds.py -rd def=$(1)/final.def -rd gds=$(1)/final.gds -rd tech=$(KIT)/klayout/asap7.lyt \
+	    -rd lefs="$(GDS_KIT_LEFS) $(GDS_LEFS)" -rd cells="$(wildcard $(KIT)/gds/*.gds)" -rd blocks="$(GDS_BLOCKS)" \
+	    > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+
 $(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py $(GDS_BLOCKS)
-	klayout -zz -r scripts/def2gds.py -rd def=$(OUT)/final.def -rd gds=$@ \
-	    -rd tech=$(KIT)/klayout/asap7.lyt -rd cells="$(wildcard $(KIT)/gds/*.gds)" -rd blocks="$(GDS_BLOCKS)" -rd lefs="$(GDS_LEFS)" > $(OUT)/logs/gds.log 2>&1 \
-	    || { tail -20 $(OUT)/logs/gds.log; exit 1; }
+	$(call stream_gds,$(OUT))
+
+# Metal-only ECO on the released layout of a level. The patch eco/LEVEL/NAME.tcl edits a
+# copy of the released database in build/LEVEL/eco/NAME, with the spare map, and only the
+# nets that it touches are routed again; no cell moves. The released layout must be the
+# one whose figures eco/released.sha256 holds.
+ECO ?= trial
+ECO_OUT := $(OUT)/eco/$(ECO)
+ECO_PATCH ?= eco/$(LEVEL)/$(ECO).tcl
+ECO_RELEASED ?= eco/released.sha256
+
+.PHONY: eco
+eco: $(ECO_OUT)/final.gds
+
+$(ECO_OUT)/eco.inputs: $(OUT)/final.gds $(OUT)/final.odb $(OUT)/final.v $(OUT)/spares.tsv $(ECO_PATCH) flow/eco_route.tcl \
+    $(ECO_RELEASED) $(LAYOUT_COMMON) $(KIT)/kit.tcl FORCE
+	@python3 scripts/stage_inputs.py $@ $(filter-out FORCE $(KIT)/kit.tcl,$^) corner=$(CORNER)
+
+$(ECO_OUT)/final.odb: $(ECO_OUT)/eco.inputs
+	@for file in $(OUT)/final.gds $(OUT)/final.v; do \
+	    awk -v file=$$file '$$2 == file { found = 1 } END { exit !found }' $(ECO_RELEASED) \
+	        || { echo "eco: $(ECO_RELEASED) holds no figure for $$file"; exit 1; }; \
+	done
+	@awk -v gds=$(OUT)/final.gds -v netlist=$(OUT)/final.v '$$2 == gds || $$2 == netlist' $(ECO_RELEASED) \
+	    | sha256sum --check --strict || { echo "eco: $(OUT) is not the released layout of $(ECO_RELEASED)"; exit 1; }
+	@rm -rf $(ECO_OUT)/logs $(ECO_OUT)/reports $(ECO_OUT)/final.* $(ECO_OUT)/spares.tsv
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	cp $(OUT)/final.odb $(ECO_OUT)/released.odb
+	$(call eco_route,$(ECO_OUT))
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb scripts/def2gds.py $(GDS_BLOCKS)
+	$(call stream_gds,$(ECO_OUT))
 
 # checks and pictures of the placed design
 check: $(OUT)/place.odb
@@ -175,6 +215,33 @@ endif
 hold-share:
 	python3 scripts/hold_share.py $(OUT) $(addprefix --lef ,$(CHECK_LEFS))
 
+# spare cells of a finished level against the place stage's spare map; an ECO's run
+# passes its own map and layout
+SPARE_MAP ?= $(OUT)/spares.tsv
+SPARE_FINAL ?= $(OUT)/final.def
+SPARE_ENDS ?= $(OUT)/reports/final_ends_100.txt
+SPARE_REPORT ?= $(OUT)/reports/spare_check.txt
+ifeq ($(LEVEL),epc_top)
+SPARE_BOUND := 30
+SPARE_DEMANDS := 'port:2:u_rx\#.*' 'egress:2:u_merger.gen_egress[\#].*' 'crossbar:1:u_xbar.gen_out[\#].*'
+SPARE_DOMAINS := 'clk_ring:u_ring_node.*' 'clk_ring:u_ring_rst_sync.*' 'clk_ring:u_ring_cdc.held_*' \
+    'clk_ring:u_ring_cdc.done_*' 'clk_ring:u_ring_cdc.ring_*' 'clk_ring:u_ring_cdc.u_ack_sync.*' \
+    'clk_ring:u_ring_cdc.u_core_ready_sync.*'
+else
+SPARE_BOUND := 20
+SPARE_CONTEXT := u_match.g_context[\#].*,u_match.ctx_valid[\#]*,u_match.ctx_released[\#]*,u_match.ctx_closed[\#]*,$\
+    u_match.ctx_aged[\#]*,u_match.ctx_written[\#/8]*,u_match.ctx_remaining[\#/8]*,u_match.ctx_age[\#/8]*,$\
+    u_match.ctx_outstanding[\#/5]*
+SPARE_DEMANDS := 'context:1:$(SPARE_CONTEXT)' 'lane:2:u_accum.g_lane[\#].*'
+SPARE_DOMAINS :=
+endif
+
+.PHONY: spare-check
+spare-check:
+	python3 scripts/spare_check.py --level $(LEVEL) --map $(SPARE_MAP) --start $(OUT)/place.def --final $(SPARE_FINAL) \
+	    $(addprefix --lef ,$(CHECK_LEFS)) --bound $(SPARE_BOUND) $(addprefix --demand ,$(SPARE_DEMANDS)) \
+	    $(addprefix --near ,$(SPARE_DOMAINS)) --ends $(SPARE_ENDS) --report $(SPARE_REPORT)
+
 # the top with the four slices' own netlists and parasitics
 flat-timing:
 ifneq ($(LEVEL),epc_top)
@@ -198,10 +265,16 @@ gate:
 ci:
 	scripts/ci.sh
 
+# every unit bench to its pass line; UNIT_JOBS bounds the compile jobs and runs of all of them
+UNIT_JOBS ?= $(THREADS)
+.PHONY: unit
+unit:
+	$(MAKE) -k -C tb/unit -j $(UNIT_JOBS) all
+
 # every level to GDS, each signed off whole, and the project's own checks
 .PHONY: signoff
 signoff:
-	scripts/signoff.sh
+	scripts/signoff.sh $(if $(filter 1,$(RELEASE)),--release)
 
 # views of the finished levels for chip integration, with a manifest; the parasitics are
 # those that the levels' sign-off runs extracted and timed

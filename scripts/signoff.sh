@@ -8,15 +8,25 @@ rm -rf "$logs"
 mkdir -p "$logs"
 begin=$SECONDS
 
-# Cores. The slice's flow takes 8 threads. Then the slice's sign-off takes 9, its own
-# checks 2, and the top's flow and checks 4. The top's sign-off waits for the slice's,
-# whose report it reads, and then takes 11 beside the top's checks. Every count is pinned.
-cores=${CORES:-$(nproc)}
-flow_threads=$(( cores >= 15 ? 8 : (cores + 1) / 2 ))
-top_threads=$(( cores >= 8 ? 4 : 1 ))
-slice_check_threads=$(( cores >= 8 ? 2 : 1 ))
-slice_signoff_cores=$(( cores - top_threads - slice_check_threads > 1 ? cores - top_threads - slice_check_threads : 1 ))
-top_signoff_cores=$(( cores - top_threads > 1 ? cores - top_threads : 1 ))
+# Cores, for 15. The slice's flow takes 8 threads. Then the slice's sign-off takes 9, its own
+# checks and its ECO 2, and the top's flow, checks and ECO 4. The top's sign-off waits for the
+# slice's, whose report it reads, and then takes 11 beside the top's lane. The layout
+# depends on the thread count of each stage, so every count is fixed here, never taken from
+# the machine, and a rebuild gives the released layout.
+flow_threads=8
+top_threads=4
+slice_check_threads=2
+slice_signoff_cores=9
+top_signoff_cores=11
+
+# --release holds both levels to the release bars: nothing may be open
+release=
+for argument in "$@"; do
+    case $argument in
+        --release) release=--release ;;
+        *) echo "signoff.sh: unknown argument $argument"; exit 2 ;;
+    esac
+done
 
 # A step may run in the background, so its verdict goes to a file.
 step() {
@@ -36,7 +46,7 @@ step() {
 # A whole sign-off run passes on its exit code and its verdict line. It records its
 # figures in runs/signoff.csv, which the next run without --record compares with.
 signoff_run() {
-    signoff run "$1" -j "$2" --record || return 1
+    signoff run "$1" -j "$2" --record $release || return 1
     grep -q '^SIGNOFF PASS' "$logs/$3.log"
 }
 
@@ -50,10 +60,37 @@ own_checks() {
     step "floorplan_$level" make LEVEL="$level" check
     step "gate_$level" make THREADS="$threads" LEVEL="$level" gate
     step "equivalence_$level" make THREADS="$threads" LEVEL="$level" equivalence
+    step "spares_$level" make LEVEL="$level" spare-check
 }
 
-echo "$cores cores: $flow_threads for the slice's flow, $slice_signoff_cores for its sign-off and" \
-    "$slice_check_threads for its checks, $top_threads for the top's flow and checks, $top_signoff_cores for the top's sign-off"
+# The trial metal-only ECO on the finished level, its spare check with the ECO's own map,
+# and its own sign-off: the checks that a metal-only change can break, and the goals on
+# the frozen figures (the top's limits also bound two bench figures).
+eco() {
+    local level=$1
+    local threads=$2
+    local folder=build/$level/eco/trial
+    step "eco_$level" make THREADS="$threads" LEVEL="$level" ECO=trial eco
+    if grep -q pass "$logs/eco_$level.status"; then
+        step "spares_${level}_eco" make LEVEL="$level" spare-check SPARE_MAP="$folder/spares.tsv" \
+            SPARE_FINAL="$folder/final.def" SPARE_REPORT="$folder/reports/spare_check.txt"
+        step "signoff_${level}_eco" eco_signoff "$level" "$threads"
+    else
+        echo fail > "$logs/signoff_${level}_eco.status"
+        echo "FAIL signoff_${level}_eco: the ECO was not made"
+    fi
+}
+eco_signoff() {
+    local out=build/signoff/$1_eco
+    local checks=frozen,placement,routing,drc,lvs,timing,goals
+    [ "$1" = epc_top ] && checks=$checks,bench
+    signoff run "signoff/$1_eco.toml" --only "$checks" -j "$2" --out "$out" || return 1
+    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
+}
+
+echo "$flow_threads threads for the slice's flow, $slice_signoff_cores for its sign-off and" \
+    "$slice_check_threads for its checks and ECO, $top_threads for the top's flow, checks and ECO," \
+    "$top_signoff_cores for the top's sign-off${release:+, release bars}"
 
 # Layout. Each stage is redone where its inputs changed, so a clean checkout builds
 # every level from the RTL. The slice and its views come first, because the top places
@@ -65,12 +102,13 @@ step views_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
 # sign-off runs at a time.
 step signoff_epc_slice signoff_run signoff/epc_slice.toml "$slice_signoff_cores" signoff_epc_slice &
 slice_signoff=$!
-own_checks epc_slice "$slice_check_threads" &
+{ own_checks epc_slice "$slice_check_threads"; eco epc_slice "$slice_check_threads"; } &
 top_side() {
     step build_epc_top make THREADS="$top_threads" LEVEL=epc_top finish
     own_checks epc_top "$top_threads"
     step flat_timing make THREADS="$top_threads" LEVEL=epc_top flat-timing
     step xcheck_reset scripts/xcheck_reset.sh build/release/xcheck
+    eco epc_top "$top_threads"
 }
 top_side &
 top=$!
