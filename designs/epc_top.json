@@ -71,7 +71,7 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=contract_edge",
-      "+test=fp_special"
+      "+test=fp_special+fp_align"
     ]
   },
   "spec": "doc/spec.rst",

@@ -242,17 +242,43 @@ counted as caught.
        only by a core reset, so no bench run reaches it.
      - ``rx_count``: 4,160 malformed flits on port 0 carry ``RX_ERR0`` past bit 12, and the
        ring reads it against the model
+   * - 5 (slice's full draw)
+     - ``rtl/epc_clock_gate.sv``: reset term inverted in the enable of the slice input
+       register's gate (``u_in.u_input_gate``)
+     - Out of reset the register also loads in cycles without ``in_valid``. The crossbar's
+       output register for a slice loads only at an edge that raises that slice's
+       ``in_valid``, so between flits the lines still carry the flit that the register
+       already holds. In reset the register loads only with ``in_valid``, and the matcher
+       uses its content only with ``m_valid``, which stays 0 until the next flit replaces
+       it. In the three cycles in which the crossbar is in reset and the slice not yet, the
+       lines fall to zero, and the core reset clears whatever the slice makes of them before
+       any of it reaches a port.
+     - ``a_slice_flit_held`` in the ingress unit bench fires if the crossbar changes a
+       slice's flit lines at an edge that does not raise its ``in_valid``, outside reset
 
-The slice's own draw leaves 5 (the reset term of the slice input register's clock-gate
-enable inverted), 18 (the rounding sticky bit of lane 4's adder losing its lowest bit) and
-26 (bit 5 of lane 9's exponent difference stuck at 0). They are within the draw's bar and
-have no test of their own yet. 26 needs an addition whose exponents differ by 32 or more in
-lane 9, and 18 a sum whose only sticky bit is the lowest one.
+Mutants 18 and 26 of the slice's full draw were survivors until the ``fp_align`` test, which
+the ``fp_special`` run chains. In ``rtl/epc_fp32_add.sv``, 18 leaves ``norm_sum[0]`` out of
+the rounding sticky bit of lane 4's adder when the sum does not carry out, and 26 holds bit
+5 of lane 9's exponent difference ``a_minus_b`` at 0, so an operand 32 to 63 exponents below
+the stored one is shifted by the low five bits of the difference alone. The test sends every
+lane of every slice two kinds of two-contribution sums. In the first the sum does not carry
+out and rounds up on the lowest sticky bit alone, to a value with 0x8001 in its low half and
+an even BF16 part, so a lost sticky bit moves the BF16 result by one unit. In the second the
+larger operand is sent first on one port, so that it is the stored operand, and the other
+lies 32 to 40 exponents below it. Each mutant, applied to a copy of the RTL, failed the run
+with 8 errors, and the run passes on the RTL. With the test the slice's own sign-off catches
+29 of the 30 mutants of its full draw and 20 of 20 of its control draw, and 5 is the only
+survivor. The slice unit bench catches 5 as well: its ``input_hold`` test holds egress until
+the matcher stops with the input register and the FIFO full, while the lines carry noise.
 
 Mutant 92 of the control draw (receive port 0's arrival-queue read pointer stuck) was a
 survivor until the ``lookup_queue`` test, which loads a table 16 times while every port
-takes a flit a cycle, so that lookups wait in the arrival queue. The slice unit bench, which
-holds ``a_write_alone``, is run by hand with the simulator and is neither part of sign-off
-nor of CI. Each assertion failed once on a faulted copy: ``a_egress_continues`` with the
-merger switching owner inside an embedding, ``a_egress_starts`` with a bench that never opens
-an embedding, and ``a_write_alone`` with every matcher operation made a write.
+takes a flit a cycle, so that lookups wait in the arrival queue.
+
+Every unit bench (the slice, the accumulate datapath, the receive ports with the crossbar,
+the merger and the register ring) runs in CI to its pass line through ``make unit``, so
+``a_write_alone`` and ``a_slice_flit_held`` are checked at every landing. The unit benches
+are not part of sign-off. Each assertion failed once on a faulted copy: ``a_egress_continues``
+with the merger switching owner inside an embedding, ``a_egress_starts`` with a bench that
+never opens an embedding, ``a_write_alone`` with every matcher operation made a write, and
+``a_slice_flit_held`` with the crossbar's output gates held open.

@@ -12,8 +12,9 @@ begin=$SECONDS
 # run, whose bench covers every module, takes 4 of 15 and the slice's 2. The flow takes
 # the rest, 9, while the slice is built. Once the slice is routed, its gate (three
 # sessions of one thread) and its other checks (one thread) take four of these, and the
-# top's flow the other 5, which the top's checks share after it. Every count is pinned,
-# so no core is asked for twice.
+# top's flow the other 5, which the top's checks share after it. When both levels' checks
+# are done, the unit benches take all 9 while the function runs go on. Every count is
+# pinned, so no core is asked for twice.
 cores=${CI_CORES:-$(nproc)}
 top_function_cores=$(( cores * 4 / 15 > 1 ? cores * 4 / 15 : 1 ))
 slice_function_cores=$(( cores * 2 / 15 > 1 ? cores * 2 / 15 : 1 ))
@@ -119,8 +120,13 @@ step function_epc_slice signoff_run build/ci/function_epc_slice signoff/epc_slic
 flow epc_slice "$flow_threads"
 step abstract_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
 slice_checks &
+slice_checks_job=$!
 flow epc_top "$top_threads"
 top_checks
+wait "$slice_checks_job"
+
+# every unit bench to its pass line, on the cores of the flow and the levels' checks
+step unit_benches make UNIT_JOBS="$flow_threads" unit
 wait
 
 passed=$(grep -lE 'pass|open' "$logs"/*.status | wc -l)

@@ -31,7 +31,7 @@ LEVELS = {
 # several tests with "+", and they share one reset of the block.
 BENCH_RUNS = ["+test=workload", "+test=latency", "+test=sum_lockstep", "+test=random_targets",
               "+test=egress_stall", "+test=errors+rx_count", "+test=ring+lookup_queue", "+test=core_reset",
-              "+test=ring_reset", "+test=both_resets", "+test=contract_edge", "+test=fp_special"]
+              "+test=ring_reset", "+test=both_resets", "+test=contract_edge", "+test=fp_special+fp_align"]
 
 DEFAULTS = {"inc": [], "bench": None, "spec": "doc/spec.rst", "model": None,
             "goal": None, "lineage": {"kind": "own", "documents": []}}

@@ -20,6 +20,8 @@ package epc_bench_pkg;
   localparam int VALUES_NORMAL = 0;
   localparam int VALUES_SPECIAL = 1;
   localparam int VALUES_TIE = 2;
+  localparam int VALUES_STICKY = 3;
+  localparam int VALUES_FAR = 4;
 
   localparam int PORTS_BY_SHARD = -1;
   localparam int PORTS_RANDOM = -2;
@@ -394,6 +396,42 @@ package epc_bench_pkg;
       return {sign, exponent, first[22:0], sign, exponent, second[22:0]};
     endfunction
 
+    // Two operands of one sign, 3 to 23 exponents apart, whose FP32 sum does not carry out
+    // and rounds up on the lowest sticky bit alone: the guard bit is set, the round bit clear
+    // and some bit below it set. The rounded value has 0x8001 in its low half with an even
+    // BF16 part, so a sum rounded without that bit moves the BF16 result by one unit.
+    function logic [63:0] sticky_pair();
+      int distance;
+      logic [23:0] truncated;
+      logic [23:0] smaller;
+      logic [23:0] larger;
+      logic [7:0] exponent;
+      logic sign;
+      distance = $urandom_range(3, 23);
+      truncated = {2'b11, 5'($urandom), 17'h08000};
+      smaller = 24'($urandom) | 24'h80_0000;
+      smaller[distance - 1] = 1'b1;
+      smaller[distance - 2] = 1'b0;
+      if ((smaller & ((24'd1 << (distance - 2)) - 24'd1)) == '0)
+        smaller[0] = 1'b1;
+      larger = truncated - (smaller >> distance);
+      exponent = 8'($urandom_range(110, 140));
+      sign = 1'($urandom_range(0, 1));
+      return {sign, exponent, larger[22:0], sign, exponent - 8'(distance), smaller[22:0]};
+    endfunction
+
+    // The larger operand first, the smaller one 32 to 40 exponents below it and of either
+    // sign. The smaller operand lies wholly below the guard bit, so only the sticky bit sees it.
+    function logic [63:0] far_pair();
+      logic [7:0] exponent;
+      logic [31:0] larger;
+      logic [31:0] smaller;
+      exponent = 8'($urandom_range(60, 200));
+      larger = {1'($urandom_range(0, 1)), exponent, 23'($urandom)};
+      smaller = {1'($urandom_range(0, 1)), exponent - 8'($urandom_range(32, 40)), 23'($urandom)};
+      return {larger, smaller};
+    endfunction
+
     // values for the contributions to one column of one position, left in column[0 to count-1]
     logic [31:0] column[32];
 
@@ -429,6 +467,12 @@ package epc_bench_pkg;
             pair = {pair[31:0], pair[63:32]};
         end else if (kind == VALUES_TIE) begin
           pair = tie_pair();
+        end else if (kind == VALUES_STICKY) begin
+          pair = sticky_pair();
+          if ($urandom_range(0, 1))
+            pair = {pair[31:0], pair[63:32]};
+        end else if (kind == VALUES_FAR) begin
+          pair = far_pair();
         end else begin
           pair = {full_value(), full_value()};
           if ($urandom_range(0, 3) == 0)

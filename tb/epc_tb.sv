@@ -1837,6 +1837,26 @@ module epc_tb;
     check_counters();
   endtask
 
+  // run 12, second part: sums that the alignment of the smaller operand decides
+
+  // The sticky sums have no carry-out and round up on the lowest sticky bit alone. In the
+  // far sums the larger operand is sent first on one port, so it is the stored operand and
+  // the incoming one lies 32 to 40 exponents below it. Every lane of every slice sees both.
+  task automatic test_fp_align();
+    table_config pairs = b.new_table(1'b0, 2, '{0, 0}, '{2});
+
+    if (!block_up)
+      start_block();
+    load_table(130, pairs);
+    for (int n = 0; n < 8; n++)
+      b.send_embedding(130, b.free_sample(130, n % 4), PORTS_RANDOM, VALUES_STICKY, 1'b1, -1);
+    drain(2000);
+    for (int n = 0; n < 8; n++)
+      b.send_embedding(130, b.free_sample(130, n % 4), n % 4, VALUES_FAR, 1'b0, -1);
+    drain(2000);
+    check_counters();
+  endtask
+
   // run 6, second part: RX_ERR0 counts a long stream of malformed flits on port 0
 
   // The stream carries the counter past bit 12, and it is read with that bit set and again
@@ -1941,7 +1961,7 @@ module epc_tb;
     string tests[$];
     tests = '{"workload", "latency", "sum_lockstep", "random_targets", "egress_stall", "errors", "ring",
               "core_reset", "ring_reset", "both_resets", "contract_edge", "fp_special", "rx_count",
-              "lookup_queue", "smoke"};
+              "lookup_queue", "fp_align", "smoke"};
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", b.test_name))
@@ -2132,6 +2152,17 @@ module epc_tb;
     if (turn >= 0) begin
       wait (tests_finished == turn);
       test_rx_count();
+      tests_finished++;
+    end
+  end
+
+  initial begin
+    int turn;
+    #0;
+    turn = order_of("fp_align");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
+      test_fp_align();
       tests_finished++;
     end
   end

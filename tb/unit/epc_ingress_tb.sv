@@ -84,6 +84,25 @@ module epc_ingress_tb;
     .slice_credit (slice_credit)
   );
 
+  // A slice's flit lines change only at an edge that also raises its valid, outside reset.
+  // The slice input register then takes the same flit again whenever it loads without one.
+  logic                              rst_sampled = 1'b1;
+  logic [$bits(flit_meta_t)+511:0]   slice_flit_before [4];
+
+  always @(posedge clk) begin
+    rst_sampled <= rst;
+  end
+
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rst_sampled === 1'b0 && slice_valid[s] !== 1'b1) begin
+        a_slice_flit_held: assert ({slice_meta[s], slice_data[s]} === slice_flit_before[s])
+          else fail($sformatf("slice %0d flit lines changed without a flit", s));
+      end
+      slice_flit_before[s] = {slice_meta[s], slice_data[s]};
+    end
+  end
+
   // descriptors: tables 0 to TABLES-1 are used by traffic, table 9 is rewritten under it
 
   typedef struct {

@@ -278,9 +278,18 @@ module epc_slice_tb;
         end
         last_sample = cycle + 1;
       end else begin
+        // Between flits the lines carry noise or X, which the input register must not take.
+        // Noise shows a flit overwritten in a two-state simulator as well.
         in_valid <= 1'b0;
-        in_meta <= 'x;
-        in_data <= 'x;
+        if ($urandom_range(0, 1)) begin
+          in_meta <= 'x;
+          in_data <= 'x;
+        end else begin
+          in_meta <= {$urandom, $urandom};
+          for (int word = 0; word < 16; word++) begin
+            in_data[32*word +: 32] <= $urandom;
+          end
+        end
       end
       credits <= available;
       if (available > SLICE_CREDITS) begin
@@ -555,6 +564,22 @@ module epc_slice_tb;
     drain(20000);
   endtask
 
+  // With egress held, one-flit embeddings take every context and the readout's three
+  // slots, so the matcher stops and the input register holds a flit behind a full FIFO
+  // while the lines carry noise. Released, every embedding leaves.
+  task automatic test_input_hold();
+    @(negedge clk) out_ready_force = 1'b1;
+    for (int i = 0; i < CONTEXTS + 12; i++) begin
+      queue_concat(1, 1, 0);
+    end
+    repeat (300) @(posedge clk);
+    if (dut.u_in.input_valid !== 1'b1 || dut.u_in.fifo_full !== 1'b1) begin
+      fail("slice input not full with egress held");
+    end
+    @(negedge clk) out_ready_force = 1'b0;
+    drain(2000);
+  endtask
+
   task automatic test_random();
     ready_low_percent = 30;
     ready_stretch = 200;
@@ -737,6 +762,7 @@ module epc_slice_tb;
       "latency": test_latency();
       "concat_rate": test_concat_rate();
       "chain": test_chain();
+      "input_hold": test_input_hold();
       "after": test_after();
       "age": test_age();
       "drain_rate": test_drain_rate();
