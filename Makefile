@@ -39,8 +39,9 @@ $(KIT)/kit.tcl: $(KIT).inputs
 # synthesis
 synth: $(OUT)/synth.v
 
+RTL_DIR ?= rtl
 $(OUT)/rtl_files.txt: FORCE
-	@python3 scripts/rtl_files.py --top $(LEVEL) $(addprefix --blackbox ,$(BLACKBOXES)) -o $@
+	@python3 scripts/rtl_files.py --rtl $(RTL_DIR) --top $(LEVEL) $(addprefix --blackbox ,$(BLACKBOXES)) -o $@
 
 $(OUT)/synth.inputs: $(OUT)/rtl_files.txt $(KIT)/kit.tcl FORCE
 	@python3 scripts/stage_inputs.py $@ @$(OUT)/rtl_files.txt $(SDC_FUNC) $(SYNTH_SCRIPT) $(KIT)/manifest.tsv $(KIT)/dont_use.txt $(SYNTH_EXTRA_LIBS) blackboxes=$(BLACKBOXES)
@@ -143,8 +144,16 @@ ECO_OUT := $(OUT)/eco/$(ECO)
 ECO_PATCH ?= eco/$(LEVEL)/$(ECO).tcl
 ECO_RELEASED ?= eco/released.sha256
 
-.PHONY: eco
+.PHONY: eco eco-synth
 eco: $(ECO_OUT)/final.gds
+
+# A functional ECO's RTL change is the diff eco/LEVEL/NAME.rtl.patch (paths rtl/...), which
+# is applied to a copy of rtl/ and synthesized by the released script into the ECO's folder.
+ECO_RTL_PATCH ?= eco/$(LEVEL)/$(ECO).rtl.patch
+eco-synth:
+	rm -rf $(ECO_OUT)/rtl && mkdir -p $(ECO_OUT) && cp -r rtl $(ECO_OUT)/rtl
+	patch -p1 --forward --batch -d $(ECO_OUT) < $(ECO_RTL_PATCH)
+	$(MAKE) LEVEL=$(LEVEL) OUT=$(ECO_OUT) RTL_DIR=$(ECO_OUT)/rtl THREADS=$(THREADS) synth
 
 $(ECO_OUT)/eco.inputs: $(OUT)/final.gds $(OUT)/final.odb $(OUT)/final.v $(OUT)/spares.tsv $(ECO_PATCH) flow/eco_route.tcl \
     $(ECO_RELEASED) $(LAYOUT_COMMON) $(KIT)/kit.tcl FORCE

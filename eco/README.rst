@@ -35,6 +35,16 @@ markers of the last round are in ``reports/eco_route_drc.rpt``.
 figures are taken from the signed-off build of the release, and every ECO fails until
 they are filled in.
 
+RTL changes
+-----------
+
+A functional ECO keeps its RTL change as ``eco/L/NAME.rtl.patch``, a unified diff with the
+paths ``rtl/...``. ``make eco-synth LEVEL=L ECO=NAME`` copies ``rtl/`` into
+``build/L/eco/NAME/rtl``, applies the diff there and synthesizes the copy with the released
+synthesis script into ``build/L/eco/NAME/synth.v``; ``rtl/`` itself stays as released. The
+ECO's sign-off configuration then names that netlist as ``files.synth``, so that the
+equivalence check compares the ECO's layout with the changed RTL.
+
 Writing a patch
 ---------------
 
