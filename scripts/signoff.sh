@@ -43,10 +43,15 @@ step() {
     fi
 }
 
-# A whole sign-off run passes on its exit code and its verdict line. It records its
-# figures in runs/signoff.csv, which the next run without --record compares with.
+# A whole sign-off run passes on its exit code and its verdict line. Without the switch it
+# records its figures in runs/signoff.csv; a release run records nothing and holds its
+# figures to that file, which must therefore come from a run of the same layout.
 signoff_run() {
-    signoff run "$1" -j "$2" --record $release || return 1
+    if [ -n "$release" ]; then
+        signoff run "$1" -j "$2" --release || return 1
+    else
+        signoff run "$1" -j "$2" --record || return 1
+    fi
     grep -q '^SIGNOFF PASS' "$logs/$3.log"
 }
 
