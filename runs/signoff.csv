@@ -1,7 +1,7 @@
 name,figure,value
 epc_slice,bench_cycles_per_embedding,2
 epc_slice,bench_latency_cycles,17
-epc_slice,cell_area_um2,8253.24
+epc_slice,cell_area_um2,8452.49
 epc_slice,core_area_um2,19755.6
 epc_slice,die_area_um2,20992.3
 epc_slice,excepted_endpoints,0
@@ -15,16 +15,16 @@ epc_slice,timed_endpoints,69621
 epc_slice,wire_length_um,395985
 epc_top,bench_cycles_per_embedding,2
 epc_top,bench_latency_cycles,17
-epc_top,cell_area_um2,13574.1
+epc_top,cell_area_um2,13859.3
 epc_top,core_area_um2,157894
 epc_top,die_area_um2,161359
 epc_top,excepted_endpoints,50804
 epc_top,exceptions,17
-epc_top,hold_slack_ns,0.011056
+epc_top,hold_slack_ns,0.010767
 epc_top,max_delays_ns,10.8696
 epc_top,period_ns,0.86956
 epc_top,power_mw,835.477
-epc_top,setup_slack_ns,0.024184
+epc_top,setup_slack_ns,0.069244
 epc_top,synth_cells,55192
 epc_top,timed_endpoints,132720
-epc_top,wire_length_um,1.57395e+06
+epc_top,wire_length_um,1.57232e+06
