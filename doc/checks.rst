@@ -1,7 +1,7 @@
 Lakelet-EPC design checks
 =========================
 
-Seven checks complement the sign-off command. Each runs from make on one level, after the
+Nine checks complement the sign-off command. Each runs from make on one level, after the
 flow, and reads that level's newest layout stage: the finished layout where it exists, or
 else the furthest of routing, clock tree and placement whose database is at least as new as
 the stage before it. Each check prints the stage it read. A check fails on a fault, and also
@@ -33,6 +33,14 @@ step are listed in the README of the tools folder (tools/).
      - the DEF of the newest layout stage, with its parasitics once it is routed
      - the layout is constrained, legal, supplied and routed, and what fails is listed
        in ``signoff/pending`` where it may be
+   * - ``make spare-check LEVEL=...``
+     - the spare map, the placed and the finished DEF, and the finish stage's endpoint report
+     - every spare is kept, tied and open, within the distance bound of every logic cell,
+       enough for the repeated structures, and the slack census is complete
+   * - ``make eco LEVEL=... ECO=...``
+     - the released layout, its SHA-256 figures and the patch in ``eco/``
+     - the rebuilt layout is the released one, and the patch changed connections only,
+       routed without markers
    * - ``make handoff``
      - both finished levels, their sign-off runs' extraction and the committed constraints
      - every view of the hand-off is present and not empty
@@ -182,6 +190,48 @@ The top's floorplan script itself stops when a bump's feed point misses its M9 s
 when an M7 strap of a rail covers a joint between two pieces of that rail's supply pins in
 the slice's abstract. The joint check stopped a floorplan built on an abstract whose VDD
 joints were laid under the VDD straps (5,264 joints covered).
+
+Spare cells
+-----------
+
+``scripts/spare_check.py`` reads the level's spare map (``build/LEVEL/spares.tsv``, or an
+ECO's own map) and never picks spares by their names. It fails on a spare of the map that is
+missing from the place stage's DEF or the final DEF, or has another cell, place or
+orientation in either; on an unused spare with an input off the tie net that the map gives,
+a tie net not driven by a tie cell of the map, a loaded gate output, or a flop whose output
+reaches anything but a scan input (through buffers and inverters) or a ``scan_out`` port. A
+spare that an ECO has used counts as logic. For every cell type among the unused spares,
+every logic cell of the final DEF (fill, decap, taps and macros aside) must lie within the
+bound, 20 um in the slice and 30 um at the top, Manhattan between cell centres, of the
+nearest spare of that type, and the report gives each type's largest distance and the cell
+that has it. Demands then ask, for each two-input NAND and NOR type, for distinct spares
+within the bound: one for each of the 32 contexts and two for each of the 16 lanes in the
+slice, two for each receive port and egress port and one for each crossbar output at the
+top, found by a bipartite matching. At the top every ring register on ``clk_ring`` must lie
+within the bound of a ``clk_ring`` spare flop. Last, the check counts the next-state
+endpoints (D pins) with under 100 ps of setup slack in the finish stage's report, by unit
+and by region, and fails on a missing or unreadable report.
+
+It was seen to fail on copies of the layouts: with one group removed from the map and both
+DEFs (a hole in the grid: 132 more cells beyond the bound in the slice), with one spare
+moved by one site, with an input taken off its tie net, with a loaded spare output, with a
+context demand of six spares, and with the endpoint report missing. Before the spare sites
+were sampled by row number, the slice's placement left its control channel without groups,
+and the check failed with 22,274 cells beyond the bound and 24 contexts short.
+
+Metal-only ECO stage
+--------------------
+
+``make eco`` (flow/eco_route.tcl) fails before it starts when the rebuilt GDS or final
+netlist differs from eco/released.sha256, and afterwards when the patch or the route added,
+removed, moved, turned or resized any cell, fill included, when the patch changed no
+connection or touched a supply net, when a spare it used was taken by an earlier ECO, and
+when router markers remain after four rounds. It failed with the figures left as zeros,
+with a patch that changed nothing, with a patch that resized a logic cell, and with a marker
+added to every round. A copy of the slice's ECO layout with one spare moved by one site
+failed the ECO's sign-off in ``frozen`` (base layers) and in the goal on cells moved.
+``scripts/def2gds.py`` now ends with an error when it lacks a cell's layout or a LEF, and
+writes the GDS without time stamps: two writes of one DEF give the same SHA-256.
 
 Hand-off
 --------

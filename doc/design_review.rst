@@ -1,7 +1,7 @@
 Lakelet-EPC design review
 =========================
 
-The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. DR-26 to DR-33 came from the review of the plan for release 1.1 (spare cells and the metal-only ECO), and DR-34 from a clean rebuild of release 1.0. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -137,5 +137,50 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - The SRAMs stand upright in the north band, flush with the north edge, in pairs near the band's ends. The spine and its top, where the receive buses turn down, hold no macro, and the spine is 96 um wide.
      - Global route and detailed routing of the top (see runs/)
+   * - DR-26
+     - A spare flop with dont_touch stops the clock-tree builder, which must connect its clock pin. A spare flop with its clock tied off fails the flow gate as an unclocked register.
+     - serious
+     - Spare flops are connected to the clock port's net (``clk_core``, or ``clk_ring`` near the ring) when they are made, before the tree, and get dont_touch only at the end of the clock-tree stage.
+     - Clock-tree stage of both levels, the flow gate (no unclocked register), sign-off timing of both levels
+   * - DR-27
+     - A spare flop left out of the scan chains and exempted from the checks by name becomes an unscanned register once an ECO uses it, and no check fails.
+     - serious
+     - Spare flops are stitched into the chains like every other flop, with D tied low, and no check names spares. The spare check reads the spare map, in which a used spare counts as logic.
+     - Scan shift simulation of both levels (the chains hold the spare flops), spare check
+   * - DR-28
+     - Spare groups only in the spine and the bands leave the channel between the north and south slices and the strips beside the descriptor SRAMs, where port buffers and repair cells stand, about 134 um from the nearest group.
+     - moderate
+     - Group sites cover every row of the level, whatever the region, so the channel and the strips get groups of their own.
+     - Spare check on the final layout of both levels (largest distance for each cell type)
+   * - DR-29
+     - At SS a spare gate 20 um from its loads costs about 65 ps, and its source net 10 to 50 ps more, against +27.5 ps of slice slack. Evenly spread groups run out for a fix of one gate in each of the 32 contexts or two gates in each of the 16 lanes.
+     - serious
+     - Every group holds its logic gates in LVT as well as RVT, two two-input NAND and NOR gates of each flavour, and groups within reach of the context registers one more of each. The next-state endpoints under 100 ps of slack are counted for each level.
+     - Spare check (demands for contexts and lanes, slack census)
+   * - DR-30
+     - The flow's repair of router markers pads and places cells again, and the finish places filler again, so an ECO routed with the flow fails the base-layer comparison.
+     - serious
+     - The ECO stage routes only the nets that the patch touches and repairs markers by routing their nets again, with no cell moved and no filler removed or placed.
+     - ECO sign-off of both levels (frozen: base layers, pins, outline)
+   * - DR-31
+     - A frozen comparison against a rebuilt start proves nothing unless the rebuild equals the released layout, and the layout thread counts followed the machine's core count.
+     - serious
+     - make signoff fixes every thread count. The GDS is written without time stamps, and the ECO stage compares the rebuilt GDS and netlist with the released SHA-256 figures before it starts.
+     - ECO stage of both levels in make signoff
+   * - DR-32
+     - The slice's floorplan sizes the core from every cell of the netlist, so spares counted there would grow the die past its goal, which has 0.7 um2 of headroom.
+     - serious
+     - Spares are made in the place stage, after the floorplan has sized the core from the synthesized netlist. The outline is unchanged.
+     - Die-area goal of the slice's sign-off, floorplan check
+   * - DR-33
+     - A ``clk_core`` spare flop cannot serve a fix in the register ring, which runs on ``clk_ring``.
+     - moderate
+     - Groups within reach of registers on ``clk_ring`` hold a spare flop on ``clk_ring`` as well.
+     - Spare check at the top (ring registers within the bound of a ``clk_ring`` spare flop)
+   * - DR-34
+     - The slice's GDS stage read every LEF beside the DEF, so once the slice's views were written it stopped on a second ``epc_slice`` macro and could not run again.
+     - moderate
+     - The GDS stage reads only the kit's LEFs and, at the top, the slice's LEF.
+     - The slice's GDS written again with both views beside its DEF, which gave the released SHA-256 (record of the release 1.1 run)
 
 One further point was examined and is not a fault. Clock insertion delay seemed to consume the 430 ps and 350 ps port budgets. Port budgets are counted from the mean clock arrival at the port registers, so only the spread of those registers' arrivals counts, and the clock tree keeps them within 30 ps of their mean at every corner.

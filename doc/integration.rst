@@ -29,6 +29,9 @@ Hand-off views
    * - ``LEVEL/LEVEL.synth.v``
      - Both
      - Netlist after synthesis
+   * - ``LEVEL/LEVEL.spares.tsv``
+     - Both
+     - Spare map: each spare cell's instance, cell, group, place and orientation, what each input is tied to, and the ECO that used it (``-`` for none). See Lakelet-EPC specification, Spare cells.
    * - ``LEVEL/LEVEL.ss_tt_ff.spef``
      - Both
      - Parasitics of the finished layout, as sign-off extracted them
@@ -50,6 +53,26 @@ The kit has one set of extraction rules, so sign-off times SS, TT and FF on one 
 The constraints are the committed ones with each port budget written as a number against the clock, and a comment before each number gives the rule. The budgets count from the register whose clock arrival is nearest the mean arrival at the level's registers (the reference register). An input arrives its maximum budget after the reference register's late arrival and its minimum budget after its early arrival. An output is required its maximum budget before the reference register's early arrival and its minimum budget before its late arrival. The arrivals come from the signed-off layout at that corner and mode (see Clocks and resets), so the numbers differ between corners. The clocks are propagated through the routed tree. The reference register is chosen at each corner alone, while sign-off chooses it over all corners, so the two can differ. On the released top the SS constraints read a worst setup slack of +16.2 ps against sign-off's +24.2 ps, which errs on the safe side.
 
 To rebuild the set, clone the repository, make ``build`` an empty folder (or a link to one) and run ``make signoff``. It builds both levels from the RTL, signs each off, runs the project's own checks and ends with ``make handoff``. On 15 cores this took 2 hours 35 minutes (see Lakelet-EPC release 1.0).
+
+Metal-only ECO
+--------------
+
+Once the base masks of a release exist, a functional fix is made in the spare cells and the upper layers alone (Lakelet-EPC specification, Spare cells). The cells' pins are on M1, so every reconnection adds or removes a V1 via on a pin, and an ECO may change V1 and every layer above it up to the level's top signal layer: V1 and M2 to M6 in the slice, ten mask layers, and V1 and M2 to M7 at the top, twelve. Every cell, fill included, keeps its master and place, and the pins, the outline and the power layers (M8, M9) stay as released.
+
+The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the released database. An ECO is a patch script ``eco/LEVEL/NAME.tcl`` on that database, and ``make eco LEVEL=LEVEL ECO=NAME`` applies it to a copy in build/LEVEL/eco/NAME/. Before it starts, the stage compares the SHA-256 of the rebuilt GDS and final netlist with the released figures in eco/released.sha256 and stops on any difference, because a comparison with a start that is not the released layout proves nothing. The GDS is written without time stamps, and every layout stage runs at a fixed thread count (8 for the slice, 4 for the top), so that a rebuild of the release's commit gives the released layout. The stage then sources the patch, which reconnects spare pins through ``eco_connect`` (spares and their tie nets are dont_touch), removes the wires of every net whose connections changed, routes them on the level's signal layers around the existing wires, and routes the nets of any marker that the router leaves again, at most four rounds. It never moves, adds or resizes a cell and never places filler again; the route stage's own repair of markers pads and moves cells, which a metal-only change cannot use. It fails if any cell changed, if the patch changed no connection, and if markers remain. It writes the ECO's layout, extraction, GDS and its own spare map, in which the spares that it used carry its name. eco/README.rst describes the patch interface.
+
+A functional fix starts from the changed RTL. The change is kept as a unified diff of rtl/ in eco/LEVEL/NAME.rtl.patch, and ``make eco-synth LEVEL=LEVEL ECO=NAME`` applies it to a copy of rtl/ in the ECO's folder and synthesizes the copy with the released script into build/LEVEL/eco/NAME/synth.v. No tool computes a functional patch: the changed registers' fan-in cones are read from the new netlist (register names match, gate and net names do not) and built from spares of the nearest groups with ``eco_connect`` in the patch script. A spare flop is already on the clock tree and in a scan chain, so a new register changes only its D and the loads on its QN. The spare map of the ECO then marks the spares used, and the spare check counts them as logic.
+
+Each level's ECO has a sign-off configuration of its own, signoff/LEVEL_eco.toml, with the level's limits, modes, ports and exceptions, the ECO's layout under ``[files]``, goals of zero cells added, removed, moved and resized, and this ``[frozen]`` table (the slice's):
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/epc_slice/final.def"
+   keep = ["base_layers", "pins", "outline"]
+   layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+
+``base_layers`` holds every cell and fill in place, ``pins`` and ``outline`` the abstract that the top placed, and ``layers`` the layers that must not change at all: those above the slice's M6, and at the top the power mesh (V7 to M9). A functional ECO also sets ``files.synth`` to the re-synthesized netlist, so that sign-off's equivalence compares the ECO's layout with the new RTL. ``make signoff`` runs a trial ECO at both levels that changes no function: one input of a spare NAND2 moves from its group's tie-low net to its tie-high net. Its sign-off runs the checks that a metal-only change can break (frozen, placement, routing, DRC, LVS, timing and the goals, and at the top the bench), and the record of release 1.1 gives the result.
 
 Instantiating the block
 -----------------------

@@ -517,6 +517,84 @@ Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm
 
 Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 96.01 + 134.51 = 365.04 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 86.40 = 432.54 um tall, and with its margins of 2.16 um the die is 369.36 x 436.86 um (161,358 um2), 1.18 times as tall as it is wide. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix found after the base masks exist can be made as a metal-only ECO (the procedure is in Lakelet-EPC integration notes, Metal-only ECO). The cells stand in groups. A group holds what a fix of one next-state equation or one control decode needs, a scan flop for a new register, and the tie cells for all their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - RVT
+     - LVT
+     - Use
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - 2 each
+     - Product and sum terms
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each
+     - 1 each
+     - Complex terms, an enable or a clear in one gate
+   * - ``AO22x1``
+     - 1
+     - 1
+     - Two-input multiplexer with a decoded select, hold multiplexer
+   * - ``XOR2xp5``
+     - 1
+     - 1
+     - Comparisons, parity, an inverted bit
+   * - ``AND2x2``
+     - 1
+     - 1
+     - Synchronous reset term of the spare flop
+   * - ``INVx4``, ``BUFx4f``
+     - 1 each
+     - 1 each
+     - Drive for an ECO wire across a channel
+   * - ``SDFHx1``
+     - 1
+     -
+     - New register, on ``clk_core`` (a second one on ``clk_ring`` near the register ring)
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     -
+     - Tie-low net of every spare input; tie-high net for an ECO
+
+No scan flop of the kit has a reset, so a register with a synchronous reset takes its D through a gate with the reset synchronizer's output (``D = next AND rst_sync_n``), and each group holds one ``AND2x2`` of each flavour for it. A metal-only ECO cannot change a threshold implant or a cell size. At SS a spare gate 20 um from its loads costs about 65 ps and its source net 10 to 50 ps more, while the slice's worst next-state paths have about 30 ps of slack at sign-off (+27.5 ps in release 1.0), so every logic spare is offered in LVT as well as RVT and the drivers are strong. SLVT cells are never used.
+
+Places. Groups are placed by the place stage after the first global placement (flow/spares.tcl). Their sites cover every row of the level, whatever region it lies in, so the lane channels, the control channel and the channel between the macro rows in the slice, and at the top the north band, the spine, the south band, the channel between the north and south slices and the strips beside the descriptor SRAMs all get groups of their own. A greedy cover (scripts/spare_sites.py) chooses sites until every sampled point of every row lies within 15 um (slice) or 25 um (top), Manhattan, of a site. Each cell of a group is then placed on the nearest free sites around its site and fixed. The rest of the bound covers the group's own spread (about 2.5 um) and the sampling of the rows, so no logic cell lies farther than 20 um (slice) or 30 um (top) from the nearest spare of each cell type. The matcher's 32 contexts sit together in the slice's control channel, and groups within reach of the context registers hold one more two-input NAND and NOR gate of each flavour, so that a fix of one gate in each context, or of two gates in each of the 16 lanes, finds spares of its own within the bound. At the top, groups within reach of the registers on ``clk_ring`` hold a ``clk_ring`` flop as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Share of standard-cell area
+   * - Slice
+     - 71
+     - 1,831
+     - 167.9 um2
+     - 1.99% of 8,452 um2
+   * - Top
+     - 123 (11 with a ``clk_ring`` flop)
+     - 3,086
+     - 289.2 um2
+     - 2.09% of 13,859 um2
+
+The share stays near 2%, the most that the slice's fixed outline leaves room for, and is set by the distance bound and the group's content rather than chosen.
+
+Flops. A spare flop is connected to the clock port's net when it is made, so the clock tree reaches it from the ungated root like any register. Its D is tied low, SE is on ``scan_en`` and the chains are stitched through it by location, so an ECO changes only D and the loads on QN. No check exempts spares.
+
+Made once. Spare cells are fixed where they are made, their inputs are tied and their outputs are open. Gates and tie cells are dont_touch from the start; flops get dont_touch at the end of the clock-tree stage, because the tree builder must connect their clock pins. Spare instance names begin with ``spare_g`` and the group number. The place stage writes a spare map of each level (instance, cell, group, place, what each input is tied to, and the ECO that used it), which joins the hand-off set. The spare check (``make spare-check``, scripts/spare_check.py) reads the map, so a spare that an ECO has used is checked as logic. It fails if a spare of the map has moved, changed or gone since the place stage, if an unused spare has an input off its tie net or a loaded output, if a logic cell lies beyond the bound from the nearest spare of a cell type, if the contexts and lanes (slice) or the receive ports, egress ports and crossbar outputs (top) cannot each find distinct two-input spares within the bound, or if a register on ``clk_ring`` lies beyond the bound from a ``clk_ring`` spare flop.
+
+Outline. Spares are made after the floorplan has sized the core from the synthesized netlist, so both outlines, pins and grids are unchanged. The slice uses 66.1% of its core with spares and 65.2% without them.
+
+Slack. The spare check also counts the next-state endpoints with under 100 ps of setup slack at SS in the finished layout, by unit and by region: 1,606 in the slice (``u_accum`` 1,094, ``u_readout`` 336, ``u_match`` 172, ``u_in`` 4), spread over both lane channels and the control channel, and 1,638 at the top (the receive ports 1,587, the merger 33, the crossbar 18), 1,605 of them in the north half. The figures are those of the release 1.1 run (Lakelet-EPC releases). An ECO's added delay is least affordable there, and LVT spares serve those paths first.
+
 Layers and power grid
 ---------------------
 
