@@ -129,6 +129,36 @@ routed timing was read on global-route estimates; from then on on extracted wire
      - 0
      - final, see slice sign-off 2
      - slice_spine_register.rst
+   * - slice-12
+     - 4348ece
+     - GDS
+     - +25.1 / 0
+     - +5.5 / 0
+     - +11.2
+     - none reported
+     - not kept
+     - 13,039 um2 final (66%)
+     - spare_cells.rst
+   * - slice-13
+     - 4348ece
+     - GDS
+     - +14.3 / 0
+     - +7.3 / 0
+     - +11.4
+     - none reported
+     - not kept
+     - not kept
+     - spare_cells.rst
+   * - slice-14
+     - 4348ece
+     - GDS
+     - +24.4 / 0
+     - +29.3 / 0
+     - +12.5
+     - none reported
+     - 0
+     - 13,051 um2 final (66%)
+     - spare_cells.rst, release 1.1
 
 The top's runs up to placement are recorded in top_floorplan_place.rst, which also gives
 the trials that set its pins and density. Slack is at the slow corner on ideal clocks,
@@ -327,3 +357,23 @@ the slow corner (setup) and the fast corner (hold).
      - 0
      - 103,442 um2 final (66%)
      - top_port_setup.rst, release_run.rst
+   * - top-27
+     - 4348ece
+     - GDS
+     - +49.0 / 0
+     - +18.3 / 0
+     - +10.4
+     - none reported
+     - not kept
+     - 103,809 um2 final (66%)
+     - spare_cells.rst
+   * - top-28
+     - 4348ece
+     - GDS
+     - +66.3 / 0
+     - +49.0 / 0
+     - +11.1
+     - none reported
+     - 0
+     - 103,727 um2 final (66%)
+     - spare_cells.rst, release 1.1
