@@ -101,11 +101,15 @@ slice_checks() {
 }
 
 top_checks() {
+    local jobs=()
     step gate_epc_top make THREADS=1 LEVEL=epc_top gate &
+    jobs+=($!)
     step equivalence_epc_top --pending equivalence/epc_top make THREADS=1 LEVEL=epc_top equivalence &
+    jobs+=($!)
     step early_epc_top early epc_top "$top_threads" &
+    jobs+=($!)
     step floorplan_epc_top --pending check/epc_top make LEVEL=epc_top check
-    wait
+    wait "${jobs[@]}"
 }
 
 # Function of both levels, from start to end. The slice is tested where it stands,
