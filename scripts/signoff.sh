@@ -68,6 +68,19 @@ own_checks() {
     step "spares_$level" make LEVEL="$level" spare-check
 }
 
+# The top's sign-off and its ECO's sign-off do not fit in memory side by side while the
+# first still routes, extracts and runs DRC (47 GB: the top's run was killed at 14.5 GB
+# beside the ECO's 17 GB). The ECO's run therefore starts once the top's run has passed
+# its drc and lvs checks, or has ended; what the top's run does after them is single-thread
+# timing audits of about 2 GB each.
+wait_for_top_drc() {
+    local log=$logs/signoff_epc_top.log
+    until [ -f "$logs/signoff_epc_top.status" ] || \
+        { grep -qE '^(PASS|FAIL|OPEN) +drc ' "$log" 2>/dev/null && grep -qE '^(PASS|FAIL|OPEN) +lvs ' "$log" 2>/dev/null; }; do
+        sleep 30
+    done
+}
+
 # The trial metal-only ECO on the finished level, its spare check with the ECO's own map,
 # and its own sign-off: the checks that a metal-only change can break, and the goals on
 # the frozen figures (the top's limits also bound two bench figures).
@@ -89,7 +102,9 @@ eco_signoff() {
     local out=build/signoff/$1_eco
     local checks=frozen,placement,routing,drc,lvs,timing,goals
     [ "$1" = epc_top ] && checks=$checks,bench
-    signoff run "signoff/$1_eco.toml" --only "$checks" -j "$2" --out "$out" || return 1
+    [ "$1" = epc_top ] && wait_for_top_drc
+    # should memory still run out, the kernel ends this run before the level's own
+    ( echo 1000 > /proc/self/oom_score_adj && exec signoff run "signoff/$1_eco.toml" --only "$checks" -j "$2" --out "$out" ) || return 1
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
 }
 
