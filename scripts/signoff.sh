@@ -10,7 +10,8 @@ begin=$SECONDS
 
 # Cores, for 15. The slice's flow takes 8 threads. Then the slice's sign-off takes 9, its own
 # checks and its ECO 2, and the top's flow, checks and ECO 4. The top's sign-off waits for the
-# slice's, whose report it reads, and then takes 11 beside the top's lane. The layout
+# slice's, whose report it reads, and then takes 11 beside the top's lane. The top's ECO
+# sign-off takes 6 once the top's run is down to its single-thread audits. The layout
 # depends on the thread count of each stage, so every count is fixed here, never taken from
 # the machine, and a rebuild gives the released layout.
 flow_threads=8
@@ -18,6 +19,7 @@ top_threads=4
 slice_check_threads=2
 slice_signoff_cores=9
 top_signoff_cores=11
+top_eco_signoff_cores=6
 
 # --release holds both levels to the release bars: nothing may be open
 release=
@@ -92,7 +94,7 @@ eco() {
     if grep -q pass "$logs/eco_$level.status"; then
         step "spares_${level}_eco" make LEVEL="$level" spare-check SPARE_MAP="$folder/spares.tsv" \
             SPARE_FINAL="$folder/final.def" SPARE_REPORT="$folder/reports/spare_check.txt"
-        step "signoff_${level}_eco" eco_signoff "$level" "$threads"
+        step "signoff_${level}_eco" eco_signoff "$level" "$3"
     else
         echo fail > "$logs/signoff_${level}_eco.status"
         echo "FAIL signoff_${level}_eco: the ECO was not made"
@@ -122,13 +124,13 @@ step views_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
 # sign-off runs at a time.
 step signoff_epc_slice signoff_run signoff/epc_slice.toml "$slice_signoff_cores" signoff_epc_slice &
 slice_signoff=$!
-{ own_checks epc_slice "$slice_check_threads"; eco epc_slice "$slice_check_threads"; } &
+{ own_checks epc_slice "$slice_check_threads"; eco epc_slice "$slice_check_threads" "$slice_check_threads"; } &
 top_side() {
     step build_epc_top make THREADS="$top_threads" LEVEL=epc_top finish
     own_checks epc_top "$top_threads"
     step flat_timing make THREADS="$top_threads" LEVEL=epc_top flat-timing
     step xcheck_reset scripts/xcheck_reset.sh build/release/xcheck
-    eco epc_top "$top_threads"
+    eco epc_top "$top_threads" "$top_eco_signoff_cores"
 }
 top_side &
 top=$!
