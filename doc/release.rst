@@ -1,10 +1,157 @@
-Lakelet-EPC release 1.0
-=======================
+Lakelet-EPC releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to both levels and tries the metal-only ECO procedure once at each level, with the RTL (frozen at 4348ece), the outlines, the pins and the power grid of release 1.0. Release 1.1 is not signed off yet. Its clean ``make signoff RELEASE=1`` gave SIGNOFF PASS under the release bars for the slice, and the top passed every check but one item of the record comparison (``excepted_endpoints``, a count that the spares moved and that the record still held from release 1.0). Every check of the project's own passed. The candidate holds the design inputs of commit bdd8925; the commits after it change documents, run records, CI, the pending list and the ``eco-synth`` target, which builds nothing of the release.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells at both levels (Lakelet-EPC specification, Spare cells): 71 groups and 1,831 cells in the slice, 123 groups and 3,086 cells at the top, made and fixed by the place stage after the floorplan has sized the core, with a spare map of each level in the hand-off and the spare check (``make spare-check``) in ``make signoff``.
+- The metal-only ECO stage (``make eco``) with a sign-off configuration for each level and a trial patch that changes no function (Lakelet-EPC integration notes, Metal-only ECO). ``make signoff`` runs both trials and their sign-off.
+- The GDS is written without time stamps and from the given LEFs only, so the manifest's SHA-256 names a layout and the slice's GDS can be written again beside its views. Every layout thread count of ``make signoff`` is fixed (8 for the slice, 4 for the top), and eco/released.sha256 holds the release's GDS and netlist figures, which each ECO checks first.
+- ``make signoff RELEASE=1`` runs each level's sign-off with the release bars. A release run records no figures and is held to runs/signoff.csv, which a run of the same layouts wrote.
+- The test ``fp_align`` kills the slice's mutants 18 and 26; mutant 5 is answered by ``a_slice_flit_held`` and the slice unit bench's ``input_hold`` (Lakelet-EPC design checks, Mutant survivors). ``make ci`` runs every unit bench to its pass line.
+- Review rows DR-26 to DR-34 (Lakelet-EPC design review).
+
+Release run
+~~~~~~~~~~~
+
+The run was made on 26 December 2026 from 09:41 UTC from a fresh clone of bdd8925 with an empty build folder and no home folder, on a machine with 15 cores and 47 GB, with ``make signoff RELEASE=1``. The top's sign-off ended after 9,887 s. Its record, with the steps, the sign-off summaries and the two attempts that stopped before it, is in runs/ (release 1.1 run).
+
+.. list-table:: Verdicts of the release run
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+   * - Slice (``epc_slice``), release bars
+     - SIGNOFF PASS
+     - 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - Top (``epc_top``), release bars
+     - SIGNOFF FAIL
+     - 29 passed; failed: record (``excepted_endpoints`` 51,072, recorded 50,804); not applicable: frozen, antenna, rebuilt, faults
+   * - Slice trial ECO (frozen, placement, routing, drc, lvs, timing, goals)
+     - SIGNOFF PARTIAL
+     - 14 passed, none failed; cells added, removed, moved and resized 0
+   * - Top trial ECO (the same and bench)
+     - running
+     - frozen, placement, bench, parasitics, electrical, slack, corners, LVS and routing passed; DRC and the timing audits were still running when this was written
+
+Figures of both releases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures come from the two release runs' sign-off reports and own checks. SRAM paths, power and drop rest on typical-only views and planning power and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.0
+     - Slice 1.1
+     - Top 1.0
+     - Top 1.1
+   * - Setup slack at SS
+     - +27.5 ps
+     - +34.9 ps
+     - +24.2 ps
+     - +69.2 ps
+   * - Hold slack at FF
+     - +12.1 ps
+     - +11.3 ps
+     - +11.1 ps
+     - +10.8 ps
+   * - Flat timing of the top, setup and hold
+     -
+     -
+     - +14.6 ps, +10.0 ps
+     - +27.8 ps, +8.3 ps
+   * - Cells placed
+     - 56,039
+     - 57,966 (1,831 spares)
+     - 79,540
+     - 83,029 (3,086 spares)
+   * - Standard-cell area
+     - 8,253 um2
+     - 8,452 um2
+     - 13,574 um2
+     - 13,859 um2
+   * - Utilization
+     - 65.1%
+     - 66.1%
+     -
+     -
+   * - Static IR drop, VDD and VSS
+     - 0.99%, 0.83%
+     - 0.99%, 0.83%
+     - 0.85%, 1.02%
+     - 1.05%, 1.02%
+   * - Power, workload at TT (estimate)
+     - 189.5 mW
+     - 190.1 mW
+     - 835.5 mW
+     - 838.0 mW
+   * - Hold buffers, share of cell area
+     - 1.07%
+     - 1.17%
+     - 1.29%
+     - 1.50%
+   * - Mutants caught, full and control draw
+     - 90.0%, 100%
+     - 96.7%, 100%
+     - 93.3%, 90.0%
+     - 93.3%, 90.0%
+   * - Farthest logic cell from a spare of each type
+     -
+     - 16.7 um
+     -
+     - 26.8 um
+
+Released layouts
+~~~~~~~~~~~~~~~~
+
+eco/released.sha256 holds the SHA-256 of each level's GDS and final netlist, which the working build gave and the release run rebuilt exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 (first 16)
+   * - ``build/epc_slice/final.gds``
+     - ``4ef34669228e3a66``
+   * - ``build/epc_slice/final.v``
+     - ``63763a4370abd0b5``
+   * - ``build/epc_top/final.gds``
+     - ``51a632dc25f9147a``
+   * - ``build/epc_top/final.v``
+     - ``b03f7668d4cdc36b``
+
+``make handoff`` runs at the end of the release run, after the top's trial ECO sign-off, and had not run when this was written.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+The top's record item stands in signoff/pending; renewing it needs a sign-off run of the top with ``--record`` (its exceptions audit takes about two hours) and then one more clean ``make signoff RELEASE=1``. These points stand beside the verdicts:
+
+- The SRAMs have typical-only timing views and planning power figures, so SRAM paths, power and static IR drop are estimates.
+- The top's mutants are caught at 93.3% (full draw) and 90.0% (control draw); survivors 4, 11, 103 and 106 are explained with assertions on their rules. The slice's draw leaves mutant 5, which no top-level run can tell apart; its rule is checked by ``a_slice_flit_held`` in a unit bench, which CI runs and sign-off does not, and the argument for the reset window is a reading of the RTL, not a proof.
+- The trial ECO changes no function. No functional ECO has been made, and ``make eco-synth`` was tried only with a diff that does not change the logic and one that does not apply.
+- The spare check's demands cover the matcher's contexts and the lanes in the slice and the receive ports, egress ports and crossbar outputs at the top, with two-input gates only; other fixes rest on the distance bound.
+- The hand-off's SPEF is one extraction for SS, TT and FF, and its SDC reads the top's worst setup slack more pessimistically than sign-off (reference register chosen per corner).
+- The design has 314,893 cells as placed at both levels against the plan's 290,000, 10,410 of them spares.
+- The protocol models (``make model``) are outside the release run and CI.
+
+Release 1.0
+-----------
 
 Release 1.0 is the hardened block ``epc_top`` with its four placed copies of the hardened slice ``epc_slice``, on ASAP7 with RVT and LVT cells at 1.15 GHz at SS (0.63 V, 100 C). Both levels are signed off: one clean ``make signoff`` gave SIGNOFF PASS for the slice and for the top, every check of the project's own passed, and the hand-off set was built from the same layouts. The release holds the design inputs of commit e0e6156, with the RTL frozen at 4348ece. Later commits change only documents and run records.
 
+Release 1.0 stays buildable from its commit. Its flow takes the layout thread counts from the machine's core count, so its layouts are rebuilt with 15 cores: ``git checkout e0e6156`` (the design inputs of release 1.0), an empty build folder, and ``CORES=15 make signoff``. Its GDS files carry time stamps, so they are compared by their netlists' SHA-256 and not by their own.
+
 Release run
------------
+~~~~~~~~~~~
 
 The run was made on 26 December 2026 (01:40 to 04:15 UTC) from a fresh clone of e0e6156 with an empty build folder and an empty home folder, on a machine with 15 cores, with ``make signoff``. It built the technology view, synthesized and laid out both levels, signed off each level once and ran the own checks and the hand-off. It took 9,274 s (2 hours 35 minutes). The record with the sign-off summaries, the figures against the limits and what failed on the way is in runs/ (release run).
 
@@ -99,7 +246,7 @@ The run was made on 26 December 2026 (01:40 to 04:15 UTC) from a fresh clone of 
 The slice's sign-off and its own checks ran while the top was built and checked, and the top's sign-off started once the slice's report was written.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +262,7 @@ Verdicts
      - 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +333,7 @@ Targets and results
      - 54,981 synthesized, 79,540 placed; 303,696 placed at both levels
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote 43 files to build/handoff/ with a manifest (build/handoff/manifest.tsv). The table lists the views, with the first 16 digits of each SHA-256 from the manifest of the release run. Lakelet-EPC integration notes, Hand-off views, says how each view is read.
 
@@ -331,7 +478,7 @@ Hand-off
      - ``7209745c0e2e5fe7``
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Nothing is pending at either level (``signoff/pending`` is empty). These points stand beside the verdicts:
 

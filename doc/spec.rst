@@ -60,7 +60,7 @@ The plan estimated 65,000 cells for each slice and 30,000 for the top, about 290
      - 303,696
      - 68
 
-The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/).
+The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run).
 
 Data flow
 ---------

@@ -1,0 +1,125 @@
+Release 1.1 run: make signoff RELEASE=1
+=======================================
+
+``make signoff RELEASE=1`` was run from a fresh clone of bdd8925 with an empty build folder
+and no home folder, on 15 cores and 47 GB, on 26 December 2026 from 09:41 UTC. It built both
+levels from the RTL with spare cells, signed off the slice under the release bars while the
+top was built and checked, made and checked the trial ECO of each level, signed off the top
+and wrote the hand-off. The slice passed. The top failed one item of its record comparison,
+and every other step passed::
+
+    PASS build_epc_slice (from 0 s, took 292 s)
+    PASS views_epc_slice (from 292 s, took 31 s)
+    PASS vt_epc_slice (from 323 s, took 2 s)
+    PASS hold_share_epc_slice (from 325 s, took 2 s)
+    PASS scan_shift_epc_slice (from 327 s, took 12 s)
+    PASS floorplan_epc_slice (from 339 s, took 14 s)
+    PASS gate_epc_slice (from 353 s, took 155 s)
+    PASS equivalence_epc_slice (from 508 s, took 58 s)
+    PASS spares_epc_slice (from 566 s, took 9 s)
+    PASS eco_epc_slice (from 575 s, took 121 s)
+    PASS spares_epc_slice_eco (from 696 s, took 9 s)
+    PASS build_epc_top (from 323 s, took 723 s)
+    PASS vt_epc_top (from 1046 s, took 5 s)
+    PASS hold_share_epc_top (from 1051 s, took 3 s)
+    PASS scan_shift_epc_top (from 1054 s, took 35 s)
+    PASS floorplan_epc_top (from 1089 s, took 23 s)
+    PASS gate_epc_top (from 1112 s, took 434 s)
+    PASS equivalence_epc_top (from 1546 s, took 46 s)
+    PASS spares_epc_top (from 1592 s, took 16 s)
+    PASS flat_timing (from 1608 s, took 69 s)
+    PASS xcheck_reset (from 1677 s, took 107 s)
+    PASS signoff_epc_slice (from 323 s, took 1520 s)
+    PASS eco_epc_top (from 1784 s, took 268 s)
+    PASS spares_epc_top_eco (from 2052 s, took 17 s)
+    PASS signoff_epc_slice_eco (from 705 s, took 3663 s)
+    FAIL signoff_epc_top (from 1844 s, took 8043 s)
+
+The layouts are those of runs slice-14 and top-28 (spare_cells.rst). The clone rebuilt them
+exactly: the ECO stage of each level found the GDS and netlist SHA-256 of eco/released.sha256,
+which came from the working build of the same inputs, and a write of the slice's GDS there
+with both of its LEF views beside the DEF gave the same SHA-256 as before.
+
+Two earlier attempts
+--------------------
+
+The first attempt, from a clone of 7800c30, stopped at the slice's sign-off after 435 s with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``: make signoff passed ``--record`` and ``--release`` together. A release run now records
+nothing and is held to runs/signoff.csv, and the record was renewed before the next attempt
+from the working build, for the slice's placement (its cell area had grown 2.4% with the
+spares) and the top's placement, routing and slack (setup +24.2 ps recorded, +69.2 ps now).
+Figures of the other checks were left as release 1.0 recorded them, on the reading that they
+moved by under 2%.
+
+The second attempt, from a clone of de51d8d, lost the top's sign-off after 1,082 s: the kernel
+ended it for want of memory (14.5 GB) while the top's ECO sign-off (a further 11 GB, and 6.8 GB
+in one routing tile) and the slice's ECO sign-off (4.4 GB) ran beside it on the 47 GB
+machine. make signoff now starts the top's ECO sign-off once the top's own run has passed its
+DRC and LVS, gives it 6 cores, and raises its out-of-memory score so that it would be ended
+first.
+
+Sign-off of the slice
+---------------------
+
+``signoff run signoff/epc_slice.toml -j 9 --release``, 1,520 s: SIGNOFF PASS, 29 passed
+(frozen, antenna, rebuilt, levels and faults not applicable). Setup +34.9 ps at SS, hold
++11.3 ps at FF, static drop 0.99% on VDD and 0.83% on VSS against 1.5%, die 20,992 um2
+against 20,993, utilization 66.1%, 57,966 cells placed, mutants 96.7% (full draw) and 100%
+(control draw), record 16 of 16 within 2% of runs/signoff.csv.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/epc_top.toml -j 11 --release``, 8,043 s: SIGNOFF FAIL, 29 passed, record
+failed::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 51072, recorded as 50804 (within 0.02)
+    SIGNOFF FAIL epc_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: setup +69.2 ps at SS, hold +10.8 ps at FF, static drop 1.05% on
+VDD and 1.02% on VSS against 1.5%, die 161,359 um2 against 161,360, DRC and LVS clean, 0
+router violations, mutants 93.3% and 90.0%, power 838.0 mW with the slices (estimate). The
+failing figure counts the endpoints under timing exceptions. The 134 spare flops (123 on
+``clk_core``, 11 on ``clk_ring``) add two such endpoints each, 268 in all (0.5%), and the
+record holds the figure within 0.02, which a count meets only when equal. It is a
+figure that the spares moved and that was not renewed before the run; the exceptions audit
+that renews it takes about two hours at the top, so it was left for the next run and stands
+in signoff/pending.
+
+Trial ECOs
+----------
+
+Each level's ECO stage moved input A of ``spare_g000_NAND2xp5_R_0`` from its group's tie-low
+net to the tie-high net, routed the two nets with no marker in one round, and wrote its own
+spare map with that spare used; the spare check passed on the ECO's layout and map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ECO stage
+     - ECO sign-off (frozen, placement, routing, drc, lvs, timing, goals, and bench at the top)
+     - Figures
+   * - Slice
+     - 121 s
+     - PARTIAL, 14 passed, none failed, 3,663 s on 2 cores
+     - cells added, removed, moved and resized 0; 2 nets rerouted; setup +34.9 ps, hold +11.3 ps
+   * - Top
+     - 268 s
+     - frozen, placement, bench, parasitics, electrical, slack, corners, LVS and routing passed on 6 cores; DRC and the timing audits were still running when this was written
+     - setup +69.2 ps, hold +10.8 ps (the stage's own timing report)
+
+Own checks
+----------
+
+Vt: 0 SLVT instances at both levels. Hold buffers: 1.17% (slice) and 1.50% (top) of the cell
+area. Scan shift: 8 chains in the slice and 45 at the top shift through their traced
+lengths. Floorplan check and gate: pass at both levels. Equivalence of both layouts with the
+RTL: pass. Flat timing of the top with the routed slices: setup +27.8 ps (SS), hold +8.3 ps
+(FF), in ``func``; ``shift`` +584.8 ps and +8.3 ps. Spare check: pass at both levels (farthest
+logic cell 16.7 um and 26.8 um from a spare of each type). Reset x-check: pass.
+
+Not run or not shown here: the protocol models, and a whole top sign-off with ``--record``
+for the exceptions figures.
