@@ -18,7 +18,7 @@ epc_top,bench_latency_cycles,17
 epc_top,cell_area_um2,13859.3
 epc_top,core_area_um2,157894
 epc_top,die_area_um2,161359
-epc_top,excepted_endpoints,50804
+epc_top,excepted_endpoints,51072
 epc_top,exceptions,17
 epc_top,hold_slack_ns,0.010767
 epc_top,max_delays_ns,10.8696
