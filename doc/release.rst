@@ -20,7 +20,7 @@ Changes from release 1.0
 Release run
 ~~~~~~~~~~~
 
-The run was made on 26 December 2026 from 15:23 UTC from a fresh clone of 9082f0b with an empty build folder and no home folder, on a machine with 15 cores and 47 GB, with ``make signoff RELEASE=1``. It took over 3 hours; at the time of writing, the top's trial ECO sign-off and the hand-off, which comes after it, were still running. Its record, with the steps, the sign-off summaries, the renewal of the record and the three attempts that did not pass before it, is the run record Release 1.1 run (in runs/).
+The run was made on 26 December 2026 from 15:23 UTC from a fresh clone of 9082f0b with an empty build folder and no home folder, on a machine with 15 cores and 47 GB, with ``make signoff RELEASE=1``. It took 14,870 s (4 hours 8 minutes). Its record, with the steps, the sign-off summaries, the renewal of the record and the three attempts that did not pass before it, is the run record Release 1.1 run (in runs/).
 
 .. list-table:: Verdicts of the release run
    :header-rows: 1
@@ -38,8 +38,8 @@ The run was made on 26 December 2026 from 15:23 UTC from a fresh clone of 9082f0
      - SIGNOFF PARTIAL (the checks listed)
      - 14 passed, none failed; cells added, removed, moved and resized 0
    * - Top trial ECO (the same and bench)
-     - running
-     - placement, bench, frozen, parasitics, electrical, slack, corners, LVS and routing passed; DRC and the timing audits were running at the time of writing (the same list passed whole on the working build of the same ECO layout, 15 passed, none failed: run record Release 1.1 run)
+     - SIGNOFF PARTIAL (the checks listed)
+     - 15 passed, none failed; frozen 7 of 7 (base layers, pins, outline, V7 to M9 unchanged), DRC 258 rules with no marker
 
 Figures of both releases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,195 @@ eco/released.sha256 holds the SHA-256 of each level's GDS and final netlist, whi
 Hand-off
 ~~~~~~~~
 
-``make handoff`` is the last step of the release run, after the top's trial ECO sign-off, and had not run at the time of writing.
+``make handoff`` wrote 45 files to build/handoff/ with a manifest (build/handoff/manifest.tsv) whose every row names commit 9082f0b with no local change. The table lists the views, with the first 16 digits of each SHA-256 from the manifest of the release run; the GDS and final netlist of each level have the SHA-256 of eco/released.sha256. Lakelet-EPC integration notes, Hand-off views, says how each view is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Bytes
+     - SHA-256 (first 16)
+   * - ``epc_slice/epc_slice.gds``
+     - GDS, cells merged
+     - 78,083,636
+     - ``4ef34669228e3a66``
+   * - ``epc_slice/epc_slice.final.v``
+     - netlist after routing
+     - 9,871,395
+     - ``63763a4370abd0b5``
+   * - ``epc_slice/epc_slice.synth.v``
+     - netlist after synthesis
+     - 6,576,143
+     - ``3529e0dc87336f2b``
+   * - ``epc_slice/epc_slice.spares.tsv``
+     - spare map
+     - 181,857
+     - ``200aca7a5afc6525``
+   * - ``epc_top/epc_top.gds``
+     - GDS, cells merged
+     - 245,345,596
+     - ``51a632dc25f9147a``
+   * - ``epc_top/epc_top.final.v``
+     - netlist after routing
+     - 21,028,627
+     - ``b03f7668d4cdc36b``
+   * - ``epc_top/epc_top.synth.v``
+     - netlist after synthesis
+     - 7,946,576
+     - ``29fa1c2f04c339b3``
+   * - ``epc_top/epc_top.spares.tsv``
+     - spare map
+     - 310,919
+     - ``f4a60868638594bd``
+   * - ``epc_slice/epc_slice.ss_tt_ff.spef``
+     - parasitics, ss, tt, ff
+     - 99,754,138
+     - ``c91e4a66d45a3087``
+   * - ``epc_top/epc_top.ss_tt_ff.spef``
+     - parasitics, ss, tt, ff
+     - 209,079,888
+     - ``54fe3381e59b7f13``
+   * - ``epc_slice/epc_slice.lef``
+     - LEF abstract
+     - 303,326
+     - ``46052d0f87ef4abb``
+   * - ``epc_slice/epc_slice_ss.lib``
+     - timing model, ss
+     - 2,891,675
+     - ``826b0b5114ee84fc``
+   * - ``epc_slice/epc_slice_tt.lib``
+     - timing model, tt
+     - 3,016,095
+     - ``fc9400d057d549e0``
+   * - ``epc_slice/epc_slice_ff.lib``
+     - timing model, ff
+     - 3,030,645
+     - ``2d4aa30e5b6f6f19``
+   * - ``epc_slice/clock/func_ss.txt``
+     - clock arrival, func, ss
+     - 190
+     - ``cea2cceb9ca1c457``
+   * - ``epc_slice/epc_slice.func.ss.sdc``
+     - constraints, func, ss
+     - 2,172
+     - ``71786b1bf7fc46bc``
+   * - ``epc_slice/clock/func_tt.txt``
+     - clock arrival, func, tt
+     - 202
+     - ``47aef66aba1e1891``
+   * - ``epc_slice/epc_slice.func.tt.sdc``
+     - constraints, func, tt
+     - 2,220
+     - ``5f95159d5930904c``
+   * - ``epc_slice/clock/func_ff.txt``
+     - clock arrival, func, ff
+     - 190
+     - ``80999a4b49c853ca``
+   * - ``epc_slice/epc_slice.func.ff.sdc``
+     - constraints, func, ff
+     - 2,172
+     - ``b115ecc552b14770``
+   * - ``epc_slice/clock/shift_ss.txt``
+     - clock arrival, shift, ss
+     - 190
+     - ``cea2cceb9ca1c457``
+   * - ``epc_slice/epc_slice.shift.ss.sdc``
+     - constraints, shift, ss
+     - 2,082
+     - ``e124e78bcfa122f3``
+   * - ``epc_slice/clock/shift_tt.txt``
+     - clock arrival, shift, tt
+     - 202
+     - ``47aef66aba1e1891``
+   * - ``epc_slice/epc_slice.shift.tt.sdc``
+     - constraints, shift, tt
+     - 2,130
+     - ``558ae7836a094f14``
+   * - ``epc_slice/clock/shift_ff.txt``
+     - clock arrival, shift, ff
+     - 190
+     - ``80999a4b49c853ca``
+   * - ``epc_slice/epc_slice.shift.ff.sdc``
+     - constraints, shift, ff
+     - 2,082
+     - ``ec90d26e27fdfa2b``
+   * - ``epc_top/clock/func_ss.txt``
+     - clock arrival, func, ss
+     - 280
+     - ``af34909e5c9ae163``
+   * - ``epc_top/epc_top.func.ss.sdc``
+     - constraints, func, ss
+     - 7,719
+     - ``a1c0463f1dceb17f``
+   * - ``epc_top/clock/func_tt.txt``
+     - clock arrival, func, tt
+     - 280
+     - ``04b84ae5717c1e2b``
+   * - ``epc_top/epc_top.func.tt.sdc``
+     - constraints, func, tt
+     - 7,719
+     - ``be71b4f09ee7af73``
+   * - ``epc_top/clock/func_ff.txt``
+     - clock arrival, func, ff
+     - 279
+     - ``0974f18927f90213``
+   * - ``epc_top/epc_top.func.ff.sdc``
+     - constraints, func, ff
+     - 7,712
+     - ``77d65b8a3697cd96``
+   * - ``epc_top/clock/shift_ss.txt``
+     - clock arrival, shift, ss
+     - 280
+     - ``af34909e5c9ae163``
+   * - ``epc_top/epc_top.shift.ss.sdc``
+     - constraints, shift, ss
+     - 3,822
+     - ``2558886d75cb0931``
+   * - ``epc_top/clock/shift_tt.txt``
+     - clock arrival, shift, tt
+     - 280
+     - ``04b84ae5717c1e2b``
+   * - ``epc_top/epc_top.shift.tt.sdc``
+     - constraints, shift, tt
+     - 3,822
+     - ``11dc4595ecbb596d``
+   * - ``epc_top/clock/shift_ff.txt``
+     - clock arrival, shift, ff
+     - 279
+     - ``0974f18927f90213``
+   * - ``epc_top/epc_top.shift.ff.sdc``
+     - constraints, shift, ff
+     - 3,818
+     - ``a5667ab403030b51``
+   * - ``epc_slice/vt_report.txt``
+     - Vt report
+     - 217
+     - ``7c939c89ea86b374``
+   * - ``epc_top/vt_report.txt``
+     - Vt report
+     - 245
+     - ``f0fa074e8f97738c``
+   * - ``technology/techview.py``
+     - technology set-up
+     - 10,875
+     - ``ca85f14323814c7c``
+   * - ``technology/dont_use.txt``
+     - technology set-up
+     - 809
+     - ``9a6d28aed7ac678f``
+   * - ``technology/kit_manifest.tsv``
+     - technology view's files
+     - 8,534
+     - ``4d92daaa1813a56c``
+   * - ``technology/dont_use_expanded.txt``
+     - cells barred in the flow
+     - 4,738
+     - ``031f42e0994969c3``
+   * - ``technology/removed_cells.tsv``
+     - cells left out of the view
+     - 29,294
+     - ``7209745c0e2e5fe7``
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,11 @@ passed, and both levels gave SIGNOFF PASS::
     PASS spares_epc_top_eco (from 2258 s, took 16 s)
     PASS signoff_epc_slice_eco (from 783 s, took 3904 s)
     PASS signoff_epc_top (from 2099 s, took 8560 s)
-    (the top's ECO sign-off and the hand-off were running at the time of writing)
+    PASS signoff_epc_top_eco (from 2274 s, took 12490 s)
+    PASS handoff (from 14764 s, took 106 s)
+
+    make signoff took 14870 s
+    28 passed, 0 failed
 
 The clone rebuilt the released layouts bit for bit: the ECO stage of each level found the GDS
 and netlist SHA-256 of eco/released.sha256 (``build/epc_slice/final.gds: OK`` and the other
@@ -97,7 +101,7 @@ that spare used; the spare check passed on each ECO's layout and map.
      - SIGNOFF PARTIAL, 14 passed, none failed, 3,904 s on 2 cores; frozen 9 of 9 (base layers, pins, outline and V6 to M9 unchanged), setup +34.9 ps, hold +11.3 ps
    * - Top
      - 266 s
-     - running at the time of writing: placement, bench, frozen, parasitics, electrical, slack, corners, LVS and routing passed; the same list passed whole on the working build (above)
+     - SIGNOFF PARTIAL, 15 passed, none failed, 8,128 s on 6 cores from the top's DRC and LVS on; frozen 7 of 7 (base layers, pins, outline and V7 to M9 unchanged), DRC 258 rules with no marker, setup +69.2 ps, hold +10.8 ps
 
 Own checks
 ~~~~~~~~~~
@@ -111,7 +115,7 @@ layouts and on the ECO layouts with their own maps. Reset x-check: pass.
 Hand-off
 ~~~~~~~~
 
-``make handoff`` is the last step of the release run, after the top's trial ECO sign-off, and had not run at the time of writing.
+``make handoff`` wrote 45 files to build/handoff/ with a manifest whose rows all name commit 9082f0b; the spare maps ``epc_slice/epc_slice.spares.tsv`` and ``epc_top/epc_top.spares.tsv`` are among them, and the GDS and final netlist of each level have the SHA-256 of eco/released.sha256. Lakelet-EPC releases, Release 1.1, Hand-off, lists every file with its SHA-256.
 
 Not run here: the protocol models (``make model``) and CI.
 
