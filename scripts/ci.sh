@@ -120,6 +120,17 @@ step function_epc_top signoff_run build/ci/function_epc_top signoff/epc_top.toml
 step function_epc_slice signoff_run build/ci/function_epc_slice signoff/epc_slice.toml --only "$function_checks" \
     -j "$slice_function_cores" &
 
+# Release 1.2's source tree: its design and bench checks at both levels, a few minutes on
+# one core beside the rest, and its unit benches below.
+release_1_2_function() {
+    step tree_1_2 make tree-1.2
+    step function_epc_slice_1_2 signoff_run build/ci/function_epc_slice_1_2 signoff/epc_slice_1_2.toml \
+        --only lock,design,bench -j 1
+    step function_epc_top_1_2 signoff_run build/ci/function_epc_top_1_2 signoff/epc_top_1_2.toml \
+        --only lock,design,bench -j 1
+}
+release_1_2_function &
+
 # the slice, its views, then the top beside the slice's checks
 flow epc_slice "$flow_threads"
 step abstract_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
@@ -129,8 +140,10 @@ flow epc_top "$top_threads"
 top_checks
 wait "$slice_checks_job"
 
-# every unit bench to its pass line, on the cores of the flow and the levels' checks
+# every unit bench to its pass line, on the cores of the flow and the levels' checks, for
+# the released sources and for release 1.2's tree
 step unit_benches make UNIT_JOBS="$flow_threads" unit
+step unit_benches_1_2 make -k -C build/release_1_2/tb/unit -j "$flow_threads" all
 wait
 
 passed=$(grep -lE 'pass|open' "$logs"/*.status | wc -l)

@@ -2,7 +2,8 @@
 """Print the newest layout stage of a level folder whose database is current.
 
 A stage counts only when its database is at least as new as that of the stage before
-it, so that a stage left over from an earlier run is not taken for the latest.
+it, so that a stage left over from an earlier run is not taken for the latest. The
+folder of a metal-only ECO holds its finished database alone, beside the released copy.
 """
 
 import os
@@ -20,6 +21,9 @@ def latest_stage(folder, suffix=".odb"):
             break
         latest = stage
         previous = os.path.getmtime(path)
+    if latest is None and os.path.isfile(os.path.join(folder, "released.odb")):
+        if os.path.isfile(os.path.join(folder, "final" + suffix)):
+            latest = "final"
     return latest
 
 
