@@ -228,10 +228,10 @@ $(ECO_OUT)/$(LEVEL).lef: $(ECO_OUT)/$(LEVEL)_ss.lib
 eco-report:
 	$(call eco_timing,$(ECO_OUT),eco_$(ECO)_)
 	python3 scripts/gds_diff.py layers $(OUT)/final.gds $(ECO_OUT)/final.gds --map $(KIT)/klayout/layers.map \
-	    --report $(ECO_OUT)/reports/eco_layers.txt | tail -2
+	    --report $(ECO_OUT)/reports/eco_layers.txt
 ifeq ($(LEVEL),epc_top)
 	python3 scripts/gds_diff.py holds $(ECO_OUT)/final.gds $(ECO_SLICE)/final.gds --cell epc_slice \
-	    --report $(ECO_OUT)/reports/eco_slice_held.txt | tail -2
+	    --report $(ECO_OUT)/reports/eco_slice_held.txt
 endif
 
 # own checks of an ECO's layout: floorplan rules on its DEF, and equivalence of its

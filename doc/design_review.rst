@@ -1,7 +1,7 @@
 Lakelet-EPC design review
 =========================
 
-The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. DR-26 to DR-33 came from the review of the plan for release 1.1 (spare cells and the metal-only ECO), and DR-34 from a clean rebuild of release 1.0. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. DR-26 to DR-33 came from the review of the plan for release 1.1 (spare cells and the metal-only ECO), and DR-34 from a clean rebuild of release 1.0. E1 to E5 came from the review of release 1.2 (functional ECOs of both levels) before it was built, and E6 to E9 from building it. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -182,5 +182,50 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - moderate
      - The GDS stage reads only the kit's LEFs and, at the top, the slice's LEF.
      - The slice's GDS written again with both views beside its DEF, which gave the released SHA-256 (record of the release 1.1 run)
+   * - E1
+     - The sources of release 1.2 were split by level and the bench left at the 1.1 values. Each level's ECO synthesis applied only its own diff, while the slice's bench is the top testbench and the top simulates the slices from their RTL, so each level saw half of the release. The bench kept a tick of 256 cycles and failed the error flit of an age limit of 1 at 1,025 cycles. Editing tb/ in place would break CI's bench of release 1.1 and the reset x-check.
+     - serious
+     - The three diffs of the release (both levels' RTL and the tests) are applied together to copies of rtl/ and tb/ in one source tree (``make tree-1.2``). Every file of release 1.2 (the design files of its sign-off configurations), both ECO syntheses, the x-check and CI's bench of release 1.2 read that tree, and rtl/ and tb/ stay as released.
+     - The run record Release 1.2: bench and function runs, Tell-apart runs: the 1.2 bench fails on the 1.1 RTL in exactly the new and changed tests, and the 1.1 bench fails on the 1.2 RTL. The function checks of both 1.2 configurations in CI.
+   * - E2
+     - The top's ECO could not take the ECO'd slice without rebuilding the released top. Pointing ``SLICE`` at the slice's ECO folder reruns every stage of the top, whose inputs hash the slice's files, and the views' rule would place and route the patched slice again. Left alone, the top of release 1.2 carries 1.1 slices in its GDS, and DRC, LVS and the frozen check still pass.
+     - serious
+     - The top's ECO names the slice of its release in ``ECO_SLICE``, whose GDS the ECO's GDS stage merges, and the own checks read it through ``CHECK_SLICE``. ``SLICE`` keeps the released slice. ``make eco-views`` writes the slice's timing models from its ECO database and stops unless the LEF equals the released one. The top's sign-off configuration names the slice ECO's GDS and timing models.
+     - ``make eco-views LEVEL=epc_slice ECO=age_tick`` (LEF compared byte for byte), ``make eco-report LEVEL=epc_top ECO=revision`` (the top's GDS holds the ECO'd slice), the released SHA-256 of the top checked by the ECO stage before the patch
+   * - E3
+     - Taking the spare nearest the loads broke the distance bound for a type that a group holds once. A group holds one ``SDFHx1``, and one ``XOR2`` of each flavour, at a pitch of about 15 um. With the flops of groups 28 and 29, the two nearest the tick counter, taken, 588 logic cells lie beyond the slice's bound of 20 um from an unused flop, the farthest 28.3 um (the spare check's distance computation on the released slice's map).
+     - moderate
+     - scripts/eco_pick.py picks, from the nearest outward, the first spare of each type with which the spare check's bound, demands and clock domains still pass, counting the picks and the spares used before as logic.
+     - Spare check on each ECO's own map (``make spare-check`` with ``SPARE_MAP`` and ``SPARE_FINAL`` of the ECO) in make signoff
+   * - E4
+     - The ECO sign-off configurations had no rows in the record. A whole release run is held to the record, so both failed their record check, and the levels check of the top's ECO read the report of a failed slice run.
+     - moderate
+     - Both configurations are run whole with ``--record`` on the same layouts before the release run, the slice first.
+     - Rows ``epc_slice_1_2`` and ``epc_top_1_2`` in runs/signoff.csv from those runs
+   * - E5
+     - The rebuild, both sign-offs of release 1.1, both ECO sign-offs and the own checks would take 4.5 to 5.6 hours (estimated from the steps of the release 1.1 run), against a landing window of six hours.
+     - moderate
+     - ``make signoff`` signs off only the ECO layouts, after the rebuilt 1.1 layouts have been checked against their released SHA-256. The sign-off of release 1.1 stands for the identical layouts and runs alone by ``make signoff-1.1``.
+     - make signoff (the released checks of both levels come before their ECOs), make signoff-1.1
+   * - E6
+     - The slice's first patch took the carry into bit 8 from the released ripple chain of the 8-bit counter, seven gates deep, and the path missed setup at SS by 224 ps (the ECO's timing report of that patch).
+     - serious
+     - The patch decodes all ones of bits 7:0 again from the counter's flops and from the tick's own decode of bits 4:1. It checks the drivers of the released nets that it uses, so it stops on another netlist.
+     - ``make eco-report LEVEL=epc_slice ECO=age_tick`` (slack of the ECO's paths at SS and FF), timing of the slice's 1.2 sign-off
+   * - E7
+     - The equivalence check of the ECO netlist against the 1.2 RTL found no partner for the two spare flops, which keep their spare names, and ended without an answer.
+     - moderate
+     - The patch lists which spare flop becomes which RTL register (``eco_register``, registers.tsv), and ``make eco-equivalence`` renames them in a copy of the netlist before the proof. The rename fails unless each listed flop is found exactly once and its new name is free.
+     - ``make eco-equivalence`` of both ECOs, equivalence in both 1.2 sign-offs
+   * - E8
+     - A command line's variables pass to the nested make that writes the slice's views. The top's ECO synthesis (``RTL_DIR`` of the release's tree) therefore rebuilt the released slice from the 1.2 RTL in the working build.
+     - serious
+     - The views' rule names the slice's RTL folder and thread count.
+     - The released SHA-256 check of the top's ECO stage, whose GDS holds the released slice
+   * - E9
+     - Routing the ECO on M2 to M4 by a bound on the detailed router made it route again every net with wire above M4 (8,327 nets). A bound on the global route alone did not keep the old nets that the ECO reconnects, reset buffers among them, off M5 and M6.
+     - moderate
+     - The ECOs are routed on the level's signal layers, and ``[frozen]`` of each 1.2 configuration holds every layer above the highest one that the ECO may change.
+     - Frozen check of both 1.2 sign-offs, changed layers in ``make eco-report``
 
 One further point was examined and is not a fault. Clock insertion delay seemed to consume the 430 ps and 350 ps port budgets. Port budgets are counted from the mean clock arrival at the port registers, so only the spread of those registers' arrivals counts, and the clock tree keeps them within 30 ps of their mean at every corner.

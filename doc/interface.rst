@@ -1,7 +1,7 @@
 Lakelet-EPC interface
 =====================
 
-Lakelet-EPC receives partial pooled embedding vectors from column shards on four receive ports, combines the contributions of each embedding in one of four slices, and sends each completed embedding, rounded to BF16, on one of two egress ports. Software loads a descriptor for each table and reads the block's counters over a register ring. This document states everything that is seen at the ports and registers. It is the reference for verification.
+Lakelet-EPC receives partial pooled embedding vectors from column shards on four receive ports, combines the contributions of each embedding in one of four slices, and sends each completed embedding, rounded to BF16, on one of two egress ports. Software loads a descriptor for each table and reads the block's counters over a register ring. This document states everything that is seen at the ports and registers of release 1.2. It is the reference for verification. Releases, at its end, gives what differs in the earlier releases.
 
 All signals are active high unless their name ends in ``_n``. A transfer on a receive or egress port happens at a rising edge of ``clk_core``. Ring words are sampled at a rising edge of ``clk_ring``.
 
@@ -261,7 +261,7 @@ An embedding of ``granules`` = G leaves as ``ceil(G/2)`` flits, in index order a
      - reserved
      - Zero
 
-A context that receives no contribution for ``age_limit`` ticks of 256 core cycles, and has not completed, is abandoned. Its slice sends one flit with ``index`` 0, ``last`` 1, ``error`` 1 and zero data, counts it in the slice's age counter and frees the context. This flit ends the embedding for the issuing side. A late flit of the same table and sample allocates a new context, which is abandoned in turn unless it completes.
+A context that receives no contribution for ``age_limit`` ticks of 1,024 core cycles, and has not completed, is abandoned. This happens between 1,024 x ``age_limit`` + 1 and 1,024 x (``age_limit`` + 1) ``clk_core`` cycles after its slice accepted its last contribution, so the largest limit, 255, holds a context for at least 261,120 cycles (227 us at 1.15 GHz). Its slice sends one flit with ``index`` 0, ``last`` 1, ``error`` 1 and zero data, counts it in the slice's age counter and frees the context. This flit ends the embedding for the issuing side. A late flit of the same table and sample allocates a new context, which is abandoned in turn unless it completes.
 
 Register ring
 -------------
@@ -335,8 +335,8 @@ Registers are 64 bits. Unlisted bits read as zero and are ignored on a write. Co
      - ``ID``
      - RO
      - ring
-     - ``0x0000_0000_4550_4301``
-     - Block identifier
+     - ``0x0000_0000_4550_4302``
+     - Block identifier, with the revision in bits 7:0 (see `Identifier`_)
    * - ``0x0001``
      - ``STATUS``
      - RO
@@ -354,7 +354,7 @@ Registers are 64 bits. Unlisted bits read as zero and are ignored on a write. Co
      - RW
      - core
      - 0
-     - Bits 7:0: ``age_limit`` in ticks of 256 core cycles; 0 disables the age limit
+     - Bits 7:0: ``age_limit`` in ticks of 1,024 core cycles; 0 disables the age limit
    * - ``0x0110`` + N
      - ``RX_ERRN``
      - RO
@@ -393,6 +393,27 @@ Registers are 64 bits. Unlisted bits read as zero and are ignored on a write. Co
      - Bits 127:64 of table T's descriptor; the write stores ``{DESC_HI, DESC_LO}`` in all four copies of row T
 
 A descriptor is loaded by writing ``DESC_LO`` and then ``DESC_HI`` of the same table. Reads of ``DESC_LO`` and ``DESC_HI`` and writes of read-only registers answer ``BAD_ADDRESS``. The counters are cleared only by a core reset.
+
+Identifier
+~~~~~~~~~~
+
+``ID`` is a constant. Its revision field tells the layouts apart, and software reads it to learn the unit of ``age_limit`` (see `Releases`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Description
+   * - 63:32
+     - 0
+     - Reserved
+   * - 31:8
+     - ``0x455043``
+     - Block code, ``EPC`` in ASCII
+   * - 7:0
+     - ``0x02``
+     - Revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2
 
 Where requests meet
 -------------------
@@ -477,3 +498,32 @@ Scan
 ----
 
 ``scan_en`` = 1 shifts all 45 chains by one flop per ``clk_core`` edge (chain 44 on ``clk_ring``). Chains 0 to 7 belong to slice 0, 8 to 15 to slice 1, 16 to 23 to slice 2, 24 to 31 to slice 3, 32 to 43 to the top's ``clk_core`` logic and 44 to the ring node. In shift mode both clocks run at 100 MHz and both resets are held high. ``scan_en`` must be 0 in functional operation.
+
+Releases
+--------
+
+The ports, the formats, the rates, the latency and every register other than ``ID`` and the unit of ``age_limit`` are the same in all three releases. A limit that gave a context a certain time in release 1.1 gives it four times as long in release 1.2, so software that wants the same time writes a quarter of the 1.1 limit, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Tick of ``age_limit``
+     - Abandonment after the last contribution
+     - Longest hold, ``age_limit`` = 255
+   * - 1.0
+     - ``0x0000_0000_4550_4301``
+     - 256 core cycles
+     - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
+     - at least 65,280 cycles (56.8 us)
+   * - 1.1
+     - ``0x0000_0000_4550_4301``
+     - 256 core cycles
+     - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
+     - at least 65,280 cycles (56.8 us)
+   * - 1.2
+     - ``0x0000_0000_4550_4302``
+     - 1,024 core cycles
+     - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
+     - at least 261,120 cycles (227 us)

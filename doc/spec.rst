@@ -3,7 +3,7 @@ Lakelet-EPC specification
 
 Lakelet-EPC is the column-shard pooling combiner of one quadrant of the recommendation training chip. Column shards return partial pooled vectors as flits of one granule (16 FP32 columns) in any order. The block steers each flit by its sample to one of four identical slices, where the granules of an embedding are summed or placed in a staging memory. When every expected contribution has arrived, the slice rounds the embedding to BF16 and the block sends it on one of two egress ports. The block is built on ASAP7 with RVT and LVT cells only, at 1.15 GHz at the SS corner (0.63 V, 100 C).
 
-What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how the design meets it and derives its sizes and budgets. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/).
+What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how release 1.2 meets it and derives its sizes and budgets, and Releases, at its end, gives what differs in the earlier releases. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/).
 
 Levels
 ------
@@ -60,7 +60,7 @@ The plan estimated 65,000 cells for each slice and 30,000 for the top, about 290
      - 303,696
      - 68
 
-The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run).
+The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run). Release 1.2 adds, removes and moves no cell, so these counts hold for it too.
 
 Data flow
 ---------
@@ -252,7 +252,7 @@ The tag of the flit entering the matcher is compared with every context in one c
 
 A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
 
-A global tick comes every 256 cycles. Each context's age counts ticks and clears at every accepted contribution. At a tick, a context whose age has already reached ``age_limit`` (``CTRL``, non-zero) before that tick counts, and which is neither closed nor already aged, is marked aged. A context is therefore abandoned between 256 x ``age_limit`` + 1 and 256 x (``age_limit`` + 1) cycles after its last contribution. An aged context stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
+A global tick comes every 1,024 cycles. It is decoded from a 10-bit counter that ``core_rst`` clears, so the first tick after a core reset acts 1,024 cycles after the slice leaves reset. Each context's age (8 bits) counts ticks and clears at every accepted contribution. At a tick, a context whose age has already reached ``age_limit`` (``CTRL``, non-zero) before that tick counts, and which is neither closed nor already aged, is marked aged. A context is therefore abandoned between 1,024 x ``age_limit`` + 1 and 1,024 x (``age_limit`` + 1) cycles after its last contribution. The largest limit, 255, holds a context for at least 261,120 cycles, 227 us at 1.15 GHz. An aged context stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -520,7 +520,7 @@ Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 
 Spare cells
 -----------
 
-Both levels carry spare cells, so that a functional fix found after the base masks exist can be made as a metal-only ECO (the procedure is in Lakelet-EPC integration notes, Metal-only ECO). The cells stand in groups. A group holds what a fix of one next-state equation or one control decode needs, a scan flop for a new register, and the tie cells for all their inputs:
+Both levels carry spare cells, so that a functional fix found after the base masks exist can be made as a metal-only ECO (the procedure is in Lakelet-EPC integration notes, Metal-only ECO). Release 1.2 is made this way (Releases below). The cells stand in groups. A group holds what a fix of one next-state equation or one control decode needs, a scan flop for a new register, and the tie cells for all their inputs:
 
 .. list-table::
    :header-rows: 1
@@ -679,3 +679,46 @@ Port budgets count from the mean clock arrival at the port registers. The top's 
 The receive credit has the same flight across the die as the flits and takes the receive ports' budget. Every slice port meets a register of the top in the spine, just outside the slice's pin edge. Of the 843.56 ps left after uncertainty, 450 ps on each side belong to the top (the spine register's clock-to-output, its wire and repeaters to the pin, and the clock skew between the two levels), which leaves the slice about 390 ps from its pin to its first register or from its last register to its pin. Every slice output comes from a flop and every slice input goes to a flop after at most a little logic, which makes 390 ps ample.
 
 The two clocks are asynchronous. Every path between them ends at the first stage of a synchronizer or carries the held data of the handshake crossing, which is stable for at least two cycles of the capturing clock before it is captured. These paths are bounded by a maximum delay of one ``clk_core`` period, with clock latency ignored, in both directions, and hold is not checked across the clocks. Each reset pin is bounded by one period of its own clock to its synchronizer, and hold is not checked on it.
+
+Releases
+--------
+
+Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, function, outlines, pins and power grid and adds the spare cells. Release 1.2 changes two functions of the 1.1 layouts by a metal-only ECO at each level. Every cell, fill included, keeps its master and place, the pins and outlines stay, and only the wires and vias that the change needs are drawn again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+     - 1.2
+   * - Matcher's tick
+     - 256 cycles
+     - 256 cycles
+     - 1,024 cycles
+   * - Tick counter (``tick_count``)
+     - 8 bits
+     - 8 bits
+     - 10 bits, bits 9:8 on spare flops
+   * - Abandonment after the last contribution
+     - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
+     - as 1.0
+     - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
+   * - ``ID``, revision in bits 7:0
+     - ``0x0000_0000_4550_4301``
+     - ``0x0000_0000_4550_4301``
+     - ``0x0000_0000_4550_4302``
+   * - Spare cells
+     - none
+     - 1,831 in each slice, 3,086 at the top
+     - the same cells, 14 of each slice's and 4 of the top's in use
+   * - Layout
+     - built from the RTL
+     - built from the RTL
+     - ECOs ``age_tick`` (slice) and ``revision`` (top) on the 1.1 layouts
+
+``age_limit`` keeps its eight bits and its place in ``CTRL``, and the ages stay 8 bits wide. The slice's pins, ``CTRL`` and every other rule of this document are the same in all three releases.
+
+Slice. The ECO ``age_tick`` is made once in the slice's layout, so all four copies carry it. Bits 8 and 9 of ``tick_count`` are two spare ``SDFHx1`` flops. Like every spare flop they are on the ungated ``clk_core`` tree and in the scan chains, so the chains keep their lengths, and their D inputs take the synchronous clear by ``core_rst`` from the counter's own buffered reset nets. Bit 8 toggles when bits 7:0 are all ones, and bit 9 when bits 8:0 are. The tick register loads its released next state (``tick_count[7:0]`` = 0xFE) only while bits 9:8 are both set. The all-ones decode of bits 7:0 is built again from the counter's flops and the tick's own decode of bits 4:1, because the released carry into bit 7 ripples through seven gates and is too slow at SS to carry one stage further.
+
+Top. The ECO ``revision`` changes the ring node's read data register (``clk_ring``). When the released decode of a read of address 0 selects ``ID``, bit 0 of the register's next state is forced low and bit 1 high, so ``ID`` reads ``0x0000_0000_4550_4302``. Every other load of the register is as released.

@@ -31,19 +31,157 @@ in which the spares that the patch used carry the ECO's name in the ``used`` col
 their inputs as connected now. The log of the stage is ``logs/eco_route.log`` and the
 markers of the last round are in ``reports/eco_route_drc.rpt``.
 
+A net whose connections change is routed again whole, also an old net that only gains or
+loses a load. Keep the route on the level's signal layers: a lower top layer for the
+detailed router makes it route again every net with wire above that layer, and one for the
+global route alone does not keep the old nets down. The sign-off configuration holds the
+layers above the ECO's instead.
+
 ``released.sha256`` is in the format of ``sha256sum``, with the paths of the build. Its
 figures are taken from the signed-off build of the release, and every ECO fails until
 they are filled in.
 
-RTL changes
------------
+Functional ECOs
+---------------
+
+The release tree
+~~~~~~~~~~~~~~~~
 
 A functional ECO keeps its RTL change as ``eco/L/NAME.rtl.patch``, a unified diff with the
-paths ``rtl/...``. ``make eco-synth LEVEL=L ECO=NAME`` copies ``rtl/`` into
-``build/L/eco/NAME/rtl``, applies the diff there and synthesizes the copy with the released
-synthesis script into ``build/L/eco/NAME/synth.v``; ``rtl/`` itself stays as released. The
-ECO's sign-off configuration then names that netlist as ``files.synth``, so that the
-equivalence check compares the ECO's layout with the changed RTL.
+paths ``rtl/...``. The diffs of one release and its test diff (paths ``tb/...``) are
+applied together to copies of ``rtl/`` and ``tb/``, so that both levels' ECOs, their
+reference syntheses, the benches and the checks read one source tree of the release.
+``rtl/`` and ``tb/`` stay as released, and the released layouts still rebuild bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Tree
+     - Diffs
+   * - 1.2
+     - ``build/release_1_2`` (``make tree-1.2``)
+     - ``epc_slice/age_tick.rtl.patch``, ``epc_top/revision.rtl.patch``,
+       ``release_1_2.tests.patch``
+
+The tree is built again whenever ``rtl/``, ``tb/`` or a diff changes. A diff that no
+longer applies stops the build.
+
+Reference synthesis
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-synth LEVEL=L ECO=NAME`` synthesizes the release's tree with the released
+synthesis script into ``build/L/eco/NAME/synth``, which the ECO stage leaves alone. The
+netlist is the reference of the ECO, never its start: the ECO's sign-off configuration
+names it as ``files.synth``, and the equivalence checks prove the ECO's layout netlist
+against it.
+
+Writing a functional patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch. Read the changed registers' next-state cones from the
+reference netlist (register names match, gate and net names do not) and build only those
+cones from spares. A functional patch sources ``eco/spares.tcl`` for these procedures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - Does
+   * - ``eco_released_net INSTANCE PIN MASTER OUTPUT``
+     - returns the net on the pin and stops unless exactly one ``MASTER`` drives it from
+       ``OUTPUT``, so that a patch written for one netlist stops on another
+   * - ``eco_pin_net INSTANCE PIN``
+     - returns the net on the pin, unchecked (for the QN of a register the patch names)
+   * - ``eco_pick LOADS NEEDS ?TAKEN?``
+     - picks spares for ``NEEDS`` (``CELL:COUNT``, where ``CELL`` may hold ``*`` to take
+       either flavour) nearest the centre of the cells ``LOADS``, with the spares ``TAKEN`` by
+       earlier calls of the patch counted as used, and returns them in the order of the
+       needs
+   * - ``eco_drive INSTANCE OUTPUT NET``
+     - makes the net ``NET`` and puts the spare's output on it
+   * - ``eco_register INSTANCE REGISTER``
+     - records that the spare flop becomes the RTL register, in
+       ``build/L/eco/NAME/registers.tsv``
+
+Name every new net ``eco_NAME_...``: ``make eco-report`` finds the ECO's paths by that
+prefix. A flop keeps QN only, so a register's value comes inverted from its QN net.
+
+``eco_pick`` calls ``scripts/eco_pick.py`` with the spare check's map, bound, demands and
+clock domains of the level (``ECO_PICK``, which make sets). For each need it tries the
+unused spares of that type from the nearest outward and takes the first one with which
+the bound of every spare type, the demands and the domains still pass, with the picks and
+the spares used before counted as logic. A type that a group holds once, a flop or an
+``XOR2`` of one flavour, is where this matters: the nearest one can leave logic cells
+beyond the bound of the next unused one. The script stops when no spare of a type keeps
+the check passing, and when the map fails the check before any pick. Each pick is logged
+as ``eco: picked INSTANCE (CELL, group G, D um from the loads' centre)``.
+
+Call ``eco_pick`` again with a smaller load set to place the last gates of a cone beside a
+far register, and pass what the patch has taken so far.
+
+Timing
+~~~~~~
+
+A spare gate 20 um from its loads costs about 65 ps at SS (Lakelet-EPC specification, Spare
+cells). Take a carry or a decode that the released netlist builds deep from the registers
+again, rather than extend the released chain by another stage. The slice's first patch of
+``age_tick`` took the carry into bit 8 from the end of the counter's ripple chain and missed
+setup at SS; the committed patch decodes all ones of bits 7:0 from the flops and from the
+tick's own decode of bits 4:1.
+
+The slice under the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO places the slice of its release. The variable ``ECO_SLICE_`` followed by
+the top ECO's name gives that slice's ECO folder (``ECO_SLICE_revision`` is
+``build/epc_slice/eco/age_tick``), and ``ECO_SLICE`` takes it. The ECO's GDS stage merges
+that slice's GDS. ``SLICE``, whose files the released top's stages hash, keeps naming the
+released slice, so the released top is never built again and still meets its SHA-256.
+
+``make eco-views LEVEL=epc_slice ECO=age_tick`` writes the slice's timing models at SS, TT
+and FF from the ECO's database, one corner a session, without placing or routing the slice
+again. It stops unless the LEF that it writes equals the released ``build/epc_slice/epc_slice.lef``
+(``cmp``), which the top keeps reading.
+
+The project's own checks of the top's ECO read the slice through ``CHECK_SLICE``
+(``CHECK_SLICE=build/epc_slice/eco/age_tick`` with ``scan-shift`` and ``flat-timing``,
+and ``OUT`` set to the top's ECO folder).
+
+Checks of an ECO
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes
+     - Fails when
+   * - ``make eco-report LEVEL=L ECO=NAME``
+     - ``reports/eco_timing.txt``, the worst setup and hold slack at SS and FF of the paths
+       through the ``eco_NAME_`` nets (``scripts/eco_timing.tcl``). ``reports/eco_layers.txt``,
+       the layers and cells whose shapes differ from the released GDS
+       (``scripts/gds_diff.py layers``). At the top ``reports/eco_slice_held.txt``
+       (``scripts/gds_diff.py holds``).
+     - No net or no path matches the prefix, a cell is in one GDS only or placed
+       elsewhere, or the top's ``epc_slice`` cell and its subcells differ from the slice of
+       ``ECO_SLICE``.
+   * - ``make eco-equivalence LEVEL=L ECO=NAME``
+     - ``checks/layout_registers.v``, the ECO's netlist with the spare flops of
+       ``registers.tsv`` renamed after their registers (``scripts/rename_registers.py``)
+     - A listed flop is not found exactly once or its new name is taken, or the netlist
+       is not proved equal to the reference synthesis.
+   * - ``make eco-floorplan LEVEL=L ECO=NAME``
+     - Nothing. The floorplan check runs on the ECO's final DEF.
+     - As the floorplan check.
+   * - ``make spare-check LEVEL=L SPARE_MAP=... SPARE_FINAL=... SPARE_REPORT=...``
+     - The spare check's report on the ECO's own map and final DEF.
+     - As the spare check, with the used spares counted as logic.
+
+The slack in ``eco_timing.txt`` is reported, not judged, because the sign-off's timing
+check judges it. In ``make signoff`` the ECO layouts also get the Vt report, the hold-buffer share and the scan
+shift (``OUT`` set to the ECO's folder), the top's flat timing with ``CHECK_SLICE``, and the
+reset x-check on the release's tree (``scripts/xcheck_reset.sh OUT SEEDS TREE``).
 
 Writing a patch
 ---------------
@@ -68,21 +206,48 @@ loaded. It can use:
 A patch picks its spares from the map by cell and group, and takes the tie nets of a
 group from the outputs of the group's tie cells, never from assumed names. Every spare
 input is tied to the group's tie-low net at first, and the group's tie-high net drives
-nothing.
+nothing. A functional patch picks through ``eco_pick`` instead (above).
 
 Sign-off
 --------
 
-Each level's ECO has a configuration of its own, ``signoff/L_eco.toml``, with the level's
-limits, modes, ports and exceptions, the ECO's layout in ``[files]`` and the released
-layout as the start of ``[frozen]``. Its goals hold cells added, removed, moved and
-resized at zero. The checks that a metal-only change can break are run::
+Each level's trial ECO has a configuration of its own, ``signoff/L_eco.toml``, with the
+level's limits, modes, ports and exceptions, the ECO's layout in ``[files]`` and the
+released layout as the start of ``[frozen]``. Its goals hold cells added, removed, moved
+and resized at zero. The checks that a metal-only change can break are run::
 
     signoff run signoff/L_eco.toml --only frozen,placement,routing,drc,lvs,timing,goals --out build/signoff/L_eco
 
 ``placement`` is in the list because the level's goals include the die area, which that
 check measures. The top's run adds ``bench``, because the top's limits bound two figures of
-the bench. ``make signoff`` runs both levels' trial ECOs and these runs.
+the bench. ``make signoff-1.1`` runs both levels' trial ECOs and these runs.
+
+A release made by functional ECOs is signed off whole. Release 1.2 has
+``signoff/epc_slice_1_2.toml`` and ``signoff/epc_top_1_2.toml``:
+
+- ``design`` names ``designs/L_1_2.json``, the level's design file with every path under
+  ``rtl/`` and ``tb/`` in the release's tree and the release's bench runs. Write both with
+  ``python3 scripts/design_json.py L --release 1.2`` after a change of the level's own
+  file; ``--check`` tells whether they are up to date.
+- ``files.synth`` is the ECO's reference synthesis, ``files.def`` and ``files.gds`` the
+  ECO's layout.
+- ``[frozen]`` starts from the released DEF and keeps ``base_layers``, ``pins`` and
+  ``outline``, and its ``layers`` hold every layer above the highest that the ECO may
+  change (V6 and up in the slice, V7 and up at the top). M1 stays out of the list, because
+  every new connection to a cell pin lands a V1 via on the pin's M1.
+- The goals hold cells added, removed, moved and resized at zero.
+- The top's ``[[macro]]`` for ``epc_slice`` names the slice ECO's GDS, timing models and
+  sign-off report (read by the ``levels`` check) with the released LEF.
+
+A release run holds its figures to ``runs/signoff.csv`` and records nothing, so run both
+configurations whole with ``--record`` on the same layouts first, the slice before the top::
+
+    signoff run signoff/epc_slice_1_2.toml --record
+    signoff run signoff/epc_top_1_2.toml --record
+
+``make signoff`` then makes release 1.2 and signs off these two configurations, with
+``--release`` under ``make signoff RELEASE=1``. The 1.1 layouts are rebuilt and checked
+against ``released.sha256`` first, and are not signed off again.
 
 The trial ECO
 -------------

@@ -114,7 +114,9 @@ def main():
         say(f"gds_diff: {args.second} against {args.first}")
         names_a = {cell.name for cell in first.each_cell()}
         names_b = {cell.name for cell in second.each_cell()}
-        faults = [f"{name} is in one layout only" for name in sorted(names_a ^ names_b)]
+        # a via that the router drew anew is a cell of one layout only, and its instances
+        # count among the vias that differ
+        faults = [f"{name} is in one layout only" for name in sorted(names_a ^ names_b) if not name.startswith(VIA_PREFIX)]
         changed, more = compare_cells(first, second, sorted(names_a & names_b), say)
         faults += more
         named = {}

@@ -166,12 +166,11 @@ step handoff make THREADS="$top_threads" handoff
 # whose sign-off stands; only the ECOs' layouts are signed off. Cores: the slice's flow
 # takes 8, then its ECO and checks 2 beside the top's flow, ECO and checks (4) and the
 # slice's ECO sign-off (9). The top's ECO sign-off reads the slice's report, so it starts
-# when that run has ended, and takes 12 beside the last of the top's checks (3).
+# when that run and the top's checks have ended, and takes 14.
 top_eco_threads=4
 slice_eco_threads=2
 slice_eco_signoff_cores=9
-top_eco_signoff_cores_1_2=12
-top_eco_check_threads=3
+top_eco_signoff_cores_1_2=14
 
 # a whole sign-off of an ECO configuration: recorded, or held to the record under --release
 eco_signoff_run() {
@@ -226,10 +225,12 @@ release_1_2() {
             && ! grep -q fail "$logs/eco_synth_epc_slice.status" "$logs/eco_epc_slice.status" "$logs/eco_views_epc_slice.status"; then
             step signoff_epc_slice_1_2 eco_signoff_run signoff/epc_slice_1_2.toml "$slice_eco_signoff_cores" signoff_epc_slice_1_2 &
             eco_checks epc_slice age_tick "$slice_eco_threads"
+            touch "$logs/slice_checks.done"
             wait
         else
             echo fail > "$logs/signoff_epc_slice_1_2.status"
             echo "FAIL signoff_epc_slice_1_2: the slice's ECO or its views were not made"
+            touch "$logs/slice_checks.done"
         fi
     }
     slice_side &
@@ -242,8 +243,12 @@ release_1_2() {
         step eco_synth_epc_top make THREADS="$top_eco_threads" LEVEL=epc_top ECO=revision eco-synth
         while [ ! -f "$logs/eco_views_epc_slice.status" ]; do sleep 10; done
         step eco_epc_top make THREADS="$top_eco_threads" LEVEL=epc_top ECO=revision eco
+
+        # the top's checks export the slice's ECO layout into its folder too, so they
+        # follow the slice's own checks, which write the same files
+        while [ ! -f "$logs/slice_checks.done" ]; do sleep 10; done
         eco_checks epc_top revision "$top_eco_threads"
-        step flat_timing_1_2 make THREADS="$top_eco_check_threads" LEVEL=epc_top OUT=build/epc_top/eco/revision \
+        step flat_timing_1_2 make THREADS="$top_eco_threads" LEVEL=epc_top OUT=build/epc_top/eco/revision \
             CHECK_SLICE=build/epc_slice/eco/age_tick flat-timing
         step xcheck_reset_1_2 scripts/xcheck_reset.sh build/release/xcheck_1_2 "1 2 3" build/release_1_2
     }
@@ -251,7 +256,7 @@ release_1_2() {
     top_job=$!
 
     wait "$slice_job"
-    while [ ! -f "$logs/eco_synth_epc_top.status" ] || [ ! -f "$logs/eco_epc_top.status" ]; do sleep 10; done
+    wait "$top_job"
     if grep -q pass "$logs/signoff_epc_slice_1_2.status" && grep -q pass "$logs/eco_epc_top.status" \
         && grep -q pass "$logs/eco_synth_epc_top.status"; then
         step signoff_epc_top_1_2 eco_signoff_run signoff/epc_top_1_2.toml "$top_eco_signoff_cores_1_2" signoff_epc_top_1_2
@@ -259,7 +264,6 @@ release_1_2() {
         echo fail > "$logs/signoff_epc_top_1_2.status"
         echo "FAIL signoff_epc_top_1_2: the slice's ECO sign-off did not pass, or the top's ECO was not made"
     fi
-    wait "$top_job"
 
     # the views of release 1.2 for chip integration
     step handoff_1_2 make THREADS="$top_eco_threads" handoff-1.2
