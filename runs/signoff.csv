@@ -13,6 +13,20 @@ epc_slice,setup_slack_ns,0.027452
 epc_slice,synth_cells,48885
 epc_slice,timed_endpoints,69621
 epc_slice,wire_length_um,395985
+epc_slice_1_2,bench_cycles_per_embedding,2
+epc_slice_1_2,bench_latency_cycles,17
+epc_slice_1_2,cell_area_um2,8452.49
+epc_slice_1_2,core_area_um2,19755.6
+epc_slice_1_2,die_area_um2,20992.3
+epc_slice_1_2,excepted_endpoints,0
+epc_slice_1_2,exceptions,2
+epc_slice_1_2,hold_slack_ns,0.011338
+epc_slice_1_2,period_ns,0.86956
+epc_slice_1_2,power_mw,190.066
+epc_slice_1_2,setup_slack_ns,0.034906
+epc_slice_1_2,synth_cells,49219
+epc_slice_1_2,timed_endpoints,69838
+epc_slice_1_2,wire_length_um,395355
 epc_top,bench_cycles_per_embedding,2
 epc_top,bench_latency_cycles,17
 epc_top,cell_area_um2,13859.3
