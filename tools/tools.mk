@@ -27,10 +27,11 @@ endef
 
 # $(1): an ECO's folder, $(2): the prefix of the nets that the ECO made
 define eco_timing
-	FLOW_OUT=$(1) ECO_NET_PREFIX=$(2) ECO_TIMING_REPORT=$(1)/reports/eco_timing.txt \
+	FLOW_OUT=$(1) ECO_NAME=$(ECO) ECO_NET_PREFIX=$(2) ECO_TIMING_REPORT=$(1)/reports/eco_timing.txt \
+	ECO_SPARES_REPORT=$(1)/reports/eco_spares.txt \
 	laypnr -exit -no_splash -threads $(THREADS) scripts/eco_timing.tcl > $(1)/logs/eco_timing.log 2>&1 \
 	    || { tail -20 $(1)/logs/eco_timing.log; exit 1; }
-	@cat $(1)/reports/eco_timing.txt
+	@cat $(1)/reports/eco_timing.txt $(1)/reports/eco_spares.txt
 endef
 
 # $(1): the corner of one timing view; every corner runs in a session of its own
