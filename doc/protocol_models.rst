@@ -311,7 +311,7 @@ Each counterexample above is a directed case for the top testbench. Table T and 
      - The age limit expires while the context's last accepted contribution is still in the adder or the side queue.
      - The error flit leaves after that write-back, and nothing is written into a freed context.
    * - age_limit_below_spread
-     - ``age_limit`` 1 and an embedding of two contributions whose second flit is sent more than 512 cycles after the first.
+     - ``age_limit`` 1 and an embedding of two contributions whose second flit is sent more than two ticks after the first (512 cycles in releases 1.0 and 1.1, 2,048 in release 1.2).
      - An error flit for T, S at the limit. The late flit opens a new context, which ends with a second error flit for T, S. ``AGEDN`` rises by two.
    * - descriptor_write_in_sweep
      - A descriptor write of a table above 0 in the first cycles after ``rst_core_n`` rises, repeated until ``STATUS`` bit 0 is 1, then traffic on that table.
