@@ -250,6 +250,16 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $out/reports/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out/reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_electrical.txt
+
+# A metal-only change may leave no slew, load or fanout over its limit. The layout is
+# removed on a failure, so that make does not take it for done.
+set handle [open $out/reports/final_electrical.txt]
+set electrical [read $handle]
+close $handle
+if {[regexp {VIOLATED} $electrical]} {
+    file delete $out/final.odb $out/final.def $out/final.v $out/final.spef
+    error "eco: a slew, load or fanout is over its limit, in $out/reports/final_electrical.txt"
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
