@@ -160,7 +160,11 @@ answer, with no partner for ``tick_count[8]`` and ``[9]``::
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
 With the patch's list of which spare becomes which register applied to a copy of the
-netlist, it passed (``Verdict: EQUIVALENT (exit 0)``), and so did the top's.
+netlist, it passed (``Verdict: EQUIVALENT (exit 0)``), and so did the top's. The released
+1.1 netlist of the slice, checked the same way against the 1.2 RTL, ended without a proof
+(exit 2), which the check counts as a failure. The rename itself stops when a listed flop
+is not in the netlist, and ``scripts/eco_pick.py`` stops when no spare of a type keeps the
+bound (both seen with a bound of 17.5 um and a made-up spare name).
 
 Record runs
 -----------
