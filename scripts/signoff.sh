@@ -165,7 +165,7 @@ step handoff make THREADS="$top_threads" handoff
 # Release 1.2: the layouts of 1.1 are rebuilt and must be those of eco/released.sha256,
 # whose sign-off stands; only the ECOs' layouts are signed off. Cores: the slice's flow
 # takes 8, then its ECO and checks 2 beside the top's flow, ECO and checks (4) and the
-# slice's ECO sign-off (9). The top's ECO sign-off reads the slice's report, so it starts
+# slice's ECO sign-off (9); both ECO syntheses take 4, as for the record. The top's ECO sign-off reads the slice's report, so it starts
 # when that run and the top's checks have ended, and takes 14.
 top_eco_threads=4
 slice_eco_threads=2
@@ -218,7 +218,7 @@ release_1_2() {
 
     # the slice's ECO, its views and its sign-off, then its checks beside the sign-off
     slice_side() {
-        step eco_synth_epc_slice make THREADS="$slice_eco_threads" LEVEL=epc_slice ECO=age_tick eco-synth
+        step eco_synth_epc_slice make THREADS="$top_eco_threads" LEVEL=epc_slice ECO=age_tick eco-synth
         step eco_epc_slice make THREADS="$slice_eco_threads" LEVEL=epc_slice ECO=age_tick eco
         step eco_views_epc_slice make THREADS="$slice_eco_threads" LEVEL=epc_slice ECO=age_tick eco-views
         if grep -q pass "$logs/eco_synth_epc_slice.status" "$logs/eco_epc_slice.status" "$logs/eco_views_epc_slice.status" \
