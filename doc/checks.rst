@@ -243,7 +243,12 @@ Metal-only ECO stage
 netlist differs from eco/released.sha256, and afterwards when the patch or the route added,
 removed, moved, turned or resized any cell, fill included, when the patch changed no
 connection or touched a supply net, when a spare it used was taken by an earlier ECO, and
-when router markers remain after four rounds. It failed with the figures left as zeros,
+when router markers remain after four rounds, and when a slew, load or fanout is over its
+limit. That last test was added after the first patch of the top's ECO of release 1.2
+left its select net at 355 ps of slew against 320 ps, which the stage reported and passed;
+with that patch again the stage now fails and removes the layout (run record Release 1.2:
+ECOs and record runs).
+It failed with the figures left as zeros,
 with a patch that changed nothing, with a patch that resized a logic cell, and with a marker
 added to every round. A copy of the slice's ECO layout with one spare moved by one site
 failed the ECO's sign-off in ``frozen`` (base layers) and in the goal on cells moved.

@@ -129,7 +129,7 @@ Once the base masks of a release exist, a functional fix is made in the spare ce
 The stage
 ~~~~~~~~~
 
-The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the released database. An ECO is a patch script ``eco/LEVEL/NAME.tcl`` on that database, and ``make eco LEVEL=LEVEL ECO=NAME`` applies it to a copy in build/LEVEL/eco/NAME/. Before it starts, the stage compares the SHA-256 of the rebuilt GDS and final netlist with the released figures in eco/released.sha256 and stops on any difference, because a comparison with a start that is not the released layout proves nothing. The GDS is written without time stamps, and every layout stage runs at a fixed thread count (8 for the slice, 4 for the top), so that a rebuild of the release's commit gives the released layout. The stage then sources the patch, which reconnects spare pins through ``eco_connect`` (spares and their tie nets are dont_touch), removes the wires of every net whose connections changed, routes them on the level's signal layers around the existing wires, and routes the nets of any marker that the router leaves again, at most four rounds. It never moves, adds or resizes a cell and never places filler again; the route stage's own repair of markers pads and moves cells, which a metal-only change cannot use. It fails if any cell changed, if the patch changed no connection, and if markers remain. It writes the ECO's layout, extraction, GDS and its own spare map, in which the spares that it used carry its name. The patch interface is described in Metal-only ECOs, Writing a patch.
+The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the released database. An ECO is a patch script ``eco/LEVEL/NAME.tcl`` on that database, and ``make eco LEVEL=LEVEL ECO=NAME`` applies it to a copy in build/LEVEL/eco/NAME/. Before it starts, the stage compares the SHA-256 of the rebuilt GDS and final netlist with the released figures in eco/released.sha256 and stops on any difference, because a comparison with a start that is not the released layout proves nothing. The GDS is written without time stamps, and every layout stage runs at a fixed thread count (8 for the slice, 4 for the top), so that a rebuild of the release's commit gives the released layout. The stage then sources the patch, which reconnects spare pins through ``eco_connect`` (spares and their tie nets are dont_touch), removes the wires of every net whose connections changed, routes them on the level's signal layers around the existing wires, and routes the nets of any marker that the router leaves again, at most four rounds. It never moves, adds or resizes a cell and never places filler again; the route stage's own repair of markers pads and moves cells, which a metal-only change cannot use. It fails if any cell changed, if the patch changed no connection, if markers remain, and if a slew, load or fanout is over its limit. It writes the ECO's layout, extraction, GDS and its own spare map, in which the spares that it used carry its name. The patch interface is described in Metal-only ECOs, Writing a patch.
 
 A net whose connections change is routed again whole, including old nets that only gain or lose a load, such as a reset buffer's net. Routing the ECO on fewer layers than the level's signal layers does not keep those nets low and makes the router rework every net with wire above its bound, so the layers above the highest one that the ECO may change are held by the sign-off configuration instead (below).
 

@@ -25,8 +25,9 @@ layout if it is not built yet and then:
 
 The stage fails if the patch or the route adds, removes, resizes, moves or turns any cell,
 fill included, if the patch changes no connection or a supply net, if a spare that the
-patch uses is taken by an earlier ECO already, and if markers are left after the last
-round. The stage writes its own copy of the spare map, ``build/L/eco/NAME/spares.tsv``,
+patch uses is taken by an earlier ECO already, if markers are left after the last round,
+and if a slew, load or fanout is over its limit at either corner (``reports/final_electrical.txt``),
+in which case it removes the layout that it wrote. The stage writes its own copy of the spare map, ``build/L/eco/NAME/spares.tsv``,
 in which the spares that the patch used carry the ECO's name in the ``used`` column and
 their inputs as connected now. The log of the stage is ``logs/eco_route.log`` and the
 markers of the last round are in ``reports/eco_route_drc.rpt``.

@@ -110,7 +110,10 @@ and passed, and the top's first record run failed on it after 772 s and was stop
 
 The patch now takes the select from the decode's buffered copy (``rebuffer14194``, a
 BUFx2), and the ECO stage fails, with its layout removed, when a slew, load or fanout is
-over its limit. The spare check on the
+over its limit. Run again with the first patch, the stage failed so::
+
+    spare_g047_INVx4_R_0/A                320.00  354.87  -34.87 (VIOLATED)
+    Error: eco_route.tcl, 262 eco: a slew, load or fanout is over its limit, in build/epc_top/eco/slewtest/reports/final_electrical.txt The spare check on the
 top's ECO map passed, the farthest logic cell 29.21 um from an unused AND2x2_ASAP7_75t_L
 (bound 30 um), against 26.8 um in 1.1. The AND2x2 for bit 0 is 17.7 um from the register
 that it feeds, the other three spares within 10 um of their loads. The top's ECO GDS holds the slice's ECO GDS
