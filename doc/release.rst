@@ -1,6 +1,108 @@
 Lakelet-EPC releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 changes two functions of the release 1.1 layouts by metal-only ECOs on their spare cells (Lakelet-EPC specification, Releases). In the slice (ECO ``age_tick``, all four copies) the matcher's tick comes every 1,024 core cycles instead of 256, from a 10-bit counter whose new bits 9:8 are spare flops, so ``age_limit`` reaches about 227 us. At the top (ECO ``revision``) ``ID`` reads ``0x0000_0000_4550_4302``, revision 0x02. Every cell, fill included, keeps its master and place, the pins and outlines stay, and the slice's LEF is that of 1.1.
+
+Both ECOs are made from the 1.2 source tree (``make tree-1.2``), whose RTL diffs and test diff are in eco/, on layouts whose GDS and netlists match eco/released.sha256. Both 1.2 sign-off configurations have passed whole ``--record`` runs on the ECO layouts of the working build (run record Release 1.2: ECOs and record runs). The clean release run of release 1.2 (``make signoff RELEASE=1`` from a fresh clone) has not been made, so release 1.2 is not signed off yet. The figures below come from the record runs and the own checks in the working build.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL diffs eco/epc_slice/age_tick.rtl.patch and eco/epc_top/revision.rtl.patch and the test diff eco/release_1_2.tests.patch (the bench's tick, ``ID`` in the reference model and the ring unit bench, and the tests ``age_window``, ``tick_phase``, ``age_ctrl`` and ``id``). rtl/ and tb/ are those of 1.1.
+- The patch scripts eco/epc_slice/age_tick.tcl and eco/epc_top/revision.tcl, which pick their spares with scripts/eco_pick.py so that the spare check still passes, and mark them used in the ECO's spare map.
+- The slice's timing views written from its ECO database (``make eco-views``), the top's ECO GDS over the slice's ECO GDS, and the ECO report (``make eco-report``: slack of the ECO's paths, changed layers, the slice held by the top's GDS).
+- Sign-off configurations signoff/epc_slice_1_2.toml and signoff/epc_top_1_2.toml, run whole, with ``[frozen]`` and zero cells added, removed, moved and resized. ``make signoff`` builds release 1.2, and ``make signoff-1.1`` signs off release 1.1 by itself.
+- Review rows E1 to E9 (Lakelet-EPC design review).
+
+Masks
+~~~~~
+
+The slice's ECO changes M1 to M6 and V1 to V5, and the top's own wiring M1 to M7 and V1 to V6, so 13 masks change at the chip level: M1 to M7 and V1 to V6. On M1 only the enclosures of the new V1 vias on the cells' pins change. Every layer above them (V6 to M9 in the slice, V7 to M9 at the top) is held by the frozen check.
+
+Spares
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Used
+     - Left
+     - Farthest logic cell from an unused spare of its type
+   * - Slice
+     - 14 of 1,831: 2 SDFHx1 (groups 28 and 13), 5 NOR2, 3 AND2, 2 XOR2, 1 NAND2, 1 BUFx4f
+     - 1,817
+     - 19.74 um (bound 20 um; 16.7 um in 1.1)
+   * - Top
+     - 4 of 3,086: 2 INVx4, 1 AND2x2, 1 NOR2xp33 (group 47)
+     - 3,082
+     - 29.21 um (bound 30 um; 26.8 um in 1.1)
+
+Figures of releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Setup slack at SS
+     - +34.9 ps
+     - +34.9 ps
+     - +69.2 ps
+     - +69.2 ps
+   * - Hold slack at FF
+     - +11.3 ps
+     - +11.3 ps
+     - +10.8 ps
+     - +10.8 ps
+   * - ECO paths, setup at SS and hold at FF
+     -
+     - +209.0 ps, +52.9 ps
+     -
+     - +4,617.8 ps, +61.4 ps
+   * - Flat timing of the top, setup and hold
+     -
+     -
+     - +27.8 ps, +8.3 ps
+     - +27.8 ps, +8.3 ps
+   * - Static IR drop, VDD
+     - 0.99%
+     - 0.99%
+     - 1.05%
+     - 1.05%
+   * - Power, workload at TT (estimate)
+     - 190.1 mW
+     - 190.1 mW
+     - 838.0 mW
+     - 838.0 mW
+   * - Hold buffers, share of cell area
+     - 1.17%
+     - 1.17%
+     - 1.50%
+     - 1.50%
+   * - Farthest logic cell from a spare of each type
+     - 16.7 um
+     - 19.74 um
+     - 26.8 um
+     - 29.21 um
+
+The 1.1 figures come from the release 1.1 run, the 1.2 figures from the record runs and own checks of the working build.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- The clean release run of 1.2 and its hand-off set (``make handoff-1.2``) are still to be made.
+- The ECOs route on each level's signal layers. Routing them on fewer layers, to change fewer masks, was tried and dropped (Lakelet-EPC design review, E9).
+- The flow's gate (``make gate``) is not run on the ECO layouts.
+- The open points of release 1.1 below hold for 1.2 as well.
+
 Release 1.1
 -----------
 

@@ -184,6 +184,22 @@ The slice's run took about 25 minutes. Its frozen check passed 9 of 9 items with
 rerouted, and the cell goals (added, removed, moved, resized) are 0. Setup slack is +34.9 ps
 at SS and hold +11.3 ps at FF, as in 1.1, drop 0.99% (6.95 mV), power 190.1 mW.
 
+The top's record run, on the ECO with the buffered select, took 9,167 s at ``-j 11``, the
+single-thread timing audits being the longest part::
+
+    signoff run signoff/epc_top_1_2.toml --record -j 11
+    PASS  electrical   13 of 13 items passed, 770 s
+    PASS  frozen       7 of 7 items passed, 931 s
+    PASS  drc          3 of 3 items passed, 5203 s
+    PASS  exceptions   3 of 3 items passed, 8930 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS epc_top_1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its frozen check counted 8 nets rerouted and no cell added, removed, moved or resized.
+Setup slack is +69.2 ps at SS and hold +10.8 ps at FF, drop 1.05% (7.37 mV) and power
+838.0 mW, the figures of 1.1. The top's mutants were caught at 96.7% (full draw) and 90.0%
+(control draw). ``levels`` read the slice's record run.
+
 The hand-off of release 1.2 (``make handoff-1.2``) was gathered in the working build from
 the ECO layouts and the record runs' parasitics: 45 files with their manifest, the spare
 maps with their ``used`` columns among them.

@@ -42,3 +42,18 @@ epc_top,setup_slack_ns,0.069244
 epc_top,synth_cells,55192
 epc_top,timed_endpoints,132720
 epc_top,wire_length_um,1.57232e+06
+epc_top_1_2,bench_cycles_per_embedding,2
+epc_top_1_2,bench_latency_cycles,17
+epc_top_1_2,cell_area_um2,13859.3
+epc_top_1_2,core_area_um2,157894
+epc_top_1_2,die_area_um2,161359
+epc_top_1_2,excepted_endpoints,51072
+epc_top_1_2,exceptions,17
+epc_top_1_2,hold_slack_ns,0.010772
+epc_top_1_2,max_delays_ns,10.8696
+epc_top_1_2,period_ns,0.86956
+epc_top_1_2,power_mw,837.982
+epc_top_1_2,setup_slack_ns,0.069244
+epc_top_1_2,synth_cells,55116
+epc_top_1_2,timed_endpoints,133122
+epc_top_1_2,wire_length_um,1.57238e+06
