@@ -6,7 +6,7 @@ Release 1.2
 
 Release 1.2 changes two functions of the release 1.1 layouts by metal-only ECOs on their spare cells (Lakelet-EPC specification, Releases). In the slice (ECO ``age_tick``, all four copies) the matcher's tick comes every 1,024 core cycles instead of 256, from a 10-bit counter whose new bits 9:8 are spare flops, so ``age_limit`` reaches about 227 us. At the top (ECO ``revision``) ``ID`` reads ``0x0000_0000_4550_4302``, revision 0x02. Every cell, fill included, keeps its master and place, the pins and outlines stay, and the slice's LEF is that of 1.1.
 
-Both ECOs are made from the 1.2 source tree (``make tree-1.2``), whose RTL diffs and test diff are in eco/, on layouts whose GDS and netlists match eco/released.sha256. Both 1.2 sign-off configurations have passed whole ``--record`` runs on the ECO layouts of the working build (run record Release 1.2: ECOs and record runs). The clean release run of release 1.2 (``make signoff RELEASE=1`` from a fresh clone) has not been made, so release 1.2 is not signed off yet. The figures below come from the record runs and the own checks in the working build.
+Both ECOs are made from the 1.2 source tree (``make tree-1.2``), whose RTL diffs and test diff are in eco/, on layouts whose GDS and netlists match eco/released.sha256. Both 1.2 sign-off configurations passed whole ``--record`` runs on the ECO layouts of the working build, and the release run was then held to those figures. One clean ``make signoff RELEASE=1`` from a fresh clone of 5cf0746 (empty build folder, no home folder, clone untouched until the end, 27 December 2026 from 00:52 UTC) ended in 10,566 s (2 hours 56 minutes) with 30 of 30 steps passed: the rebuilt 1.1 layouts matched eco/released.sha256, both ECOs were made, ``SIGNOFF PASS epc_slice_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS epc_top_1_2: 31 passed; not applicable: antenna, rebuilt, faults``, every check of the project's own passed on the ECO layouts, and the hand-off of release 1.2 was built (45 files in build/handoff_1_2). The release holds the design inputs of commit 5cf0746. Its record is the run record Release 1.2: ECOs and record runs. The figures below come from the release run, where it repeats them, and from the record runs and own checks of the working build, which gave the same layouts.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,7 +98,6 @@ The 1.1 figures come from the release 1.1 run, the 1.2 figures from the record r
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-- The clean release run of 1.2 and its hand-off set (``make handoff-1.2``) are still to be made.
 - The ECOs route on each level's signal layers. Routing them on fewer layers, to change fewer masks, was tried and dropped (Lakelet-EPC design review, E9).
 - The flow's gate (``make gate``) is not run on the ECO layouts.
 - The open points of release 1.1 below hold for 1.2 as well.

@@ -211,3 +211,142 @@ CI
 steps in 3,245 s, beside the top's record run. The steps of release 1.2's tree (the tree,
 the design and bench checks of both 1.2 configurations and the tree's unit benches) took
 1 s, 220 s, 244 s and 250 s.
+
+Release run
+-----------
+
+One clean ``make signoff RELEASE=1`` from a fresh clone of 5cf0746 (empty build folder, no home folder, clone untouched until the end, 27 December 2026 from 00:52 UTC) ended in 10,566 s (2 hours 56 minutes) with 30 of 30 steps passed: the rebuilt 1.1 layouts matched eco/released.sha256, both ECOs were made, ``SIGNOFF PASS epc_slice_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS epc_top_1_2: 31 passed; not applicable: antenna, rebuilt, faults``, every check of the project's own passed on the ECO layouts, and the hand-off of release 1.2 was built (45 files in build/handoff_1_2).
+
+Every step, with its start and length in seconds from the start of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - From
+     - Took
+   * - build_epc_slice
+     - pass
+     - 0
+     - 243
+   * - views_epc_slice
+     - pass
+     - 243
+     - 30
+   * - released_epc_slice
+     - pass
+     - 273
+     - 1
+   * - tree_1_2
+     - pass
+     - 274
+     - 0
+   * - eco_synth_epc_slice
+     - pass
+     - 274
+     - 15
+   * - eco_epc_slice
+     - pass
+     - 289
+     - 158
+   * - eco_views_epc_slice
+     - pass
+     - 447
+     - 57
+   * - vt_epc_slice_age_tick
+     - pass
+     - 504
+     - 3
+   * - hold_share_epc_slice_age_tick
+     - pass
+     - 507
+     - 1
+   * - scan_shift_epc_slice_age_tick
+     - pass
+     - 508
+     - 13
+   * - floorplan_epc_slice_age_tick
+     - pass
+     - 521
+     - 18
+   * - equivalence_epc_slice_age_tick
+     - pass
+     - 539
+     - 27
+   * - spares_epc_slice_age_tick
+     - pass
+     - 566
+     - 9
+   * - eco_report_epc_slice_age_tick
+     - pass
+     - 575
+     - 69
+   * - build_epc_top
+     - pass
+     - 274
+     - 557
+   * - released_epc_top
+     - pass
+     - 831
+     - 1
+   * - eco_synth_epc_top
+     - pass
+     - 832
+     - 21
+   * - eco_epc_top
+     - pass
+     - 853
+     - 261
+   * - vt_epc_top_revision
+     - pass
+     - 1114
+     - 4
+   * - hold_share_epc_top_revision
+     - pass
+     - 1118
+     - 2
+   * - scan_shift_epc_top_revision
+     - pass
+     - 1120
+     - 22
+   * - floorplan_epc_top_revision
+     - pass
+     - 1142
+     - 25
+   * - equivalence_epc_top_revision
+     - pass
+     - 1167
+     - 24
+   * - spares_epc_top_revision
+     - pass
+     - 1191
+     - 13
+   * - eco_report_epc_top_revision
+     - pass
+     - 1204
+     - 222
+   * - flat_timing_1_2
+     - pass
+     - 1426
+     - 65
+   * - xcheck_reset_1_2
+     - pass
+     - 1491
+     - 105
+   * - signoff_epc_slice_1_2
+     - pass
+     - 504
+     - 1260
+   * - signoff_epc_top_1_2
+     - pass
+     - 1764
+     - 8705
+   * - handoff_1_2
+     - pass
+     - 10469
+     - 97
+
+Every row of the hand-off manifest (build/handoff_1_2/manifest.tsv, 45 files) names commit
+5cf0746 with no local change, and the clone's rebuilt 1.1 GDS and netlists still match
+eco/released.sha256 after the run.
