@@ -82,10 +82,10 @@ $(OUT)/synth.inputs: $(SLICE_VIEWS)
 GDS_BLOCKS := $(SLICE)/final.gds
 GDS_LEFS := $(SLICE)/epc_slice.lef
 
-# The slice's own RTL and threads are named, because a command line's variables pass to
-# this make too: the top's ECO synthesis reads another RTL tree.
+# The slice's threads are named, because a command line's variables pass to this make
+# too, and the slice's layout depends on its thread count: make signoff builds it with 8.
 $(SLICE_VIEWS) &: FORCE
-	$(MAKE) LEVEL=epc_slice OUT=$(SLICE) NETLIST=$(SLICE)/synth.v RTL_DIR=rtl THREADS=8 abstract
+	$(MAKE) LEVEL=epc_slice OUT=$(SLICE) NETLIST=$(SLICE)/synth.v THREADS=8 abstract
 endif
 
 finish_database := final
@@ -127,15 +127,15 @@ finish: $(OUT)/final.gds
 # views that a hardened level writes beside its own DEF.
 GDS_KIT_LEFS = $(KIT)/lef/asap7_tech.lef $(filter-out $(KIT)/lef/asap7_tech.lef,$(wildcard $(KIT)/lef/*.lef))
 
-# $(1): the folder of final.def, $(2): the GDS of the blocks that it places
+# $(1): the folder of final.def
 define stream_gds
 	klayout -zz -r scripts/def2gds.py -rd def=$(1)/final.def -rd gds=$(1)/final.gds -rd tech=$(KIT)/klayout/asap7.lyt \
-	    -rd lefs="$(GDS_KIT_LEFS) $(GDS_LEFS)" -rd cells="$(wildcard $(KIT)/gds/*.gds)" -rd blocks="$(2)" \
+	    -rd lefs="$(GDS_KIT_LEFS) $(GDS_LEFS)" -rd cells="$(wildcard $(KIT)/gds/*.gds)" -rd blocks="$(GDS_BLOCKS)" \
 	    > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
 endef
 
 $(OUT)/final.gds: $(OUT)/final.odb scripts/def2gds.py $(GDS_BLOCKS)
-	$(call stream_gds,$(OUT),$(GDS_BLOCKS))
+	$(call stream_gds,$(OUT))
 
 # Metal-only ECO on the released layout of a level. The patch eco/LEVEL/NAME.tcl edits a
 # copy of the released database in build/LEVEL/eco/NAME, with the spare map, and only the
@@ -146,33 +146,8 @@ ECO_OUT := $(OUT)/eco/$(ECO)
 ECO_PATCH ?= eco/$(LEVEL)/$(ECO).tcl
 ECO_RELEASED ?= eco/released.sha256
 
-.PHONY: eco eco-synth
+.PHONY: eco
 eco: $(ECO_OUT)/final.gds
-
-# A functional ECO's RTL change is the diff eco/LEVEL/NAME.rtl.patch (paths rtl/...). The
-# diffs of one release and its test diff (paths tb/...) are applied together to copies of
-# rtl/ and tb/, so that both levels' ECOs, their reference syntheses, the benches and the
-# checks read one source tree of the release; rtl/ and tb/ stay as released.
-TREE_1_2 := build/release_1_2
-TREE_1_2_PATCHES := eco/epc_slice/age_tick.rtl.patch eco/epc_top/revision.rtl.patch eco/release_1_2.tests.patch
-ECO_TREE ?= $(TREE_1_2)
-
-.PHONY: tree-1.2
-tree-1.2: $(TREE_1_2)/tree.done
-
-$(TREE_1_2).inputs: FORCE
-	@python3 scripts/stage_inputs.py $@ $(sort $(wildcard rtl/*) $(shell find tb -type f)) $(TREE_1_2_PATCHES)
-
-$(TREE_1_2)/tree.done: $(TREE_1_2).inputs
-	rm -rf $(TREE_1_2) && mkdir -p $(TREE_1_2) && cp -r rtl tb $(TREE_1_2)/
-	for diff in $(TREE_1_2_PATCHES); do patch -p1 --forward --batch --no-backup-if-mismatch -d $(TREE_1_2) < $$diff || exit 1; done
-	@touch $@
-
-# The ECO's reference synthesis: the release's tree, by the released script, into
-# build/LEVEL/eco/NAME/synth, which the ECO stage leaves alone.
-ECO_SYNTH_OUT := $(ECO_OUT)/synth
-eco-synth: $(ECO_TREE)/tree.done
-	$(MAKE) LEVEL=$(LEVEL) OUT=$(ECO_SYNTH_OUT) RTL_DIR=$(ECO_TREE)/rtl THREADS=$(THREADS) synth
 
 # a functional patch picks its spares as the spare check reads them
 ECO_PICK_ARGS = --map $(OUT)/spares.tsv --final $(OUT)/final.def $(addprefix --lef ,$(CHECK_LEFS)) --bound $(SPARE_BOUND) \
@@ -195,58 +170,20 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/eco.inputs
 	cp $(OUT)/final.odb $(ECO_OUT)/released.odb
 	$(call eco_route,$(ECO_OUT))
 
-# The top's ECO places the slice of its release, named apart from SLICE, whose files the
-# released top's stages hash: the top's release 1.2 (ECO revision) holds the slice of its
-# ECO age_tick, by that slice's GDS, netlist, parasitics and views, and the released LEF.
-ECO_SLICE_revision := build/epc_slice/eco/age_tick
-ECO_SLICE ?= $(or $(ECO_SLICE_$(ECO)),$(SLICE))
-ECO_GDS_BLOCKS = $(if $(filter epc_top,$(LEVEL)),$(ECO_SLICE)/final.gds)
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb scripts/def2gds.py $(GDS_BLOCKS)
+	$(call stream_gds,$(ECO_OUT))
 
-$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb scripts/def2gds.py $(ECO_GDS_BLOCKS)
-	$(call stream_gds,$(ECO_OUT),$(ECO_GDS_BLOCKS))
-
-# Timing views of an ECO'd level from the ECO's database, one corner a session, without
-# placing or routing it again. Pins and outline are frozen, so its LEF must be the
-# released one, which the top keeps reading.
-.PHONY: eco-views
-eco-views: $(ECO_OUT)/final.gds $(ECO_OUT)/$(LEVEL).lef $(foreach corner,ss tt ff,$(ECO_OUT)/$(LEVEL)_$(corner).lib)
-	cmp $(ECO_OUT)/$(LEVEL).lef $(OUT)/$(LEVEL).lef
-	@echo "eco-views: $(ECO_OUT)/$(LEVEL).lef equals the released $(OUT)/$(LEVEL).lef"
-
-.PRECIOUS: $(ECO_OUT)/abstract_%.inputs
-$(ECO_OUT)/abstract_%.inputs: $(ECO_OUT)/final.odb $(KIT)/kit.tcl FORCE
-	@python3 scripts/stage_inputs.py $@ $(ECO_OUT)/final.odb flow/abstract.tcl $(LAYOUT_COMMON) corner=$*
-
-$(ECO_OUT)/$(LEVEL)_%.lib: $(ECO_OUT)/abstract_%.inputs
-	$(call abstract,$*,$(ECO_OUT))
-
-$(ECO_OUT)/$(LEVEL).lef: $(ECO_OUT)/$(LEVEL)_ss.lib
-
-# slack of the ECO's paths at both corners, the masks that it changed and the top's hold
-# of the slice of its release
+# slack of the ECO's paths at both corners and the masks that it changed
 .PHONY: eco-report
 eco-report:
 	$(call eco_timing,$(ECO_OUT),eco_$(ECO)_)
 	python3 scripts/gds_diff.py layers $(OUT)/final.gds $(ECO_OUT)/final.gds --map $(KIT)/klayout/layers.map \
 	    --report $(ECO_OUT)/reports/eco_layers.txt
-ifeq ($(LEVEL),epc_top)
-	python3 scripts/gds_diff.py holds $(ECO_OUT)/final.gds $(ECO_SLICE)/final.gds --cell epc_slice \
-	    --report $(ECO_OUT)/reports/eco_slice_held.txt
-endif
 
-# own checks of an ECO's layout: floorplan rules on its DEF, and equivalence of its
-# netlist with the RTL of its reference synthesis
-.PHONY: eco-floorplan eco-equivalence
+# floorplan rules on an ECO's DEF
+.PHONY: eco-floorplan
 eco-floorplan:
 	FLOW_OUT=$(ECO_OUT) CHECK_DEF=$(ECO_OUT)/final.def openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
-
-# The spare flops that an ECO used take the names of their RTL registers in a copy of the
-# netlist, from the patch's list, so that the check pairs them by name.
-eco-equivalence:
-	$(call export_layout,$(ECO_OUT),$(ECO_OUT)/checks/layout.v)
-	python3 scripts/rename_registers.py $(ECO_OUT)/checks/layout.v $(wildcard $(ECO_OUT)/registers.tsv) \
-	    -o $(ECO_OUT)/checks/layout_registers.v
-	$(call prove_equivalence,layout,$(ECO_OUT)/checks/layout_registers.v,$(ECO_SYNTH_OUT))
 
 # checks and pictures of the placed design
 check: $(OUT)/place.odb
@@ -272,9 +209,6 @@ vt-report: $(OUT)/place.odb
 # the project's own checks, on the synthesized netlist and the newest layout stage
 CHECKS := $(OUT)/checks
 CHECK_LEFS = $(wildcard $(KIT)/lef/*.lef) $(if $(filter epc_top,$(LEVEL)),$(SLICE)/epc_slice.lef)
-
-# the slice that the top's checks read: an ECO of the top checks with its release's slice
-CHECK_SLICE ?= $(SLICE)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: equivalence equivalence-synth equivalence-layout scan-shift hold-share flat-timing
@@ -290,10 +224,10 @@ equivalence-layout: $(OUT)/rtl_files.txt
 scan-shift:
 	$(call export_layout,$(OUT),$(CHECKS)/layout.v)
 ifeq ($(LEVEL),epc_top)
-	$(call export_layout,$(CHECK_SLICE),$(CHECK_SLICE)/checks/layout.v)
+	$(call export_layout,$(SLICE),$(SLICE)/checks/layout.v)
 endif
 	python3 scripts/scan_shift.py prepare --level $(LEVEL) --netlist $(CHECKS)/layout.v \
-	    $(if $(filter epc_top,$(LEVEL)),--sub-netlist $(CHECK_SLICE)/checks/layout.v) \
+	    $(if $(filter epc_top,$(LEVEL)),--sub-netlist $(SLICE)/checks/layout.v) \
 	    $(addprefix --lef ,$(CHECK_LEFS)) --cell-models $(CELL_MODELS) --out $(CHECKS)/scan_shift
 	$(call simulate_shift,$(CHECKS)/scan_shift)
 	python3 scripts/scan_shift.py check --out $(CHECKS)/scan_shift --log $(CHECKS)/scan_shift/sim.log
@@ -335,13 +269,13 @@ ifneq ($(LEVEL),epc_top)
 endif
 	$(call export_layout,$(OUT),$(CHECKS)/layout.v)
 	$(call export_layout,$(OUT),$(CHECKS)/layout.spef)
-	$(call export_layout,$(CHECK_SLICE),$(CHECK_SLICE)/checks/layout.v)
-	$(call export_layout,$(CHECK_SLICE),$(CHECK_SLICE)/checks/layout.spef)
+	$(call export_layout,$(SLICE),$(SLICE)/checks/layout.v)
+	$(call export_layout,$(SLICE),$(SLICE)/checks/layout.spef)
 	$(call flat_timing,func)
 	$(call flat_timing,shift)
 	python3 scripts/flat_timing.py $(CHECKS)/flat_func.txt $(CHECKS)/flat_shift.txt
 
-# the flow's gate on the newest layout stage, against signoff/pending
+# the flow's gate on the newest layout stage, against tb/pending
 .PHONY: gate
 gate:
 	python3 scripts/flow_gate.py --level $(LEVEL) --out $(OUT) --threads $(THREADS)
@@ -358,13 +292,9 @@ unit:
 	$(MAKE) -k -C tb/unit -j $(UNIT_JOBS) all
 
 # every level to GDS, each signed off whole, and the project's own checks
-.PHONY: signoff signoff-1.1
+.PHONY: signoff
 signoff:
-	scripts/signoff.sh $(if $(filter 1,$(RELEASE)),--release) --of 1.2
-
-# release 1.1 by itself: its layouts, their trial ECOs and their sign-off
-signoff-1.1:
-	scripts/signoff.sh $(if $(filter 1,$(RELEASE)),--release) --of 1.1
+	scripts/signoff.sh $(if $(filter 1,$(RELEASE)),--release)
 
 # views of the finished levels for chip integration, with a manifest; the parasitics are
 # those that the levels' sign-off runs extracted and timed
@@ -374,21 +304,9 @@ SIGNOFF_OUT ?= build/signoff
 handoff:
 	rm -rf $(HANDOFF)
 	for level in epc_slice epc_top; do for mode in func shift; do for corner in ss tt ff; do \
-	    $(call clock_arrival,$${level},$${mode},$${corner},$(SIGNOFF_OUT)/$${level}/parasitics/$$(echo $${corner} | tr a-z A-Z).spef,$(HANDOFF),build/$${level},build/epc_slice) || exit 1; \
+	    $(call clock_arrival,$${level},$${mode},$${corner},$(SIGNOFF_OUT)/$${level}/parasitics/$$(echo $${corner} | tr a-z A-Z).spef) || exit 1; \
 	done; done; done
 	python3 scripts/handoff.py --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
-
-# the views of release 1.2: the ECOs' layouts, the slice's views written from its ECO, and
-# the parasitics of the ECOs' sign-off runs
-HANDOFF_1_2 := build/handoff_1_2
-.PHONY: handoff-1.2
-handoff-1.2:
-	rm -rf $(HANDOFF_1_2)
-	for pair in epc_slice:age_tick epc_top:revision; do level=$${pair%%:*}; eco=$${pair#*:}; \
-	    for mode in func shift; do for corner in ss tt ff; do \
-	    $(call clock_arrival,$${level},$${mode},$${corner},$(SIGNOFF_OUT)/$${level}_1_2/parasitics/$$(echo $${corner} | tr a-z A-Z).spef,$(HANDOFF_1_2),build/$${level}/eco/$${eco},build/epc_slice/eco/age_tick) || exit 1; \
-	done; done; done
-	python3 scripts/handoff.py --out $(HANDOFF_1_2) --signoff $(SIGNOFF_OUT) --release 1.2
 
 designs:
 	python3 scripts/design_json.py $(LEVEL)

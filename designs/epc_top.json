@@ -63,11 +63,11 @@
       "+test=workload",
       "+test=latency",
       "+test=sum_lockstep",
-      "+test=random_targets",
-      "+test=egress_stall",
+      "+test=random_targets+age_window",
+      "+test=egress_stall+age_ctrl",
       "+test=errors+rx_count",
-      "+test=ring+lookup_queue",
-      "+test=core_reset",
+      "+test=ring+lookup_queue+id",
+      "+test=core_reset+tick_phase",
       "+test=ring_reset",
       "+test=both_resets",
       "+test=contract_edge",

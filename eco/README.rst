@@ -45,43 +45,11 @@ they are filled in.
 Functional ECOs
 ---------------
 
-The release tree
-~~~~~~~~~~~~~~~~
-
-A functional ECO keeps its RTL change as ``eco/L/NAME.rtl.patch``, a unified diff with the
-paths ``rtl/...``. The diffs of one release and its test diff (paths ``tb/...``) are
-applied together to copies of ``rtl/`` and ``tb/``, so that both levels' ECOs, their
-reference syntheses, the benches and the checks read one source tree of the release.
-``rtl/`` and ``tb/`` stay as released, and the released layouts still rebuild bit for bit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Tree
-     - Diffs
-   * - 1.2
-     - ``build/release_1_2`` (``make tree-1.2``)
-     - ``epc_slice/age_tick.rtl.patch``, ``epc_top/revision.rtl.patch``,
-       ``release_1_2.tests.patch``
-
-The tree is built again whenever ``rtl/``, ``tb/`` or a diff changes. A diff that no
-longer applies stops the build.
-
-Reference synthesis
-~~~~~~~~~~~~~~~~~~~
-
-``make eco-synth LEVEL=L ECO=NAME`` synthesizes the release's tree with the released
-synthesis script into ``build/L/eco/NAME/synth``, which the ECO stage leaves alone. The
-netlist is the reference of the ECO, never its start: the ECO's sign-off configuration
-names it as ``files.synth``, and the equivalence checks prove the ECO's layout netlist
-against it.
-
 Writing a functional patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No tool computes the patch. Read the changed registers' next-state cones from the
-reference netlist (register names match, gate and net names do not) and build only those
+No tool computes the patch. Read the changed registers' next-state cones from a synthesis
+of the changed RTL (register names match, gate and net names do not) and build only those
 cones from spares. A functional patch sources ``eco/spares.tcl`` for these procedures:
 
 .. list-table::
@@ -126,28 +94,10 @@ Timing
 
 A spare gate 20 um from its loads costs about 65 ps at SS (Lakelet-EPC specification, Spare
 cells). Take a carry or a decode that the released netlist builds deep from the registers
-again, rather than extend the released chain by another stage. The slice's first patch of
-``age_tick`` took the carry into bit 8 from the end of the counter's ripple chain and missed
-setup at SS; the committed patch decodes all ones of bits 7:0 from the flops and from the
-tick's own decode of bits 4:1.
-
-The slice under the top
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The top's ECO places the slice of its release. The variable ``ECO_SLICE_`` followed by
-the top ECO's name gives that slice's ECO folder (``ECO_SLICE_revision`` is
-``build/epc_slice/eco/age_tick``), and ``ECO_SLICE`` takes it. The ECO's GDS stage merges
-that slice's GDS. ``SLICE``, whose files the released top's stages hash, keeps naming the
-released slice, so the released top is never built again and still meets its SHA-256.
-
-``make eco-views LEVEL=epc_slice ECO=age_tick`` writes the slice's timing models at SS, TT
-and FF from the ECO's database, one corner a session, without placing or routing the slice
-again. It stops unless the LEF that it writes equals the released ``build/epc_slice/epc_slice.lef``
-(``cmp``), which the top keeps reading.
-
-The project's own checks of the top's ECO read the slice through ``CHECK_SLICE``
-(``CHECK_SLICE=build/epc_slice/eco/age_tick`` with ``scan-shift`` and ``flat-timing``,
-and ``OUT`` set to the top's ECO folder).
+again, rather than extend the released chain by another stage. In release 1.2 the slice's
+first patch of the tick counter took the carry into bit 8 from the end of the counter's
+ripple chain and missed setup at SS. The released patch decoded all ones of bits 7:0 from
+the flops and from the tick's own decode of bits 4:1.
 
 Checks of an ECO
 ~~~~~~~~~~~~~~~~
@@ -162,16 +112,9 @@ Checks of an ECO
      - ``reports/eco_timing.txt``, the worst setup and hold slack at SS and FF of the paths
        through the ``eco_NAME_`` nets (``scripts/eco_timing.tcl``). ``reports/eco_layers.txt``,
        the layers and cells whose shapes differ from the released GDS
-       (``scripts/gds_diff.py layers``). At the top ``reports/eco_slice_held.txt``
-       (``scripts/gds_diff.py holds``).
-     - No net or no path matches the prefix, a cell is in one GDS only or placed
-       elsewhere, or the top's ``epc_slice`` cell and its subcells differ from the slice of
-       ``ECO_SLICE``.
-   * - ``make eco-equivalence LEVEL=L ECO=NAME``
-     - ``checks/layout_registers.v``, the ECO's netlist with the spare flops of
-       ``registers.tsv`` renamed after their registers (``scripts/rename_registers.py``)
-     - A listed flop is not found exactly once or its new name is taken, or the netlist
-       is not proved equal to the reference synthesis.
+       (``scripts/gds_diff.py layers``).
+     - No net or no path matches the prefix, or a cell is in one GDS only or placed
+       elsewhere.
    * - ``make eco-floorplan LEVEL=L ECO=NAME``
      - Nothing. The floorplan check runs on the ECO's final DEF.
      - As the floorplan check.
@@ -180,9 +123,7 @@ Checks of an ECO
      - As the spare check, with the used spares counted as logic.
 
 The slack in ``eco_timing.txt`` is reported, not judged, because the sign-off's timing
-check judges it. In ``make signoff`` the ECO layouts also get the Vt report, the hold-buffer share and the scan
-shift (``OUT`` set to the ECO's folder), the top's flat timing with ``CHECK_SLICE``, and the
-reset x-check on the release's tree (``scripts/xcheck_reset.sh OUT SEEDS TREE``).
+check judges it.
 
 Writing a patch
 ---------------
@@ -221,34 +162,8 @@ and resized at zero. The checks that a metal-only change can break are run::
 
 ``placement`` is in the list because the level's goals include the die area, which that
 check measures. The top's run adds ``bench``, because the top's limits bound two figures of
-the bench. ``make signoff-1.1`` runs both levels' trial ECOs and these runs.
-
-A release made by functional ECOs is signed off whole. Release 1.2 has
-``signoff/epc_slice_1_2.toml`` and ``signoff/epc_top_1_2.toml``:
-
-- ``design`` names ``designs/L_1_2.json``, the level's design file with every path under
-  ``rtl/`` and ``tb/`` in the release's tree and the release's bench runs. Write both with
-  ``python3 scripts/design_json.py L --release 1.2`` after a change of the level's own
-  file; ``--check`` tells whether they are up to date.
-- ``files.synth`` is the ECO's reference synthesis, ``files.def`` and ``files.gds`` the
-  ECO's layout.
-- ``[frozen]`` starts from the released DEF and keeps ``base_layers``, ``pins`` and
-  ``outline``, and its ``layers`` hold every layer above the highest that the ECO may
-  change (V6 and up in the slice, V7 and up at the top). M1 stays out of the list, because
-  every new connection to a cell pin lands a V1 via on the pin's M1.
-- The goals hold cells added, removed, moved and resized at zero.
-- The top's ``[[macro]]`` for ``epc_slice`` names the slice ECO's GDS, timing models and
-  sign-off report (read by the ``levels`` check) with the released LEF.
-
-A release run holds its figures to ``runs/signoff.csv`` and records nothing, so run both
-configurations whole with ``--record`` on the same layouts first, the slice before the top::
-
-    signoff run signoff/epc_slice_1_2.toml --record
-    signoff run signoff/epc_top_1_2.toml --record
-
-``make signoff`` then makes release 1.2 and signs off these two configurations, with
-``--release`` under ``make signoff RELEASE=1``. The 1.1 layouts are rebuilt and checked
-against ``released.sha256`` first, and are not signed off again.
+the bench. ``make signoff`` runs both levels' trial ECOs, their spare checks and these
+runs.
 
 The trial ECO
 -------------

@@ -16,7 +16,8 @@ module epc_ring_node (
   input  logic        core_ready_sync
 );
 
-  localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_4301;
+  // bits 7:0 are the layout revision: 0x01 in releases 1.0 and 1.1, 0x02 from release 1.2 on
+  localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_4302;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_CORE_RESET = 2'd1;

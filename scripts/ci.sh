@@ -25,7 +25,7 @@ echo "$cores cores: $top_function_cores and $slice_function_cores for the functi
     "the slice, $flow_threads for the slice's flow, $top_threads for the top's flow and checks"
 
 # A step may run in the background, so its verdict goes to a file. A step of the
-# project's own checks may stay open where signoff/pending lists its key, and then fails
+# project's own checks may stay open where tb/pending lists its key, and then fails
 # once it passes, until the row is removed.
 step() {
     local name=$1
@@ -37,11 +37,11 @@ step() {
     fi
     local start=$SECONDS
     local listed=
-    [ -n "$key" ] && listed=$(grep -E "^$key[[:space:]]" signoff/pending 2>/dev/null)
+    [ -n "$key" ] && listed=$(grep -E "^$key[[:space:]]" tb/pending 2>/dev/null)
     if "$@" < /dev/null > "$logs/$name.log" 2>&1; then
         if [ -n "$listed" ]; then
             echo fail > "$logs/$name.status"
-            echo "FAIL $name ($((SECONDS - start)) s): passes, so the row $key of signoff/pending must go"
+            echo "FAIL $name ($((SECONDS - start)) s): passes, so the row $key of tb/pending must go"
         else
             echo pass > "$logs/$name.status"
             echo "PASS $name ($((SECONDS - start)) s)"
@@ -67,7 +67,7 @@ signoff_run() {
 }
 
 # The flow goes as far as it gets and is no step of its own: the gate judges the stage
-# it reached, and a level that does not route yet passes only where signoff/pending
+# it reached, and a level that does not route yet passes only where tb/pending
 # lists that stage.
 flow() {
     local level=$1
@@ -120,17 +120,6 @@ step function_epc_top signoff_run build/ci/function_epc_top signoff/epc_top.toml
 step function_epc_slice signoff_run build/ci/function_epc_slice signoff/epc_slice.toml --only "$function_checks" \
     -j "$slice_function_cores" &
 
-# Release 1.2's source tree: its design and bench checks at both levels, a few minutes on
-# one core beside the rest, and its unit benches below.
-release_1_2_function() {
-    step tree_1_2 make tree-1.2
-    step function_epc_slice_1_2 signoff_run build/ci/function_epc_slice_1_2 signoff/epc_slice_1_2.toml \
-        --only lock,design,bench -j 1
-    step function_epc_top_1_2 signoff_run build/ci/function_epc_top_1_2 signoff/epc_top_1_2.toml \
-        --only lock,design,bench -j 1
-}
-release_1_2_function &
-
 # the slice, its views, then the top beside the slice's checks
 flow epc_slice "$flow_threads"
 step abstract_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
@@ -140,10 +129,8 @@ flow epc_top "$top_threads"
 top_checks
 wait "$slice_checks_job"
 
-# every unit bench to its pass line, on the cores of the flow and the levels' checks, for
-# the released sources and for release 1.2's tree
+# every unit bench to its pass line, on the cores of the flow and the levels' checks
 step unit_benches make UNIT_JOBS="$flow_threads" unit
-step unit_benches_1_2 make -k -C build/release_1_2/tb/unit -j "$flow_threads" all
 wait
 
 passed=$(grep -lE 'pass|open' "$logs"/*.status | wc -l)

@@ -4,10 +4,6 @@
 The RTL file list, clocks, resets, macros, flow entries and the bench's runs follow this
 script; the other keys (the rest of bench, model, goal) are kept as they stand in an
 existing file.
-
-With --release, the file is that of a release's ECO, designs/LEVEL_R.json: the level's own
-file with every path under rtl/ and tb/ taken from the release's source tree, which make
-builds from copies of rtl/ and tb/ with the release's diffs applied.
 """
 
 import argparse
@@ -33,21 +29,10 @@ LEVELS = {
 
 # Both levels run the top's testbench. Sign-off allows twelve runs, so a run may chain
 # several tests with "+", and they share one reset of the block.
-BENCH_RUNS = ["+test=workload", "+test=latency", "+test=sum_lockstep", "+test=random_targets",
-              "+test=egress_stall", "+test=errors+rx_count", "+test=ring+lookup_queue", "+test=core_reset",
-              "+test=ring_reset", "+test=both_resets", "+test=contract_edge", "+test=fp_special+fp_align"]
-
-# source tree of each ECO release, as make builds it
-RELEASE_TREES = {"1.2": "build/release_1_2"}
-
-# A release's bench runs, where its tests differ from the level's own. Release 1.2 adds
-# tests of the matcher's tick and of ID, chained into the level's twelve runs.
-RELEASE_RUNS = {
-    "1.2": ["+test=workload", "+test=latency", "+test=sum_lockstep", "+test=random_targets+age_window",
-            "+test=egress_stall+age_ctrl", "+test=errors+rx_count", "+test=ring+lookup_queue+id",
-            "+test=core_reset+tick_phase", "+test=ring_reset", "+test=both_resets", "+test=contract_edge",
-            "+test=fp_special+fp_align"],
-}
+BENCH_RUNS = ["+test=workload", "+test=latency", "+test=sum_lockstep", "+test=random_targets+age_window",
+              "+test=egress_stall+age_ctrl", "+test=errors+rx_count", "+test=ring+lookup_queue+id",
+              "+test=core_reset+tick_phase", "+test=ring_reset", "+test=both_resets", "+test=contract_edge",
+              "+test=fp_special+fp_align"]
 
 DEFAULTS = {"inc": [], "bench": None, "spec": "doc/spec.rst", "model": None,
             "goal": None, "lineage": {"kind": "own", "documents": []}}
@@ -57,10 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--check", action="store_true", help="fail if the file is not up to date")
-    parser.add_argument("--release", choices=sorted(RELEASE_TREES), help="write the release's file")
     args = parser.parse_args()
-    if args.release:
-        return release_file(args)
 
     path = os.path.join("designs", args.level + ".json")
     design = {}
@@ -87,36 +69,6 @@ def main():
     if args.check:
         if not os.path.exists(path) or open(path).read() != text:
             sys.exit(f"design_json: {path} is not up to date with rtl/ (make designs)")
-        return
-    with open(path, "w") as handle:
-        handle.write(text)
-
-
-def release_file(args):
-    """designs/LEVEL_R.json from designs/LEVEL.json, with the release's tree."""
-    tree = RELEASE_TREES[args.release]
-    with open(os.path.join("designs", args.level + ".json")) as handle:
-        design = json.load(handle)
-
-    def moved(value):
-        if isinstance(value, str) and value.split("/")[0] in ("rtl", "tb"):
-            return f"{tree}/{value}"
-        if isinstance(value, list):
-            return [moved(item) for item in value]
-        if isinstance(value, dict):
-            return {key: moved(item) for key, item in value.items()}
-        return value
-
-    design["files"] = moved(design["files"])
-    if design.get("bench"):
-        design["bench"] = dict(design["bench"], files=moved(design["bench"]["files"]))
-        if args.release in RELEASE_RUNS:
-            design["bench"]["plusargs"] = list(RELEASE_RUNS[args.release])
-    text = json.dumps(design, indent=2) + "\n"
-    path = os.path.join("designs", f"{args.level}_{args.release.replace('.', '_')}.json")
-    if args.check:
-        if not os.path.exists(path) or open(path).read() != text:
-            sys.exit(f"design_json: {path} is not up to date with designs/{args.level}.json (make designs)")
         return
     with open(path, "w") as handle:
         handle.write(text)

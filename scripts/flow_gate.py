@@ -4,7 +4,7 @@
 An unconstrained endpoint, an unclocked register, a constraint that matches nothing, an
 illegal macro or placement, an unconnected supply and an unrouted or open net always
 fail. A router DRC violation, negative slack and a level that does not route yet fail
-unless signoff/pending lists them as gate/LEVEL/CHECK, and a row of the level under which
+unless tb/pending lists them as gate/LEVEL/CHECK, and a row of the level under which
 nothing fails fails too.
 """
 
@@ -270,7 +270,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="the layout to judge, by default the newest stage's DEF")
     parser.add_argument("--sdc", help="by default constraints/LEVEL.func.sdc")
     parser.add_argument("--gate", help="folder of the reports, by default OUT/gate")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--opens", nargs=3, metavar=("DEF", "LEF_LIST", "REPORT"), help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -297,7 +297,7 @@ def main():
             word = "OPEN"
             if name == "route" and listed.split()[:1] != [f"{stage}:"]:
                 word = "FAIL"
-                items = [f"signoff/pending gives another stage: {listed}"]
+                items = [f"tb/pending gives another stage: {listed}"]
             else:
                 items = [f"listed: {listed}"]
         counts[word] += 1
@@ -306,10 +306,10 @@ def main():
             print(f"        {item}")
     for name, listed in sorted(pending.items()):
         if name not in verdicts or not verdicts[name][0]:
-            print(f"FAIL  signoff/pending gate/{level}/{name}: nothing fails under it, remove the row")
+            print(f"FAIL  tb/pending gate/{level}/{name}: nothing fails under it, remove the row")
             counts["FAIL"] += 1
         elif not may_stay_open(name):
-            print(f"FAIL  signoff/pending gate/{level}/{name}: this check cannot stay open")
+            print(f"FAIL  tb/pending gate/{level}/{name}: this check cannot stay open")
             counts["FAIL"] += 1
     word = "FAIL" if counts["FAIL"] else "OPEN" if counts["OPEN"] else "PASS"
     print(f"GATE {word} {level} at {stage or 'no stage'}: {counts['PASS']} passed, {counts['OPEN']} open, "

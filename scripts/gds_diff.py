@@ -4,9 +4,6 @@
   gds_diff.py layers RELEASED.gds ECO.gds [--map layers.map] [--report FILE]
       the layers on which any cell's own shapes or vias differ, and the cells; every
       other instance must match, as a metal-only change moves no cell
-  gds_diff.py holds TOP.gds BLOCK.gds --cell NAME
-      passes only if the cell NAME of TOP.gds and everything below it equals the cell of
-      that name in BLOCK.gds
 """
 
 import argparse
@@ -84,20 +81,11 @@ def compare_cells(first, second, names, report):
     return changed, faults
 
 
-def subtree(layout, name):
-    cell = layout.cell(name)
-    names = {name}
-    for index in cell.each_child_cell():
-        names |= subtree(layout, layout.cell(index).name)
-    return names
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("command", choices=["layers", "holds"])
+    parser.add_argument("command", choices=["layers"])
     parser.add_argument("first")
     parser.add_argument("second")
-    parser.add_argument("--cell", help="the block's cell, for holds")
     parser.add_argument("--report", help="text file of the results")
     parser.add_argument("--map", help="layer names, NAME and number/datatype on each line")
     args = parser.parse_args()
@@ -110,41 +98,24 @@ def main():
 
     first = read(args.first)
     second = read(args.second)
-    if args.command == "layers":
-        say(f"gds_diff: {args.second} against {args.first}")
-        names_a = {cell.name for cell in first.each_cell()}
-        names_b = {cell.name for cell in second.each_cell()}
-        # a via that the router drew anew is a cell of one layout only, and its instances
-        # count among the vias that differ
-        faults = [f"{name} is in one layout only" for name in sorted(names_a ^ names_b) if not name.startswith(VIA_PREFIX)]
-        changed, more = compare_cells(first, second, sorted(names_a & names_b), say)
-        faults += more
-        named = {}
-        if args.map:
-            with open(args.map) as handle:
-                named = {fields[1]: fields[0] for fields in (line.split() for line in handle) if len(fields) == 2}
-        layers = sorted({named.get(info, info) for _, info, _, _ in changed})
-        say(f"  {len({name for name, _, _, _ in changed})} cells differ")
-        say(f"  layers that differ ({len(layers)}): {' '.join(layers) if layers else 'none'}")
-    else:
-        if not args.cell:
-            sys.exit("gds_diff: holds needs --cell")
-        say(f"gds_diff: the cell {args.cell} of {args.first} against that of {args.second}")
-        if first.cell(args.cell) is None or second.cell(args.cell) is None:
-            say(f"gds_diff: FAIL, {args.cell} is missing")
-            return 1
-        names_a = subtree(first, args.cell)
-        names_b = subtree(second, args.cell)
-        faults = [f"{name} is below {args.cell} in one layout only" for name in sorted(names_a ^ names_b)]
-        changed, more = compare_cells(first, second, sorted(names_a & names_b), say)
-        faults += more
-        faults += [f"{name} differs on {info}" for name, info, _, _ in changed]
-        say(f"  {len(names_a & names_b)} cells compared")
+    say(f"gds_diff: {args.second} against {args.first}")
+    names_a = {cell.name for cell in first.each_cell()}
+    names_b = {cell.name for cell in second.each_cell()}
+    # a via that the router drew anew is a cell of one layout only, and its instances
+    # count among the vias that differ
+    faults = [f"{name} is in one layout only" for name in sorted(names_a ^ names_b) if not name.startswith(VIA_PREFIX)]
+    changed, more = compare_cells(first, second, sorted(names_a & names_b), say)
+    faults += more
+    named = {}
+    if args.map:
+        with open(args.map) as handle:
+            named = {fields[1]: fields[0] for fields in (line.split() for line in handle) if len(fields) == 2}
+    layers = sorted({named.get(info, info) for _, info, _, _ in changed})
+    say(f"  {len({name for name, _, _, _ in changed})} cells differ")
+    say(f"  layers that differ ({len(layers)}): {' '.join(layers) if layers else 'none'}")
     for fault in faults:
         say(f"  {fault}")
-    if args.command == "holds":
-        say(f"gds_diff: {'FAIL' if faults else 'PASS'}")
-    elif faults:
+    if faults:
         say("gds_diff: FAIL, the layouts differ in more than their shapes")
     if args.report:
         with open(args.report, "w") as handle:

@@ -18,17 +18,7 @@ import sys
 LEVELS = ("epc_slice", "epc_top")
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
-
-# each release's layout folder, synthesized netlist and sign-off run of a level, under the
-# build folder, and the make target that gathers it
-RELEASES = {
-    "1.1": {"target": "make handoff",
-            "epc_slice": ("epc_slice", "epc_slice/synth.v", "epc_slice"),
-            "epc_top": ("epc_top", "epc_top/synth.v", "epc_top")},
-    "1.2": {"target": "make handoff-1.2",
-            "epc_slice": ("epc_slice/eco/age_tick", "epc_slice/eco/age_tick/synth/synth.v", "epc_slice_1_2"),
-            "epc_top": ("epc_top/eco/revision", "epc_top/eco/revision/synth/synth.v", "epc_top_1_2")},
-}
+TARGET = "make handoff"
 
 
 def digest(path):
@@ -112,15 +102,11 @@ def main():
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", default="build/signoff")
-    parser.add_argument("--release", choices=sorted(RELEASES), default="1.1")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
 
     out = args.out
     build = args.build
-    release = RELEASES[args.release]
-    folders = {level: os.path.join(build, release[level][0]) for level in LEVELS}
-    runs = {level: release[level][2] for level in LEVELS}
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip() or "unknown"
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
     if changed.strip():
@@ -146,10 +132,10 @@ def main():
 
     # layouts, abstract and timing model
     for level in LEVELS:
-        folder = folders[level]
+        folder = os.path.join(build, level)
         take(level, os.path.join(folder, "final.gds"), f"{level}.gds", "GDS, cells merged")
         take(level, os.path.join(folder, "final.v"), f"{level}.final.v", "netlist after routing")
-        take(level, os.path.join(build, release[level][1]), f"{level}.synth.v", "netlist after synthesis")
+        take(level, os.path.join(folder, "synth.v"), f"{level}.synth.v", "netlist after synthesis")
         take(level, os.path.join(folder, "spares.tsv"), f"{level}.spares.tsv", "spare map")
 
     # The kit has one set of extraction rules, so sign-off's corners may share one extraction:
@@ -157,7 +143,7 @@ def main():
     for level in LEVELS:
         extracted = {}
         for corner in CORNERS:
-            source = os.path.join(args.signoff, runs[level], "parasitics", f"{corner.upper()}.spef")
+            source = os.path.join(args.signoff, level, "parasitics", f"{corner.upper()}.spef")
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 missing.append(f"parasitics of {level}, {corner}: {source}")
                 continue
@@ -166,9 +152,9 @@ def main():
             corners = "_".join(corner for corner, _ in files)
             take(level, files[0][1], f"{level}.{corners}.spef", f"parasitics, {', '.join(c for c, _ in files)}")
 
-    take("epc_slice", os.path.join(folders["epc_slice"], "epc_slice.lef"), "epc_slice.lef", "LEF abstract")
+    take("epc_slice", os.path.join(build, "epc_slice", "epc_slice.lef"), "epc_slice.lef", "LEF abstract")
     for corner in CORNERS:
-        take("epc_slice", os.path.join(folders["epc_slice"], f"epc_slice_{corner}.lib"), f"epc_slice_{corner}.lib",
+        take("epc_slice", os.path.join(build, "epc_slice", f"epc_slice_{corner}.lib"), f"epc_slice_{corner}.lib",
              f"timing model, {corner}")
 
     # constraints that stand alone, one file a mode and corner
@@ -185,7 +171,7 @@ def main():
 
     # threshold flavours of the final netlists
     for level in LEVELS:
-        netlist = os.path.join(folders[level], "final.v")
+        netlist = os.path.join(build, level, "final.v")
         if not os.path.isfile(netlist):
             continue
         report = subprocess.run([sys.executable, "scripts/vt_report.py", netlist], capture_output=True, text=True)
@@ -214,7 +200,7 @@ def main():
         for target, level, kind in views:
             if os.path.isfile(target):
                 handle.write(f"{os.path.relpath(target, out)}\t{level}\t{kind}\t{os.path.getsize(target)}\t"
-                             f"{digest(target)}\t{release['target']}\t{commit}\n")
+                             f"{digest(target)}\t{TARGET}\t{commit}\n")
 
     if missing:
         for line in missing:

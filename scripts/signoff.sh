@@ -21,22 +21,14 @@ slice_signoff_cores=9
 top_signoff_cores=11
 top_eco_signoff_cores=6
 
-# --release holds the levels to the release bars: nothing may be open. --of picks the
-# release that is signed off: 1.2, the ECOs on the layouts of 1.1 (the default), or 1.1.
+# --release holds both levels to the release bars: nothing may be open
 release=
-of=1.2
-while [ $# -gt 0 ]; do
-    case $1 in
+for argument in "$@"; do
+    case $argument in
         --release) release=--release ;;
-        --of) of=$2; shift ;;
-        *) echo "signoff.sh: unknown argument $1"; exit 2 ;;
+        *) echo "signoff.sh: unknown argument $argument"; exit 2 ;;
     esac
-    shift
 done
-case $of in
-    1.1|1.2) ;;
-    *) echo "signoff.sh: no release $of"; exit 2 ;;
-esac
 
 # A step may run in the background, so its verdict goes to a file.
 step() {
@@ -118,7 +110,6 @@ eco_signoff() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
 }
 
-release_1_1() {
 echo "$flow_threads threads for the slice's flow, $slice_signoff_cores for its sign-off and" \
     "$slice_check_threads for its checks and ECO, $top_threads for the top's flow, checks and ECO," \
     "$top_signoff_cores for the top's sign-off${release:+, release bars}"
@@ -160,120 +151,6 @@ wait
 
 # the views for chip integration, with the parasitics that sign-off extracted
 step handoff make THREADS="$top_threads" handoff
-}
-
-# Release 1.2: the layouts of 1.1 are rebuilt and must be those of eco/released.sha256,
-# whose sign-off stands; only the ECOs' layouts are signed off. Cores: the slice's flow
-# takes 8, then its ECO and checks 2 beside the top's flow, ECO and checks (4) and the
-# slice's ECO sign-off (9); both ECO syntheses take 4, as for the record. The top's ECO sign-off reads the slice's report, so it starts
-# when that run and the top's checks have ended, and takes 14.
-top_eco_threads=4
-slice_eco_threads=2
-slice_eco_signoff_cores=9
-top_eco_signoff_cores_1_2=14
-
-# a whole sign-off of an ECO configuration: recorded, or held to the record under --release
-eco_signoff_run() {
-    if [ -n "$release" ]; then
-        signoff run "$1" -j "$2" --release || return 1
-    else
-        signoff run "$1" -j "$2" --record || return 1
-    fi
-    grep -q '^SIGNOFF PASS' "$logs/$3.log"
-}
-
-released_layout() {
-    awk -v gds="build/$1/final.gds" -v netlist="build/$1/final.v" '$2 == gds || $2 == netlist' eco/released.sha256 \
-        | sha256sum --check --strict && [ "$(grep -cE " build/$1/final\.(gds|v)$" eco/released.sha256)" -eq 2 ]
-}
-
-# the project's own checks of an ECO's layout
-eco_checks() {
-    local level=$1
-    local eco=$2
-    local threads=$3
-    local folder=build/$level/eco/$eco
-    local slice=()
-    [ "$level" = epc_top ] && slice=(CHECK_SLICE=build/epc_slice/eco/age_tick)
-    step "vt_${level}_$eco" python3 scripts/vt_report.py "$folder/final.v"
-    step "hold_share_${level}_$eco" make THREADS="$threads" LEVEL="$level" OUT="$folder" hold-share
-    step "scan_shift_${level}_$eco" make THREADS="$threads" LEVEL="$level" OUT="$folder" "${slice[@]}" scan-shift
-    step "floorplan_${level}_$eco" make LEVEL="$level" ECO="$eco" eco-floorplan
-    step "equivalence_${level}_$eco" make THREADS="$threads" LEVEL="$level" ECO="$eco" eco-equivalence
-    step "spares_${level}_$eco" make LEVEL="$level" spare-check SPARE_MAP="$folder/spares.tsv" \
-        SPARE_FINAL="$folder/final.def" SPARE_REPORT="$folder/reports/spare_check.txt"
-    step "eco_report_${level}_$eco" make THREADS="$threads" LEVEL="$level" ECO="$eco" eco-report
-}
-
-release_1_2() {
-    echo "release 1.2: $flow_threads threads for the slice's flow, $slice_eco_threads for its ECO and checks," \
-        "$slice_eco_signoff_cores for its ECO's sign-off, $top_eco_threads for the top's flow, ECO and checks," \
-        "$top_eco_signoff_cores_1_2 for the top's ECO sign-off${release:+, release bars}"
-
-    # the layouts of release 1.1, which must be the released ones
-    step build_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice finish
-    step views_epc_slice make THREADS="$flow_threads" LEVEL=epc_slice abstract
-    step released_epc_slice released_layout epc_slice
-    step tree_1_2 make tree-1.2
-
-    # the slice's ECO, its views and its sign-off, then its checks beside the sign-off
-    slice_side() {
-        step eco_synth_epc_slice make THREADS="$top_eco_threads" LEVEL=epc_slice ECO=age_tick eco-synth
-        step eco_epc_slice make THREADS="$slice_eco_threads" LEVEL=epc_slice ECO=age_tick eco
-        step eco_views_epc_slice make THREADS="$slice_eco_threads" LEVEL=epc_slice ECO=age_tick eco-views
-        if grep -q pass "$logs/eco_synth_epc_slice.status" "$logs/eco_epc_slice.status" "$logs/eco_views_epc_slice.status" \
-            && ! grep -q fail "$logs/eco_synth_epc_slice.status" "$logs/eco_epc_slice.status" "$logs/eco_views_epc_slice.status"; then
-            step signoff_epc_slice_1_2 eco_signoff_run signoff/epc_slice_1_2.toml "$slice_eco_signoff_cores" signoff_epc_slice_1_2 &
-            eco_checks epc_slice age_tick "$slice_eco_threads"
-            touch "$logs/slice_checks.done"
-            wait
-        else
-            echo fail > "$logs/signoff_epc_slice_1_2.status"
-            echo "FAIL signoff_epc_slice_1_2: the slice's ECO or its views were not made"
-            touch "$logs/slice_checks.done"
-        fi
-    }
-    slice_side &
-    slice_job=$!
-
-    # the top's released layout, then its ECO on the slice's ECO and its checks
-    top_side_1_2() {
-        step build_epc_top make THREADS="$top_eco_threads" LEVEL=epc_top finish
-        step released_epc_top released_layout epc_top
-        step eco_synth_epc_top make THREADS="$top_eco_threads" LEVEL=epc_top ECO=revision eco-synth
-        while [ ! -f "$logs/eco_views_epc_slice.status" ]; do sleep 10; done
-        step eco_epc_top make THREADS="$top_eco_threads" LEVEL=epc_top ECO=revision eco
-
-        # the top's checks export the slice's ECO layout into its folder too, so they
-        # follow the slice's own checks, which write the same files
-        while [ ! -f "$logs/slice_checks.done" ]; do sleep 10; done
-        eco_checks epc_top revision "$top_eco_threads"
-        step flat_timing_1_2 make THREADS="$top_eco_threads" LEVEL=epc_top OUT=build/epc_top/eco/revision \
-            CHECK_SLICE=build/epc_slice/eco/age_tick flat-timing
-        step xcheck_reset_1_2 scripts/xcheck_reset.sh build/release/xcheck_1_2 "1 2 3" build/release_1_2
-    }
-    top_side_1_2 &
-    top_job=$!
-
-    wait "$slice_job"
-    wait "$top_job"
-    if grep -q pass "$logs/signoff_epc_slice_1_2.status" && grep -q pass "$logs/eco_epc_top.status" \
-        && grep -q pass "$logs/eco_synth_epc_top.status"; then
-        step signoff_epc_top_1_2 eco_signoff_run signoff/epc_top_1_2.toml "$top_eco_signoff_cores_1_2" signoff_epc_top_1_2
-    else
-        echo fail > "$logs/signoff_epc_top_1_2.status"
-        echo "FAIL signoff_epc_top_1_2: the slice's ECO sign-off did not pass, or the top's ECO was not made"
-    fi
-
-    # the views of release 1.2 for chip integration
-    step handoff_1_2 make THREADS="$top_eco_threads" handoff-1.2
-}
-
-if [ "$of" = 1.1 ]; then
-    release_1_1
-else
-    release_1_2
-fi
 
 passed=$(grep -l pass "$logs"/*.status | wc -l)
 failed=$(grep -l fail "$logs"/*.status | wc -l)

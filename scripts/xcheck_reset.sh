@@ -1,21 +1,16 @@
 #!/bin/sh
 # Four-state runs of the top testbench, in which every control output must be known once a
 # reset has acted, and the reset runs again from random start states of the block.
-# scripts/xcheck_reset.sh [OUT_DIR] [SEEDS] [TREE]
-# TREE holds rtl/ and tb/ of the sources checked, the project's own by default, or a
-# release's tree that make builds.
+# scripts/xcheck_reset.sh [OUT_DIR] [SEEDS]
 set -u
 cd "$(dirname "$0")/.."
 out=${1:-build/checks/xcheck}
 seeds=${2:-"1 2 3"}
-tree=${3:-}
 mkdir -p "$out"
 files=$out/files.f
-python3 scripts/rtl_files.py --rtl "${tree:+$tree/}rtl" --top epc_top > "$files" || exit 1
-for file in tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/epc_ref_pkg.sv tb/epc_bench_pkg.sv tb/epc_tb.sv; do
-  [ -f "${tree:+$tree/}$file" ] || { echo "FAIL: ${tree:+$tree/}$file is missing"; exit 1; }
-  echo "${tree:+$tree/}$file" >> "$files"
-done
+python3 scripts/rtl_files.py --top epc_top > "$files" || exit 1
+printf '%s\n' tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v \
+  tb/epc_ref_pkg.sv tb/epc_bench_pkg.sv tb/epc_tb.sv >> "$files"
 
 failed=0
 

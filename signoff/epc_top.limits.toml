@@ -80,7 +80,9 @@ max = 2.0
 figure = "bench_latency_cycles"
 max = 18
 
-# outline at RTL freeze: 369.36 x 436.86 um, the four slices 2x2 around the bands and spine
+# outline of release 2.0: 369.36 x 410.94 um, the four slices 2x2 around the north band
+# and the spine, the merger in the spine's south end and no south band (release 1.x:
+# 369.36 x 436.86 um, 161,359 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 161360
+max = 151790

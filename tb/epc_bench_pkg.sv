@@ -11,7 +11,14 @@ package epc_bench_pkg;
   localparam int LATENCY_MAX = 18;
   // the uncontended path as built
   localparam int LATENCY_PIPELINE = 17;
-  localparam int TICK = 256;
+  localparam int TICK = 1024;
+  // The first tick after a core reset acts this many edges after the release edge: the
+  // slices' matchers leave reset after the seventh edge and then count a whole period.
+  localparam int TICK_RELEASE = TICK + 6;
+  // uncontended, from the sampling edge to the matcher's decision, and from the expiring
+  // tick to the error flit on the egress pins
+  localparam int DECISION_EDGES = 8;
+  localparam int AGE_FLIT_EDGES = 4;
 
   // outputs are quiet from this rising edge after a reset falls
   localparam int CORE_RESET_ACT_EDGES = 3;
@@ -81,6 +88,7 @@ package epc_bench_pkg;
     int latency_of[int];
     int age_earliest[int];
     int age_latest[int];
+    int age_expire[int];
     int egress_flits[2];
     int sent_flits[4];
     int starved_cycles[4];
@@ -96,6 +104,10 @@ package epc_bench_pkg;
     int last_credit_cycle[4];
     int send_percent[4];
     bit lockstep = 1'b0;
+
+    // flits sampled at chosen edges; a port holds its queue while it has one waiting
+    flit_t timed_flits[4][$];
+    int timed_edges[4][$];
 
     // egress monitor
     int ready_percent[2];
@@ -189,9 +201,15 @@ package epc_bench_pkg;
           rx_err_history[c][n] = 0;
     endfunction
 
+    // the test of a chained run that is running now
+    string part = "";
+
     function void fail(string message);
       errors++;
-      $display("BENCH FAIL [%s] cycle %0d: %s", test_name, cycle, message);
+      if (part != "" && part != test_name)
+        $display("BENCH FAIL [%s, %s] cycle %0d: %s", test_name, part, cycle, message);
+      else
+        $display("BENCH FAIL [%s] cycle %0d: %s", test_name, cycle, message);
       if (errors >= 10) begin
         $display("BENCH FAIL [%s] stopped after %0d errors", test_name, errors);
         $finish;
@@ -204,6 +222,14 @@ package epc_bench_pkg;
 
     function int key_of(int table_id, int sample);
       return (table_id << 16) | (sample & 16'hFFFF);
+    endfunction
+
+    // the first edge after the given one at which the matchers' tick acts
+    function int tick_after(int edge_index);
+      int origin = core_release_edge + TICK_RELEASE;
+      if (edge_index < origin)
+        return origin;
+      return origin + ((edge_index - origin) / TICK + 1) * TICK;
     endfunction
 
     function void model_flit(int port, flit_t flit, int edge_index);
@@ -254,6 +280,7 @@ package epc_bench_pkg;
       live.delete();
       reserved.delete();
       lost_keys.delete();
+      age_expire.delete();
       for (int p = 0; p < 4; p++) begin
         planned[p] = 0;
         model_rx_err[p] = 0;
@@ -279,6 +306,9 @@ package epc_bench_pkg;
       int key = key_of(table_id, sample);
       int elapsed;
       embedding e;
+      // the merger's owner resets to the lower slice, and a change of owner costs a cycle
+      bit switched = (last_slice[q] >= 0) ? last_slice[q] != (sample & 3) : (sample & 3) >= 2;
+      int expected;
 
       egress_flits[q]++;
       last_slice[q] = sample & 3;
@@ -303,7 +333,14 @@ package epc_bench_pkg;
         if (index != 0 || !last || data != '0)
           fail($sformatf("tx%0d error flit tag %h data %h is not index 0, last, zero data", q, tag, data));
         elapsed = cycle - e.last_edge;
-        if (age_earliest.exists(key)) begin
+        if (age_expire.exists(key)) begin
+          expected = age_expire[key] + AGE_FLIT_EDGES + int'(switched);
+          if (e.first_valid_cycle != expected)
+            fail($sformatf("tx%0d error flit of table %0d sample %0d on the pins at cycle %0d, expected %0d (%0d cycles after the decision)",
+                           q, table_id, sample, e.first_valid_cycle, expected,
+                           e.first_valid_cycle - e.last_edge - DECISION_EDGES));
+          age_expire.delete(key);
+        end else if (age_earliest.exists(key)) begin
           if (cycle < age_earliest[key] || cycle > age_latest[key])
             fail($sformatf("tx%0d error flit of table %0d sample %0d at cycle %0d, outside %0d to %0d", q, table_id,
                            sample, cycle, age_earliest[key], age_latest[key]));
@@ -876,6 +913,23 @@ package epc_bench_pkg;
       end
       if (!sender_live[p])
         return;
+      if (timed_edges[p].size() != 0) begin
+        if (timed_edges[p][0] <= cycle)
+          fail($sformatf("rx%0d missed the edge of a timed flit (%0d)", p, timed_edges[p][0]));
+        if (timed_edges[p][0] > cycle + 1)
+          return;
+        if (credits[p] == 0)
+          fail($sformatf("rx%0d has no credit for a timed flit", p));
+        void'(timed_edges[p].pop_front());
+        flit = timed_flits[p].pop_front();
+        drive_valid[p] = 1'b1;
+        drive_header[p] = flit.header;
+        drive_data[p] = flit.data;
+        credits[p]--;
+        sent_flits[p]++;
+        model_flit(p, flit, cycle + 1);
+        return;
+      end
       if (port_queue[p].size() == 0) begin
         starved_cycles[p]++;
         return;
@@ -999,6 +1053,8 @@ package epc_bench_pkg;
         initial_run[p] = 0;
         port_queue[p].delete();
         slice_pool[p].delete();
+        timed_flits[p].delete();
+        timed_edges[p].delete();
         drive_valid[p] = 1'b0;
       end
       for (int q = 0; q < 2; q++)
@@ -1077,6 +1133,9 @@ package epc_bench_pkg;
     function bit idle();
       for (int slice = 0; slice < 4; slice++)
         if (slice_pool[slice].size() != 0)
+          return 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (timed_edges[p].size() != 0)
           return 1'b0;
       return live.size() == 0 && queued_total() == 0;
     endfunction

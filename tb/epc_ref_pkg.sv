@@ -19,7 +19,7 @@ package epc_ref_pkg;
   localparam int ADDR_AGED = 16'h0130;
   localparam int ADDR_OCCUPANCY = 16'h0140;
   localparam int ADDR_DESC = 16'h1000;
-  localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_4301;
+  localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_4302;
 
   // FP32 and BF16
 

@@ -2,7 +2,7 @@
 
 module epc_ring_unit_tb;
 
-  localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_4301;
+  localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_4302;
   localparam int OK = 0;
   localparam int CORE_RESET = 1;
   localparam int BAD_ADDRESS = 2;

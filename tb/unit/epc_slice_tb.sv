@@ -5,6 +5,9 @@ module epc_slice_tb;
   import epc_pkg::*;
   import epc_fp_reference::*;
 
+  // cycles between the matcher's age ticks
+  localparam int TICK = 1024;
+
   logic    clk = 1'b0;
   logic    rst_core_n = 1'b0;
   realtime half_period = 0.5;
@@ -405,8 +408,8 @@ module epc_slice_tb;
         fail($sformatf("error flit of %06h not last or not zero", key));
       end
       // the upper bound holds only while the egress takes every flit
-      if (cycle - current.last_sample <= 256 * cfg_age_limit
-          || (ready_low_percent == 0 && cycle - current.last_sample > 256 * (cfg_age_limit + 1) + 32)) begin
+      if (cycle - current.last_sample <= TICK * cfg_age_limit
+          || (ready_low_percent == 0 && cycle - current.last_sample > TICK * (cfg_age_limit + 1) + 32)) begin
         fail($sformatf("embedding %06h abandoned %0d cycles after its last contribution, limit %0d",
                        key, cycle - current.last_sample, cfg_age_limit));
       end
@@ -658,12 +661,12 @@ module epc_slice_tb;
     start(slow);
     for (int i = 0; i < 6; i++) begin
       send_queue.push_back(new_flit(slow, i % 2, random_granule()));
-      repeat (200) @(posedge clk);
+      repeat (TICK - TICK / 4) @(posedge clk);
     end
 
     while (embedding.state != ABANDONED) begin
       @(posedge clk);
-      if (cycle > 20000) begin
+      if (cycle > 80 * TICK) begin
         fail("partial embedding never abandoned");
         break;
       end
@@ -675,7 +678,7 @@ module epc_slice_tb;
     start(slow);
     for (int i = 0; i < 5; i++) begin
       send_queue.push_back(new_flit(slow, i, random_granule()));
-      repeat (250) @(posedge clk);
+      repeat (TICK - 6) @(posedge clk);
     end
     @(negedge clk) cfg_age_limit = 8'd2;
 
@@ -684,7 +687,7 @@ module epc_slice_tb;
     late.may_age = 1'b1;
     start(late);
     send_queue.push_back(new_flit(late, 1, random_granule()));
-    while (late.state != ABANDONED && cycle < 40000) begin
+    while (late.state != ABANDONED && cycle < 160 * TICK) begin
       @(posedge clk);
     end
     if (late.state != ABANDONED) begin
