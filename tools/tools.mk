@@ -35,11 +35,9 @@ define eco_timing
 endef
 
 # $(1): the corner of one timing view; every corner runs in a session of its own
-# $(2): an ECO's folder, whose finished database the views come from
 define abstract
-	@mkdir -p $(or $(2),$(OUT))/logs
-	FLOW_CORNER=$(1) $(if $(2),FLOW_OUT=$(2) FLOW_ABSTRACT_FROM=final) laypnr -exit -no_splash -threads $(THREADS) flow/abstract.tcl \
-	    > $(or $(2),$(OUT))/logs/abstract_$(1).log 2>&1 || { tail -30 $(or $(2),$(OUT))/logs/abstract_$(1).log; exit 1; }
+	FLOW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) flow/abstract.tcl > $(OUT)/logs/abstract_$(1).log 2>&1 \
+	    || { tail -30 $(OUT)/logs/abstract_$(1).log; exit 1; }
 endef
 
 # checks
@@ -53,10 +51,9 @@ define export_layout
 	echo $$stage > $(2).stage && echo "$(2): $$stage"
 endef
 
-# $(1): name of the check, $(2): the netlist that eqcheck proves against the RTL,
-# $(3): the synthesis folder of that RTL, when it is not the level's own
+# $(1): name of the check, $(2): the netlist that eqcheck proves against the RTL
 define prove_equivalence
-	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(or $(3),$(OUT)) $(1) $(2) $(BLACKBOXES)
+	THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(OUT) $(1) $(2) $(BLACKBOXES)
 endef
 
 # $(1): folder of the testbench that scripts/scan_shift.py wrote
@@ -68,9 +65,9 @@ endef
 # $(1): mode; the top with the slices' netlists and parasitics
 define flat_timing
 	FLAT_TOP=$(LEVEL) FLAT_MODE=$(1) FLAT_SDC=constraints/$(LEVEL).$(1).sdc FLAT_SUMMARY=$(CHECKS)/flat_$(1).txt \
-	FLAT_NETLISTS="$(CHECK_SLICE)/checks/layout.v $(CHECKS)/layout.v" FLAT_SPEF=$(CHECKS)/layout.spef \
-	FLAT_SUB_SPEF="epc_slice $(CHECK_SLICE)/checks/layout.spef" \
-	FLAT_STAGES="$(LEVEL) $$(cat $(CHECKS)/layout.spef.stage) epc_slice $$(cat $(CHECK_SLICE)/checks/layout.spef.stage)" \
+	FLAT_NETLISTS="$(SLICE)/checks/layout.v $(CHECKS)/layout.v" FLAT_SPEF=$(CHECKS)/layout.spef \
+	FLAT_SUB_SPEF="epc_slice $(SLICE)/checks/layout.spef" \
+	FLAT_STAGES="$(LEVEL) $$(cat $(CHECKS)/layout.spef.stage) epc_slice $$(cat $(SLICE)/checks/layout.spef.stage)" \
 	laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > $(OUT)/logs/flat_$(1).log 2>&1 \
 	    || { tail -20 $(OUT)/logs/flat_$(1).log; exit 1; }
 endef
@@ -88,11 +85,10 @@ check-tools:
 	if [ -n "$$absent" ]; then echo "missing:$$absent"; exit 1; fi; \
 	echo "tools present"
 
-# $(1): level, $(2): mode, $(3): corner, $(4): parasitics, $(5): hand-off folder, $(6): the
-# level's layout folder, $(7): the slice's; the clock arrival of a finished level, for the hand-off
+# $(1): level, $(2): mode, $(3): corner, $(4): parasitics; the clock arrival of a finished level, for the hand-off
 define clock_arrival
-mkdir -p $(5)/$(1)/clock && FLOW_LEVEL=$(1) FLOW_OUT=$(6) FLOW_SLICE=$(7) \
-    FLOW_SDC=constraints/$(1).$(2).sdc FLOW_CORNER=$(3) ARRIVAL_SPEF=$(4) ARRIVAL_FILE=$(5)/$(1)/clock/$(2)_$(3).txt \
-    laypnr -exit -no_splash -threads $(THREADS) scripts/clock_arrival.tcl > $(5)/$(1)/clock/$(2)_$(3).log 2>&1 \
-    || { tail -20 $(5)/$(1)/clock/$(2)_$(3).log; exit 1; }
+mkdir -p $(HANDOFF)/$(1)/clock && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SLICE=build/epc_slice \
+    FLOW_SDC=constraints/$(1).$(2).sdc FLOW_CORNER=$(3) ARRIVAL_SPEF=$(4) ARRIVAL_FILE=$(HANDOFF)/$(1)/clock/$(2)_$(3).txt \
+    laypnr -exit -no_splash -threads $(THREADS) scripts/clock_arrival.tcl > $(HANDOFF)/$(1)/clock/$(2)_$(3).log 2>&1 \
+    || { tail -20 $(HANDOFF)/$(1)/clock/$(2)_$(3).log; exit 1; }
 endef
