@@ -108,6 +108,13 @@ export FLOW_ABSTRACT_FROM := $(ABSTRACT_FROM)
 
 .PHONY: abstract
 abstract: $(OUT)/$(LEVEL).lef $(foreach corner,ss tt ff,$(OUT)/$(LEVEL)_$(corner).lib)
+ifeq ($(LEVEL),epc_slice)
+	python3 scripts/lef_pins.py compare $(OUT)/$(LEVEL).lef $(INTERFACE)
+endif
+
+# The slice's outline and pins are those of its released interface, on which the top's
+# floorplan stands, so its views stop at any change.
+INTERFACE := flow/epc_slice.interface.txt
 
 .PRECIOUS: $(OUT)/abstract_%.inputs
 $(OUT)/abstract_%.inputs: $(OUT)/$(ABSTRACT_FROM).odb $(KIT)/kit.tcl FORCE

@@ -3,12 +3,17 @@ set corner_setup ss
 set corner_hold ff
 
 # floorplan
-# The outline is set for 66% utilization once scan, repair and the clock tree are in.
-# Synthesis gives the cell area, and the scan swap adds the difference between each flop
-# and its scan twin, which is counted exactly. The rest is an allowance of 13% of the
-# synthesized cell area. The first routed slice used 11.3% of it: repair buffers 4.9%,
-# clock tree 2.2%, hold buffers 1.6%, taps and end caps 1.5%, port buffers 1.0%.
+# The core is fixed since RTL freeze at 2,411 sites by 562 rows (134.51 x 156.06 um with
+# the margins), so that the slice's LEF and the top's plan stay as they are. It was sized
+# for 66% utilization once scan, repair and the clock tree are in: the synthesized cell
+# area, the exact growth of the scan swap and an allowance of 13% of the synthesized cell
+# area, of which the first routed slice used 11.3% (repair buffers 4.9%, clock tree 2.2%,
+# hold buffers 1.6%, taps and end caps 1.5%, port buffers 1.0%). The floorplan prints the
+# utilization that the netlist gives on it, but never sizes the core again, because one
+# site more would put the die over its goal.
 set utilization 0.66
+set core_sites 2411
+set core_rows 562
 set growth_allowance 0.13
 set core_margin 2.16
 set site asap7sc7p5t

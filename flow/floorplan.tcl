@@ -36,16 +36,21 @@ set macro_master [$db findMaster $staging_master]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set final_area [expr {$cell_area * (1 + $growth_allowance) + $scan_growth + $macro_area}]
-set core_target [expr {$final_area / $utilization}]
-set rows [expr {int(ceil(($staging_rows * $macro_height + [dict get $staging_split channel]) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_target / $core_height / $site_width))}]
+set stack_rows [expr {int(ceil(($staging_rows * $macro_height + [dict get $staging_split channel]) / $row_height))}]
+if {$stack_rows > $core_rows} {
+    error "floorplan: the staging columns take $stack_rows rows, the core has $core_rows"
+}
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), macros %.1f um2" $cell_area $scan_growth $flops $macro_area]
-puts [format "floorplan: core %.2f x %.2f um for %.1f%% at the end, die %.2f x %.2f um" \
-    $core_width $core_height [expr {100 * $final_area / ($core_width * $core_height)}] $die_width $die_height]
+puts [format "floorplan: core %d sites by %d rows, %.2f x %.2f um, die %.2f x %.2f um" \
+    $sites $core_rows $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.1f%% of the netlist with scan, %.1f%% with the growth allowance" \
+    [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100 * $final_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
