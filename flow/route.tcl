@@ -32,8 +32,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 
 # Hold buffers are the weakest cells and the last ones placed; on extracted wires two of
-# them drove 334 ps edges against the 320 ps limit, so slew is repaired after them.
+# them drove 334 ps edges against the 320 ps limit, so slew is repaired after them. The
+# drivers that this resizes can take back hold on the paths behind them (-1.3 ps into a
+# staging macro's write data in the first slice of release 2.0), so hold is repaired once
+# more.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin {*}$hold_guard
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
