@@ -60,7 +60,10 @@ $(OUT)/synth_hier.v: $(OUT)/synth.inputs
 
 # layout stages, each from the database of the one before
 LAYOUT_COMMON := flow/load.tcl $(SETTINGS) $(SDC_FUNC) $(KIT)/manifest.tsv
-floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl
+# The slice's outline and pins are those of its released interface, on which the top's
+# floorplan stands: its floorplan places the pins from it, and its views stop at any change.
+INTERFACE := flow/epc_slice.interface.txt
+floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(if $(filter epc_slice,$(LEVEL)),$(INTERFACE))
 place_inputs := $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/spare_sites.py
 cts_inputs := $(OUT)/place.odb flow/cts.tcl
 route_inputs := $(OUT)/cts.odb flow/route.tcl
@@ -111,10 +114,6 @@ abstract: $(OUT)/$(LEVEL).lef $(foreach corner,ss tt ff,$(OUT)/$(LEVEL)_$(corner
 ifeq ($(LEVEL),epc_slice)
 	python3 scripts/lef_pins.py compare $(OUT)/$(LEVEL).lef $(INTERFACE)
 endif
-
-# The slice's outline and pins are those of its released interface, on which the top's
-# floorplan stands, so its views stop at any change.
-INTERFACE := flow/epc_slice.interface.txt
 
 .PRECIOUS: $(OUT)/abstract_%.inputs
 $(OUT)/abstract_%.inputs: $(OUT)/$(ABSTRACT_FROM).odb $(KIT)/kit.tcl FORCE

@@ -65,6 +65,9 @@ set pin_groups {
 set pin_lanes {in_data 32 out_data 16}
 set lanes 16
 
+# the released interface, which fixes every pin since release 1.1
+set pin_interface flow/epc_slice.interface.txt
+
 # power grid, supply pins on M6 for the straps of M7 above
 set pdn_pin_layer M6
 set pdn_rail_pitch 0.54

@@ -141,39 +141,67 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# Groups run from north to south in the order of the settings, each in a stretch of the
-# edge in proportion to its pin count. place_pins lays a group out from south to north,
-# so each list is reversed.
-set groups {}
-set total 0
-foreach group $pin_groups {
-    set names {}
-    foreach pattern $group {
-        set ports [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
-        if {[regexp {^(\w+)\*$} $pattern -> bus] && [dict exists $pin_lanes $bus]} {
-            set width [dict get $pin_lanes $bus]
-            set keyed {}
-            foreach port $ports {
-                regexp {\[(\d+)\]} $port -> bit
-                set lane [expr {($bit / $width) % $lanes}]
-                set row [expr {($lane % ($lanes / 2)) / 2 % $staging_rows}]
-                lappend keyed [list $row $lane $bit $port]
-            }
-            set ports [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }]
+# Once the slice has a released interface, every signal pin takes its rectangle from it,
+# because place_pins moves a group along its stretch with the netlist (35 control pins by
+# 1.25 um in the first slice of release 2.0), and the top stands on the released pins.
+if {[info exists pin_interface]} {
+    set handle [open $pin_interface]
+    set fixed 0
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^pin (\S+) rect (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]
+                || [$block findBTerm $name] eq "NULL" || [[$block findBTerm $name] getSigType] in {POWER GROUND}} {
+            continue
         }
-        lappend names {*}$ports
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr fixed
     }
-    lappend groups $names
-    incr total [llength $names]
+    close $handle
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {$fixed != $signal_pins} {
+        error "floorplan: $pin_interface places $fixed of the $signal_pins signal pins"
+    }
+    puts "floorplan: $fixed signal pins placed from $pin_interface"
+} else {
+    # Groups run from north to south in the order of the settings, each in a stretch of the
+    # edge in proportion to its pin count. place_pins lays a group out from south to north,
+    # so each list is reversed.
+    set groups {}
+    set total 0
+    foreach group $pin_groups {
+        set names {}
+        foreach pattern $group {
+            set ports [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+            if {[regexp {^(\w+)\*$} $pattern -> bus] && [dict exists $pin_lanes $bus]} {
+                set width [dict get $pin_lanes $bus]
+                set keyed {}
+                foreach port $ports {
+                    regexp {\[(\d+)\]} $port -> bit
+                    set lane [expr {($bit / $width) % $lanes}]
+                    set row [expr {($lane % ($lanes / 2)) / 2 % $staging_rows}]
+                    lappend keyed [list $row $lane $bit $port]
+                }
+                set ports [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }]
+            }
+            lappend names {*}$ports
+        }
+        lappend groups $names
+        incr total [llength $names]
+    }
+    set top [expr {$core_margin + $core_height}]
+    foreach names $groups {
+        set length [expr {$core_height * [llength $names] / $total}]
+        set bottom [expr {$top - $length}]
+        set_io_pin_constraint -pin_names [lreverse $names] -region $pin_edge:[format %.3f $bottom]-[format %.3f $top] -group -order
+        set top $bottom
+    }
+    place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
-set top [expr {$core_margin + $core_height}]
-foreach names $groups {
-    set length [expr {$core_height * [llength $names] / $total}]
-    set bottom [expr {$top - $length}]
-    set_io_pin_constraint -pin_names [lreverse $names] -region $pin_edge:[format %.3f $bottom]-[format %.3f $top] -group -order
-    set top $bottom
-}
-place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
