@@ -72,6 +72,13 @@ define flat_timing
 	    || { tail -20 $(OUT)/logs/flat_$(1).log; exit 1; }
 endef
 
+# $(1): the layout stage whose database the drop solve reads
+define drop_solve
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	DROP_STAGE=$(1)$(if $(DROP_ROWS), DROP_ROWS=$(DROP_ROWS)) laypnr -exit -no_splash -threads $(THREADS) flow/drop_solve.tcl \
+	    > $(OUT)/logs/drop_solve.log 2>&1 || { tail -30 $(OUT)/logs/drop_solve.log; exit 1; }
+endef
+
 # presence of every command and folder that the flow, the checks and CI use
 .PHONY: check-tools
 check-tools:
