@@ -281,6 +281,17 @@ endif
 	$(call flat_timing,shift)
 	python3 scripts/flat_timing.py $(CHECKS)/flat_func.txt $(CHECKS)/flat_shift.txt
 
+# static drop of the top for each height of the bump array, on a layout stage's database;
+# it chose the array's offset in flow/epc_top.bumps.toml
+DROP_STAGE ?= place
+.PHONY: drop-solve
+drop-solve:
+ifneq ($(LEVEL),epc_top)
+	@echo "the drop solve reads the top: make drop-solve LEVEL=epc_top"; exit 1
+endif
+	$(call drop_solve,$(DROP_STAGE))
+	@sed -n '/^ *offset_um/,$$p' $(OUT)/reports/drop_solve.txt
+
 # the flow's gate on the newest layout stage, against tb/pending
 .PHONY: gate
 gate:

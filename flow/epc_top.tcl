@@ -14,7 +14,8 @@ set site asap7sc7p5t
 set core_margin 2.16
 
 # The slices are 2x2 around a vertical spine, with a band of the top's logic along the
-# north and south edges. The slice outline comes from its LEF; the rest is sized here.
+# north edge. The south slices stand on the core's south edge. The slice outline comes
+# from its LEF; the rest is sized here.
 #
 # Spine. Beside the north slices the spine carries the four receive buses down to the
 # crossbar (4 x 574 wires: flit, metadata, requests and grants) and the north slices'
@@ -30,15 +31,17 @@ set core_margin 2.16
 # with scan flops, take 37% of the 24,000 um2 that the SRAMs leave, and the crossbar's
 # cells nearest the ports can stand there too.
 #
-# South band. The merger's egress stages sit above the egress pins, about 1,100 um2 of
-# cells with scan flops. 25 um across the spine and 40 um on either side holds them at
-# under 30% and leaves the egress buses room to fan in to their 80 um of pins.
+# Merger. It stands in the spine's south end between the south slices, about 1,100 um2
+# of egress stages with scan flops in 96 x 156 um: its input stages level with the
+# slices' egress pins and its output stages on the south edge under the egress pins.
+# Releases 1.x gave it a south band of 25 um, which held little else, so release 2.0
+# has none.
 #
 # Channel. The clock, reset and scan pins enter here from the west edge and run to the
 # spine, where the slices' control pins are. The channel is at most 10 um, and the
 # slices' grid (below) makes it 8.1 um: 95 wires on 294 horizontal tracks of M4 and M6.
 set north_band 86.4
-set south_band 25.0
+set south_band 0.0
 set spine_width 96.0
 set channel 10.0
 set slice_pin_pitch 0.048

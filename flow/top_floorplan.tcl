@@ -42,8 +42,8 @@ proc lcm {a b} {
 }
 
 # outline
-# From the south: band, south slices, channel, north slices, band. From the west: west
-# slices, spine, east slices. Every size is a whole number of sites or rows. The slices'
+# From the south: south band (none since release 2.0), south slices, channel, north
+# slices, north band. From the west: west slices, spine, east slices. Every size is a whole number of sites or rows. The slices'
 # pins lie on their own M4 tracks, so each slice stands on a row boundary that is also a
 # track of the top's M4: every 2.16 um (the least common multiple of the two pitches).
 set slice_step [expr {[lcm [expr {round($row_height * 1000)}] [expr {round($slice_pin_pitch * 1000)}]] / 1000.0}]

@@ -119,6 +119,9 @@ if {$has_slices} {
     if {[llength $bad] == 0 && [tcl::mathfunc::min {*}[dict get $rows north]] < [tcl::mathfunc::max {*}[dict get $rows south]]} {
         lappend bad "the north slices are not above the south ones"
     }
+    if {[llength $bad] == 0 && $south_band == 0 && [lindex [dict get $rows south] 0] != [$core yMin]} {
+        lappend bad "the south slices do not stand on the core's south edge"
+    }
 
     # descriptor SRAMs in the north band, from west to east as set
     set order {}
@@ -145,7 +148,7 @@ if {$has_slices} {
         lappend bad "descriptor SRAMs from west to east stand at $sequence"
     }
     report orientation [expr {[llength $bad] == 0}] \
-        [expr {[llength $bad] ? [lindex $bad 0] : "slices 2x2 with the east pair mirrored, descriptor SRAMs in the north band as set"}]
+        [expr {[llength $bad] ? [lindex $bad 0] : "slices 2x2 with the east pair mirrored[expr {$south_band == 0 ? {, the south pair on the south edge} : {}}], descriptor SRAMs in the north band as set"}]
 
     # channels: slices one above the other leave a plain channel, side by side the spine
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
