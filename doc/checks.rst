@@ -31,10 +31,13 @@ step are listed in the README of the tools folder (tools/).
    * - ``make check LEVEL=...``
      - the placed DEF and the level's settings in ``flow/``
      - the floorplan and the scan chains are as the level's settings give them
+   * - ``make abstract LEVEL=epc_slice``
+     - the slice's LEF and the table of its released interface
+     - the LEF has exactly the outline and pins of the table
    * - ``make gate LEVEL=...``
      - the DEF of the newest layout stage, with its parasitics once it is routed
      - the layout is constrained, legal, supplied and routed, and what fails is listed
-       in ``signoff/pending`` where it may be
+       in ``tb/pending`` where it may be
    * - ``make spare-check LEVEL=...``
      - the spare map, the placed and the finished DEF, and the finish stage's endpoint report
      - every spare is kept, tied and open, within the distance bound of every logic cell,
@@ -43,23 +46,15 @@ step are listed in the README of the tools folder (tools/).
      - the released layout, its SHA-256 figures and the patch in ``eco/``
      - the rebuilt layout is the released one, and the patch changed connections only,
        routed without markers
-   * - ``make eco-views LEVEL=epc_slice ECO=...``
-     - the slice's ECO database and the released LEF
-     - the timing models are written and the LEF equals the released one
    * - ``make eco-report LEVEL=... ECO=...``
-     - the ECO's layout, extraction and GDS, the released GDS and, at the top, the ECO'd
-       slice's GDS
-     - a path passes through the ECO's nets at both corners, the GDS differs from the
-       released one in shapes and vias only, and the top holds the ECO'd slice
-   * - ``make eco-equivalence LEVEL=... ECO=...``
-     - the ECO's netlist, the patch's register list and the ECO's reference synthesis
-     - the netlist, with the used spare flops renamed, is proved equal to the release's RTL
+     - the ECO's layout, extraction and GDS, and the released GDS
+     - a path passes through the ECO's nets at both corners, and the GDS differs from the
+       released one in shapes and vias only
    * - ``make eco-floorplan LEVEL=... ECO=...``
      - the ECO's final DEF and the level's settings
      - the floorplan and the scan chains are as the level's settings give them
-   * - ``make handoff``, ``make handoff-1.2``
-     - both finished levels (release 1.1) or both ECO layouts (release 1.2), their sign-off
-       runs' extraction and the committed constraints
+   * - ``make handoff``
+     - both finished levels, their sign-off runs' extraction and the committed constraints
      - every view of the hand-off is present and not empty
 
 Equivalence
@@ -168,7 +163,7 @@ reports are written to ``build/LEVEL/gate``.
      - negative worst slack of the routed layout at the slow or fast corner
      - yes
 
-An open item of the gate stands in ``signoff/pending`` under ``gate/LEVEL/CHECK``, a key
+An open item of the gate stands in ``tb/pending`` under ``gate/LEVEL/CHECK``, a key
 without a colon, so the sign-off command leaves it to the project. Its reason begins with
 the figure, and for ``route`` with the stage reached and a colon (``place:``), which must
 be the stage that the flow reached. A row under which nothing fails, and a row for a check
@@ -191,8 +186,9 @@ orientations, their keep-outs, the taps, the pins on the spine-facing edge in th
 signal routing up to M6 and the chains and ``scan_en`` tree. At the top it checks that the
 channel between the north and south slices is at most 10 um, the gap between the west and
 east slices is the spine as set, the slices and descriptor SRAMs stand in their places and
-orientations clear of one another and of their halos, every pin group lies on its edge, layers
-and span, and no signal lies above M7. Each of the 45 chains runs from ``scan_in[i]`` to
+orientations clear of one another and of their halos, the south slices stand on the core's
+south edge when the level has no south band, every pin group lies on its edge, layers and
+span, and no signal lies above M7. Each of the 45 chains runs from ``scan_in[i]`` to
 ``scan_out[i]`` on one clock within the level's length limit, and chain i below 32 passes
 chain i mod 8 of slice i / 8, which counts as one link.
 
@@ -207,6 +203,26 @@ The top's floorplan script itself stops when a bump's feed point misses its M9 s
 when an M7 strap of a rail covers a joint between two pieces of that rail's supply pins in
 the slice's abstract. The joint check stopped a floorplan built on an abstract whose VDD
 joints were laid under the VDD straps (5,264 joints covered).
+
+Slice interface
+---------------
+
+The top's floorplan stands on the slice's pins, so the slice keeps the outline and pins of
+its released interface. ``make abstract LEVEL=epc_slice`` ends with ``scripts/lef_pins.py
+compare``, which reads the slice's new LEF and flow/epc_slice.interface.txt, the table of
+release 1.1's LEF. The table has a line for the outline and, for each pin, lines for its
+direction, its use and every rectangle with its layer, supply pins included. The compare
+fails when a line is in one of the two only, or when their line counts differ, and it
+names the first lines that differ and the pins they belong to. CI and ``make signoff`` run
+it, and every build of the top runs it as well, because the top's rule for the slice's
+views calls ``make abstract``. The table is written by ``scripts/lef_pins.py table`` and is
+written again only for a new interface.
+
+The compare stopped the views of the first slice of release 2.0, whose pin placer had moved
+35 control pins (clock, reset, scan, ``cfg_age_limit`` and ``stat_*``) by 1.25 um, and it
+was seen to fail on a single pin moved by 96 nm. The slice's floorplan now places every
+signal pin from the same table and stops unless the table places all of them (Lakelet-EPC
+specification, Floorplan).
 
 Spare cells
 -----------
@@ -247,60 +263,20 @@ when router markers remain after four rounds, and when a slew, load or fanout is
 limit. That last test was added after the first patch of the top's ECO of release 1.2
 left its select net at 355 ps of slew against 320 ps, which the stage reported and passed;
 with that patch again the stage now fails and removes the layout (run record Release 1.2:
-ECOs and record runs).
-It failed with the figures left as zeros,
-with a patch that changed nothing, with a patch that resized a logic cell, and with a marker
-added to every round. A copy of the slice's ECO layout with one spare moved by one site
+ECOs and record runs). It failed with the figures left as zeros, with a patch that changed
+nothing, with a patch that resized a logic cell, and with a marker added to every round. A copy of the slice's ECO layout with one spare moved by one site
 failed the ECO's sign-off in ``frozen`` (base layers) and in the goal on cells moved.
 ``scripts/def2gds.py`` now ends with an error when it lacks a cell's layout or a LEF, and
 writes the GDS without time stamps: two writes of one DEF give the same SHA-256.
 
-ECO layouts
------------
-
-The layouts of release 1.2 are those of the ECOs ``age_tick`` (slice) and ``revision``
-(top). ``make signoff`` runs on each the project's own checks of a finished level, with
-``OUT`` set to the ECO's folder or in the ECO forms below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - On an ECO layout
-   * - Vt report
-     - ``scripts/vt_report.py`` on the ECO's final netlist
-   * - Hold buffers
-     - ``make hold-share`` with ``OUT``
-   * - Scan shift
-     - ``make scan-shift`` with ``OUT``; at the top also with
-       ``CHECK_SLICE=build/epc_slice/eco/age_tick``, so that chains 0 to 31 pass through the
-       ECO'd slice, whose two new register bits sit in its chains
-   * - Floorplan
-     - ``make eco-floorplan``: the floorplan check on the ECO's final DEF
-   * - Equivalence
-     - ``make eco-equivalence`` (below)
-   * - Spare cells
-     - ``make spare-check`` with ``SPARE_MAP``, ``SPARE_FINAL`` and ``SPARE_REPORT`` in the
-       ECO's folder, so that the spares that the ECO used count as logic
-   * - ECO report
-     - ``make eco-report`` (below)
-   * - Flat timing
-     - ``make flat-timing LEVEL=epc_top OUT=build/epc_top/eco/revision
-       CHECK_SLICE=build/epc_slice/eco/age_tick``
-   * - Reset x-check
-     - ``scripts/xcheck_reset.sh build/release/xcheck_1_2 "1 2 3" build/release_1_2``, the
-       four-state runs on the RTL and bench of the release's tree
-
-The flow gate is not run on the ECO layouts. It judges the stages of the flow by their input
-stamps, and an ECO folder holds no such stage. The whole sign-off of each ECO layout checks
-its placement, routing, DRC, LVS and timing instead. ``make eco-views`` is a check of its
-own as well: it stops unless the LEF written from the slice's ECO database equals the
-released LEF byte for byte.
+eco/released.sha256 holds the figures of release 1.1 until it is renewed from the 2.0
+build, and until then the stage stops on a 2.0 layout at its first test.
 
 ECO report
-~~~~~~~~~~
+----------
 
-``make eco-report LEVEL=... ECO=NAME`` writes three reports into the ECO's reports folder.
+``make eco-report LEVEL=... ECO=NAME`` writes two reports into the ECO's reports folder.
+``make signoff`` does not run it.
 
 ``scripts/eco_timing.tcl`` times the ECO's final database with its extraction at SS and FF,
 with propagated clocks, and gives the worst setup and hold slack of the paths through the
@@ -308,84 +284,16 @@ nets that the ECO made, which the patch names ``eco_NAME_...`` (``eco_timing.txt
 paths in ``eco_paths_CORNER_CHECK.txt``). It fails when no net has the prefix or no path
 passes through one. It does not judge the slack, which the sign-off's timing check does.
 
-.. list-table:: Slack of the ECO's paths (``make eco-report`` on the ECO layouts of the working build)
-   :header-rows: 1
-
-   * - ECO
-     - Nets
-     - Setup, SS
-     - Hold, SS
-     - Setup, FF
-     - Hold, FF
-   * - ``age_tick`` (slice)
-     - 12
-     - +209.0 ps
-     - +121.0 ps
-     - +548.0 ps
-     - +52.9 ps
-   * - ``revision`` (top, ``clk_ring``)
-     - 4
-     - +4,615.0 ps
-     - +151.6 ps
-     - +5,060.2 ps
-     - +60.8 ps
-
-The slice's worst setup path runs from the core reset register through the counter's reset
-buffers and the tick's released decode into the new ``AND2`` before the tick register.
-
 ``scripts/gds_diff.py layers`` compares the released and the ECO's GDS cell by cell and
 layer by layer (``eco_layers.txt``). It lists each layer on which a cell's own shapes or
 texts differ, and counts the via instances that differ on each layer of their via cell, so
 a V1 via that the ECO adds or removes on a pin counts on M1 as well. Layer numbers are named
 through the kit's layer map. It fails when a cell other than a via is in one layout only,
 or when a cell places any cell other than a via elsewhere, because a metal-only change
-moves no cell. In the working build's ECOs (``make eco-report``, 26 December 2026), on
-the slice's ECO only the cell ``epc_slice`` differs, on 11 layers: M1 to M6 and V1 to V5.
-On M1 the difference is the enclosures of 126 V1 vias, with no other M1 shape changed. On
-the top's ECO two cells differ: ``epc_slice``, as in the slice's ECO, and ``epc_top``,
-whose own wiring differs on 13 layers, M1 to M7 and V1 to V6 (18 V1 vias on M1).
-
-At the top, ``scripts/gds_diff.py holds`` compares the cell ``epc_slice`` and every cell
-below it in the top's ECO GDS with the slice's ECO GDS of ``ECO_SLICE``
-(``eco_slice_held.txt``), and passes only when they are the same. On the top's ECO it
-compared 277 cells and passed. Pointed at the GDS of the 1.1 slice
-(build/epc_slice/final.gds) in place of the ECO'd one, it failed on the slice cell's
-layers M1 to M6 and V1 to V5. ``scripts/gds_diff.py layers`` has
-not been tried on a layout with a moved cell, nor ``scripts/eco_timing.tcl`` on a prefix
-that names no net.
-
-Equivalence of an ECO
-~~~~~~~~~~~~~~~~~~~~~
-
-The check proves the ECO's netlist, as the other equivalence checks do, against the
-reference written from the release's RTL by the ECO's own synthesis (build/LEVEL/eco/NAME/synth).
-It pairs registers by name, and a spare flop that became a register still carries its
-spare name in the layout. Without a pairing the check found no partner for the two new
-counter bits and ended without an answer. ``scripts/rename_registers.py`` therefore copies
-the layout netlist with each flop of the patch's ``registers.tsv`` renamed after its RTL
-register, and the copy is proved. The script fails unless each listed instance is found
-exactly once and its new name is free. It failed on the slice's ECO netlist with a list
-that named an absent flop (``spare_g999_SDFHx1_R_0 is found 0 times``) and with a new name
-that the netlist already had (``u_match.tick_count[7]$_DFF_P_``). The top's ECO uses no
-spare flop, so its netlist is copied unchanged.
-
-Spare picks
-~~~~~~~~~~~
-
-A functional patch picks its spares through ``scripts/eco_pick.py``, which keeps the spare
-check passing (Metal-only ECOs, Writing a functional patch). For each need it tries the
-unused spares of that type from the nearest outward and takes the first one with which the
-bound of every type, the demands and the clock domains still pass, with the picks and the
-spares used before counted as logic. For the slice's tick counter it took the flop of group
-28 and then passed over the nearer flops of groups 29 and 17 for that of group 13. With the
-flops of groups 28 and 29 both counted as used, 588 logic cells of the slice lie beyond 20 um
-of an unused ``SDFHx1``, the farthest 28.3 um (the spare check's distance computation on the
-released map). The script stopped before any pick when the slice's bound was lowered to 15
-um, which the released map does not meet.
-
-The spare check of the slice's ECO map passes with 14 spares used. Over all spare types,
-the farthest logic cell now lies 19.74 um from the nearest unused spare, an LVT ``AND2x2``
-(``reports/spare_check.txt`` of the slice's ECO in the working build).
+moves no cell. On the slice's ECO of release 1.2 only the cell ``epc_slice`` differed, on 11
+layers (M1 to M6 and V1 to V5), and on M1 only in the enclosures of 126 V1 vias (``make
+eco-report`` on the working build, 26 December 2026). ``scripts/gds_diff.py layers`` has not been tried on a
+layout with a moved cell, nor ``scripts/eco_timing.tcl`` on a prefix that names no net.
 
 Hand-off
 --------

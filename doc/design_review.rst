@@ -1,7 +1,7 @@
 Lakelet-EPC design review
 =========================
 
-The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. DR-26 to DR-33 came from the review of the plan for release 1.1 (spare cells and the metal-only ECO), and DR-34 from a clean rebuild of release 1.0. E1 to E5 came from the review of release 1.2 (functional ECOs of both levels) before it was built, and E6 to E9 from building it. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Each finding below held for the plan and has its failing case, its severity, the change made and the test or run that covers it. Findings DR-19 to DR-24 came from a second reading of the revised plan. DR-25 came from the top's first global routing, as a change to the floorplan. DR-26 to DR-33 came from the review of the plan for release 1.1 (spare cells and the metal-only ECO), and DR-34 from a clean rebuild of release 1.0. E1 to E5 came from the review of release 1.2 (functional ECOs of both levels) before it was built, and E6 to E9 from building it. The 1.2 source tree, the ECO synthesis, views and equivalence, ``make signoff-1.1`` and ``make handoff-1.2``, which those rows name, belong to the commit of release 1.2 (5cf0746) and left the build of later commits with A2. A1 to A5 came from the review of release 2.0 (the top without its south band, on new base layers of both levels) before it was built, and A6 and A7 from building it. Test names are the runs of the top testbench (``+test=NAME``). Layout findings are covered by the floorplan script and its check and by global routing at the top, and protocol findings also by the protocol models (``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -227,5 +227,40 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - moderate
      - The ECOs are routed on the level's signal layers, and ``[frozen]`` of each 1.2 configuration holds every layer above the highest one that the ECO may change.
      - Frozen check of both 1.2 sign-offs, changed layers in ``make eco-report``
+   * - A1
+     - The slice's floorplan sized the core again from the synthesized netlist. At RTL freeze it rounded 2,410.2 sites up to 2,411, and the reference synthesis of release 1.2 counted 49,219 cells against the 48,885 of the slice's first sign-off (run record Slice: first whole sign-off run), so a new netlist could add a site column. With one more site the slice is 134.568 x 156.06 = 21,000.7 um2 against its goal of 20,993, the top 151,829 um2 against 151,790, and the slice's LEF no longer equals that of release 1.1, on which the top's plan stands.
+     - serious
+     - The core is given as 2,411 sites by 562 rows, and the floorplan prints the utilization that the netlist gives on it. The slice's LEF is compared with the outline and pins of release 1.1.
+     - ``make abstract LEVEL=epc_slice`` (interface compare), floorplan check of the slice (utilization), die-area goals of both levels in ``make signoff``
+   * - A2
+     - Release 1.2's build broke once its diffs were in rtl/ and tb/. ``make tree-1.2``, which CI ran, applied the diffs again to sources that already held them, and patch exits 1 on a previously applied patch, so CI would fail at the first landing. ``make signoff`` still built release 1.2 and would have rebuilt the "1.1" layouts from the 1.2 RTL, to stop at the released-layout check.
+     - serious
+     - The commit that takes the diffs into rtl/ and tb/ also takes the 1.2 tree, the diffs, the patch scripts, the 1.2 sign-off configurations and design files, the ECO synthesis, views and equivalence, CI's 1.2 steps and ``make handoff-1.2`` out of the build. Release 1.2 is built from its own commit.
+     - ``make ci``, ``make signoff`` (both levels built from rtl/), the rebuild of release 1.2 from 5cf0746 with the README's commands
+   * - A3
+     - The bump array, centred on the shorter outline, starves the south slices. Eleven rows a rail no longer fit in the core's 406.62 um, so ten remain (90 bumps a rail). Centred, the VSS array has no row within 33 um of the south slices' south edge, where release 1.x had one on the edge, and the strip at the north band that no VDD row feeds grows from 26 to 33 um. The drop across an unfed strip grows with the square of its width, against 1.02% (VSS) and 1.05% (VDD) measured at the top (release 1.1 run) and 1.5% allowed. This is a projection, and no drop analysis was made for it.
+     - serious
+     - The array's height is chosen from a static drop solve of the placed 2.0 top, every 1 um of height, as the one with the lowest worst drop of both rails, and scripts/bumps.py writes the array. The integration notes give 90 bumps a rail.
+     - ``make drop-solve LEVEL=epc_top``, static IR drop of the top's sign-off (1.5% a rail) in the record run and in ``make signoff``, the top's floorplan script (every bump's feed points on an M9 strap)
+   * - A4
+     - The trial ECOs stop at the old released figures. ``make eco ECO=trial`` compares each level's GDS and final netlist with eco/released.sha256, which holds release 1.1's figures, so both trial ECOs stop on the 2.0 layouts and ``make signoff RELEASE=1`` fails.
+     - serious
+     - eco/released.sha256 is renewed from the 2.0 build at the thread counts of ``make signoff``, together with the record rows, in a session before the release run.
+     - The ECO stage's released-layout check of both levels in ``make signoff``, the record runs of both levels
+   * - A5
+     - An older release cannot be signed off again from its commit. A sign-off run at e0e6156, 9082f0b or 5cf0746 compares the checkout with the locked limits and testbench of release 2.0, and the die goal of 151,790 um2 and the 1.2 testbench fail its lock check. With them copied in, the top fails its die goal (161,359 um2), and releases 1.0 and 1.1 fail the bench as well (tick and ``ID``).
+     - moderate
+     - An older release is rebuilt from its commit as layouts and hand-off, checked against that commit's SHA-256 figures and hand-off manifest. Its sign-off stands from its run record.
+     - The README's rebuild commands, the run records of releases 1.0, 1.1 and 1.2
+   * - A6
+     - The slice's pin placer moves a group of pins along its stretch of the edge when the netlist changes. On the first floorplan of release 2.0 it moved 35 control pins (clock, reset, scan, ``cfg_age_limit`` and ``stat_*``) by 1.25 um, so the slice's LEF was no longer the one on which the top's floorplan stands.
+     - serious
+     - The floorplan places every signal pin at its rectangle in the table of the released interface (flow/epc_slice.interface.txt, from release 1.1's LEF), and stops unless the table places all of them. The slice's LEF is then byte for byte that of release 1.1.
+     - ``make abstract LEVEL=epc_slice`` (interface compare), which stopped the views on the moved pins and was seen to fail on a single pin moved by 96 nm
+   * - A7
+     - The route stage's slew repair took back hold that its hold repair had made. The slew repair follows the hold repair, because hold buffers once drove edges over the slew limit (run record Slice: first whole sign-off run), and it resizes drivers. On the first routed slice of release 2.0 the paths behind one of them read -1.3 ps of hold at FF into a staging macro's write data.
+     - serious
+     - The route stage repairs hold once more after the slew repair. The rebuilt slice of release 2.0 reads +11.5 ps of hold and +18.6 ps of setup in the flow's final report.
+     - Hold of the routed slice (the flow's final report and the flow gate), timing of the slice's sign-off
 
 One further point was examined and is not a fault. Clock insertion delay seemed to consume the 430 ps and 350 ps port budgets. Port budgets are counted from the mean clock arrival at the port registers, so only the spread of those registers' arrivals counts, and the clock tree keeps them within 30 ps of their mean at every corner.

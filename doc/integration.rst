@@ -1,12 +1,12 @@
 Lakelet-EPC integration notes
 =============================
 
-Lakelet-EPC is delivered as the hardened block ``epc_top``, which contains four placed copies of the hardened slice ``epc_slice``. The chip carries four blocks, one for each quadrant of the collective fabric. Each block connects to its quadrant's fabric through four receive ports, to the interaction unit through two egress ports, and to the register ring. Its ports, formats, registers, resets and rates are specified in Lakelet-EPC interface, and its design in Lakelet-EPC specification. These notes describe release 1.2, a metal-only ECO on the layouts of release 1.1 (see `Release 1.2`_).
+Lakelet-EPC is delivered as the hardened block ``epc_top``, which contains four placed copies of the hardened slice ``epc_slice``. The chip carries four blocks, one for each quadrant of the collective fabric. Each block connects to its quadrant's fabric through four receive ports, to the interaction unit through two egress ports, and to the register ring. Its ports, formats, registers, resets and rates are specified in Lakelet-EPC interface, and its design in Lakelet-EPC specification. These notes describe release 2.0, new layouts of both levels with the function of release 1.2 and a smaller top (see `Release 2.0`_).
 
 Hand-off views
 --------------
 
-``make handoff-1.2`` gathers the views of release 1.2 into build/handoff_1_2/, and ``make signoff`` runs it last, after both ECO layouts are signed off. ``make handoff`` gathers those of release 1.1 into build/handoff/ in the same way, and ``make signoff-1.1`` runs it last. Each folder holds one subfolder for each level and one for the technology set-up, and a manifest (manifest.tsv) that gives each file's level, view, size in bytes, SHA-256, the make target and the commit it was built from. The views are generated and never committed. The target fails when a view is missing or empty.
+``make handoff`` gathers the views of both finished levels into build/handoff/, and ``make signoff`` runs it last, after both levels are signed off. The folder holds one subfolder for each level and one for the technology set-up, and a manifest (manifest.tsv) that gives each file's level, view, size in bytes, SHA-256, the make target and the commit it was built from. The views are generated and never committed. The target fails when a view is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -48,117 +48,60 @@ Hand-off views
      - Both
      - ``techview.py``, which derives the RVT and LVT view from the installed ASAP7 kit, the list of barred cells (``dont_use.txt`` and its expansion), the view's files with their sources and hashes (``kit_manifest.tsv``), and every cell of the kit that the view leaves out (``removed_cells.tsv``, the SLVT and SRAM flavours)
 
-In release 1.2 the views of both levels come from the ECO layouts and their own sign-off runs, and the manifest names ``make handoff-1.2`` as the target:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Source in release 1.2
-   * - GDS, final netlist, spare map
-     - The ECO layouts, build/epc_slice/eco/age_tick/ and build/epc_top/eco/revision/. The top's GDS holds the ECO'd slice in each of the four places, and the spare map marks the spares that each ECO used with its name.
-   * - ``epc_slice/epc_slice.lef``
-     - Written from the slice's ECO database by ``make eco-views``, which stops unless it is byte for byte the released LEF
-   * - ``epc_slice/epc_slice_CORNER.lib``
-     - Written from the slice's ECO database, one corner a session, without placing or routing the slice again
-   * - ``LEVEL/LEVEL.synth.v``
-     - The ECO's reference synthesis of the 1.2 RTL (build/LEVEL/eco/NAME/synth/), against which the ECO netlist is proved equivalent. It is not the start of the layout, which is the 1.1 layout.
-   * - SPEF
-     - The extraction of the ECO sign-off runs (``epc_slice_1_2``, ``epc_top_1_2``)
-   * - Constraints and clock files
-     - The committed constraints, with the clock arrivals of the ECO layouts
-   * - ``technology/``
-     - Unchanged
+The set holds no LEF of the top. The block's outline and pin shapes are those of its GDS.
 
 The kit has one set of extraction rules, so sign-off times SS, TT and FF on one extraction, and the SPEF is given once for the three corners. For timing at SS, read the SS Liberty of the kit's RVT and LVT cells and of the SRAM views (typical only, with the derate that the SDC sets on them), the final netlist, the SPEF and ``LEVEL.func.ss.sdc``. At the top, read the slice's SS timing model, or for flat timing the slice's final netlist with its SPEF under each instance path (``u_slice0`` to ``u_slice3``). Hold is read the same way at FF.
 
-The constraints are the committed ones with each port budget written as a number against the clock, and a comment before each number gives the rule. The budgets count from the register whose clock arrival is nearest the mean arrival at the level's registers (the reference register). An input arrives its maximum budget after the reference register's late arrival and its minimum budget after its early arrival. An output is required its maximum budget before the reference register's early arrival and its minimum budget before its late arrival. The arrivals come from the signed-off layout at that corner and mode (see Clocks and resets), so the numbers differ between corners. The clocks are propagated through the routed tree. The reference register is chosen at each corner alone, while sign-off chooses it over all corners, so the two can differ. On the released top the SS constraints read a worst setup slack of +16.2 ps against sign-off's +24.2 ps, which errs on the safe side.
+The constraints are the committed ones with each port budget written as a number against the clock, and a comment before each number gives the rule. The budgets count from the register whose clock arrival is nearest the mean arrival at the level's registers (the reference register). An input arrives its maximum budget after the reference register's late arrival and its minimum budget after its early arrival. An output is required its maximum budget before the reference register's early arrival and its minimum budget before its late arrival. The arrivals come from the signed-off layout at that corner and mode (see Clocks and resets), so the numbers differ between corners. The clocks are propagated through the routed tree. The reference register is chosen at each corner alone, while sign-off chooses it over all corners, so the two can differ. On the top of release 1.0 (release run) the SS constraints read a worst setup slack of +16.2 ps against sign-off's +24.2 ps, which errs on the safe side.
 
-To rebuild the set, clone the repository, make ``build`` an empty folder (or a link to one) and run ``make signoff``. It builds the layouts of release 1.1 from the RTL, checks them against the released SHA-256 figures (eco/released.sha256), makes both ECOs of release 1.2, signs off the two ECO layouts with every check of the sign-off command and of the project's own, and ends with ``make handoff-1.2``. The sign-off of the 1.1 layouts is not run again, because it stands for the identical layouts. ``make signoff-1.1`` signs off release 1.1 by itself, as its release run did, and ends with ``make handoff``. With ``RELEASE=1`` either target holds its sign-off runs to the release bars. On 15 cores the release runs of ``make signoff`` took 2 hours 35 minutes for release 1.0 and 4 hours 8 minutes for release 1.1 (Lakelet-EPC releases).
+To rebuild the set, clone the repository, make ``build`` an empty folder (or a link to one) and run ``make signoff``. It builds both levels from the RTL, signs each off whole with every check of the sign-off command and of the project's own, makes the trial metal-only ECO of each level and signs it off, and ends with ``make handoff``. With ``RELEASE=1`` it holds the sign-off runs to the release bars. The release run of release 1.1, which made the same steps, took 4 hours 8 minutes on 15 cores (Lakelet-EPC releases).
 
-Release 1.2
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (e0e6156, 9082f0b and 5cf0746) as layouts and hand-off, checked against the SHA-256 figures and the hand-off manifest of that release, with the commands that the README gives. Their sign-off stands from their run records. A sign-off run at one of those commits fails, because the sign-off command holds every run to the limits and testbench of release 2.0, whose die goal and bench differ.
+
+Release 2.0
 -----------
 
-Release 1.2 is a metal-only ECO at each level on the layouts of release 1.1. In every slice the context matcher's tick comes every 1,024 ``clk_core`` cycles instead of 256, and ``ID`` reads revision 0x02 (Lakelet-EPC interface, Releases). For the chip:
+Release 2.0 rebuilds both levels on new base layers with exactly the function of release 1.2 (Lakelet-EPC interface, Releases), to take the south band out of the top (Lakelet-EPC specification, Floorplan). The slice keeps its outline and its pins, and its LEF is byte for byte that of release 1.1. For the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Against release 1.1
-   * - Outline, pins, pin layers, bump positions, power grid (M8, M9)
+     - Against release 1.2
+   * - Outline of the block
+     - 369.36 x 410.94 um (151,785 um2) instead of 369.36 x 436.86 um (161,359 um2), 25.92 um less in y
+   * - Pin coordinates
+     - New. Every pin keeps its edge and its order, and the egress pins stay centred on the spine.
+   * - Pin names, order and layers, port budgets, clocks, resets, modes
      - Unchanged
+   * - Function, ``ID``, registers
+     - Unchanged, ``ID`` reads revision 0x02
+   * - Bump positions
+     - New, 90 a rail (10 rows) instead of 99, with the same 40 um pitch and 20 um offset between the rails
+   * - GDS of both levels, all masks
+     - New
    * - ``epc_slice.lef``
      - Unchanged, byte for byte
-   * - Cells, fill and their places, base layers
-     - Unchanged. 14 spare cells in each slice and 4 at the top have become logic.
-   * - GDS of both levels
-     - New, in metal and via layers only
-   * - Final and synthesized netlists, spare maps
-     - New
-   * - Slice timing models, parasitics, constraints and clock files
-     - New, from the ECO layouts
-   * - Software
-     - ``ID`` bits 7:0 read 0x02, and ``age_limit`` counts ticks of 1,024 core cycles
+   * - Netlists, spare maps, slice timing models, parasitics, constraints and clock files
+     - New, from the 2.0 layouts
 
-A chip that takes release 1.2 in place of 1.1 needs no change to its floorplan, power or routing, and reads the new timing views. The masks that change are the metal and via layers that the ECOs redrew:
-
-.. list-table:: Layers that differ from release 1.1 (``make eco-report`` of both ECOs on the working build)
-   :header-rows: 1
-
-   * - Cell
-     - Layers
-     - Masks
-   * - ``epc_slice`` (ECO ``age_tick``)
-     - M1 to M6, V1 to V5
-     - 11
-   * - ``epc_top``, own wiring (ECO ``revision``)
-     - M1 to M7, V1 to V6
-     - 13
-   * - Block, as the chip sees it
-     - M1 to M7, V1 to V6
-     - 13
-
-On M1 only the enclosures of added or removed V1 vias differ. Every layer from V7 up, the power mesh among them, is unchanged, as the sign-off's frozen check requires.
+A chip that takes release 2.0 in place of 1.2 gives the block the new outline, moves its connections to the new pin coordinates and its power to the new bump positions, and reads the new timing views. Software sees no change.
 
 Metal-only ECO
 --------------
 
-Once the base masks of a release exist, a functional fix is made in the spare cells and the upper layers alone (Lakelet-EPC specification, Spare cells). Every cell, fill included, keeps its master and place, and the pins, the outline and the power layers (M8, M9) stay as released. The cells' pins are on M1, and every reconnection adds or removes a V1 via on a pin, whose M1 enclosure is drawn with it. An ECO is routed on the level's signal layers, so it may change M1 to the level's top signal layer and the vias between them: M1 to M6 and V1 to V5 in the slice (11 masks), and M1 to M7 and V1 to V6 at the top (13 masks). A chip that takes an ECO of both levels therefore changes at most the 13 masks of the top's range, and the base layers and the power mesh never.
+Once the base masks of a release exist, a functional fix is made in the spare cells and the upper layers alone (Lakelet-EPC specification, Spare cells). Every cell, fill included, keeps its master and place, and the pins, the outline and the power layers (M8, M9) stay as released. The cells' pins are on M1, and every reconnection adds or removes a V1 via on a pin, whose M1 enclosure is drawn with it. An ECO is routed on the level's signal layers, so it may change M1 to the level's top signal layer and the vias between them: M1 to M6 and V1 to V5 in the slice (11 masks), and M1 to M7 and V1 to V6 at the top (13 masks). A chip that takes an ECO of both levels therefore changes at most the 13 masks of the top's range, and the base layers and the power mesh never. Release 1.2 was made this way on the layouts of release 1.1 (Lakelet-EPC releases, Release 1.2).
 
 The stage
 ~~~~~~~~~
 
-The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the released database. An ECO is a patch script ``eco/LEVEL/NAME.tcl`` on that database, and ``make eco LEVEL=LEVEL ECO=NAME`` applies it to a copy in build/LEVEL/eco/NAME/. Before it starts, the stage compares the SHA-256 of the rebuilt GDS and final netlist with the released figures in eco/released.sha256 and stops on any difference, because a comparison with a start that is not the released layout proves nothing. The GDS is written without time stamps, and every layout stage runs at a fixed thread count (8 for the slice, 4 for the top), so that a rebuild of the release's commit gives the released layout. The stage then sources the patch, which reconnects spare pins through ``eco_connect`` (spares and their tie nets are dont_touch), removes the wires of every net whose connections changed, routes them on the level's signal layers around the existing wires, and routes the nets of any marker that the router leaves again, at most four rounds. It never moves, adds or resizes a cell and never places filler again; the route stage's own repair of markers pads and moves cells, which a metal-only change cannot use. It fails if any cell changed, if the patch changed no connection, if markers remain, and if a slew, load or fanout is over its limit. It writes the ECO's layout, extraction, GDS and its own spare map, in which the spares that it used carry its name. The patch interface is described in Metal-only ECOs, Writing a patch.
+The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the released database. An ECO is a patch script ``eco/LEVEL/NAME.tcl`` on that database, and ``make eco LEVEL=LEVEL ECO=NAME`` applies it to a copy in build/LEVEL/eco/NAME/. Before it starts, the stage compares the SHA-256 of the rebuilt GDS and final netlist with the released figures in eco/released.sha256 and stops on any difference, because a comparison with a start that is not the released layout proves nothing. The GDS is written without time stamps, and every layout stage runs at a fixed thread count (8 for the slice, 4 for the top), so that a rebuild of the release's commit gives the released layout. The stage then sources the patch, which reconnects spare pins through ``eco_connect`` (spares and their tie nets are dont_touch), removes the wires of every net whose connections changed, routes them on the level's signal layers around the existing wires, and routes the nets of any marker that the router leaves again, at most four rounds. It never moves, adds or resizes a cell and never places filler again. The route stage's own repair of markers pads and moves cells, which a metal-only change cannot use. The stage fails if any cell changed, if the patch changed no connection, if markers remain, and if a slew, load or fanout is over its limit. It writes the ECO's layout, extraction, GDS and its own spare map, in which the spares that it used carry its name. The patch interface is described in Metal-only ECOs, Writing a patch.
+
+eco/released.sha256 holds the figures of the layouts from which the next ECO starts. For release 2.0 it is renewed from the 2.0 build at the thread counts of ``make signoff``. Until then it holds the figures of release 1.1, and the stage stops on a 2.0 layout.
 
 A net whose connections change is routed again whole, including old nets that only gain or lose a load, such as a reset buffer's net. Routing the ECO on fewer layers than the level's signal layers does not keep those nets low and makes the router rework every net with wire above its bound, so the layers above the highest one that the ECO may change are held by the sign-off configuration instead (below).
 
-Functional ECOs
-~~~~~~~~~~~~~~~
-
-A functional fix starts from the changed RTL, kept as a unified diff of rtl/ in eco/LEVEL/NAME.rtl.patch. The diffs of one release and the release's test diff (paths tb/...) are applied together to copies of rtl/ and tb/, which make one source tree of the release. For release 1.2 these are eco/epc_slice/age_tick.rtl.patch, eco/epc_top/revision.rtl.patch and eco/release_1_2.tests.patch, and ``make tree-1.2`` builds the tree build/release_1_2. Both levels' ECO syntheses, the bench of the sign-off design files, the reset x-check and CI's bench of release 1.2 read this tree, so that every level sees the whole release. rtl/ and tb/ stay as released, and release 1.1 still rebuilds bit for bit.
-
-``make eco-synth LEVEL=LEVEL ECO=NAME`` synthesizes the tree with the released script into build/LEVEL/eco/NAME/synth/. That netlist is the reference of the ECO, not its start. No tool computes a functional patch: the patch script rebuilds the next-state cones of the changed registers alone, from spares, with the procedures that eco/spares.tcl gives every patch:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Procedure
-     - Use
-   * - ``eco_released_net``
-     - The net on a pin of the released netlist, checked against the cell and pin that drive it, so that a patch written for one netlist stops on another
-   * - ``eco_pick``
-     - Spares of given types nearest the loads, picked so that the spare check still passes (below)
-   * - ``eco_drive``, ``eco_connect``
-     - A new net on a spare's output, and a pin moved onto a net
-   * - ``eco_register``
-     - The RTL register that a spare flop becomes, listed in build/LEVEL/eco/NAME/registers.tsv
-
-``eco_pick`` runs scripts/eco_pick.py. It tries the spares of each type from the nearest outward and keeps the first one with which the spare check's distance bound, its demands and its clock domains still pass, counting the new picks and every spare used before as logic. A group holds one spare flop, and one ``XOR2`` of each flavour, so taking those of the groups nearest the loads can leave logic cells beyond the bound of the next unused one, and the script takes a group farther away instead. A spare flop is already on the clock tree and in a scan chain, so a new register changes only its D and the loads on its QN.
-
-The equivalence check pairs registers by name, and a spare flop keeps its spare name in the layout. ``make eco-equivalence`` therefore renames the used spare flops after their RTL registers in a copy of the ECO netlist, from the patch's registers.tsv (scripts/rename_registers.py), and proves that copy against the reference synthesis.
-
-The top's ECO places the slice of its release. The make variable ``ECO_SLICE`` names it (``ECO_SLICE_revision`` = build/epc_slice/eco/age_tick), and the ECO's GDS stage merges that slice's GDS. ``SLICE``, whose files the released top's stages hash, keeps naming the released slice, so the released top is not built again. ``make eco-views LEVEL=epc_slice ECO=age_tick`` writes the slice's timing models from its ECO database, one corner a session, and stops unless the LEF that it writes equals the released one. The project's own checks of the top's ECO read the ECO'd slice through ``CHECK_SLICE``. ``make eco-report`` checks that the top's ECO GDS holds exactly the ECO'd slice (Lakelet-EPC design checks, ECO layouts).
+A functional fix rebuilds the next-state cones of the changed registers from spares, with the procedures that eco/spares.tcl gives every patch (Metal-only ECOs, Writing a functional patch). The make flow covers the patch, its route and its checks. The changed RTL, its reference synthesis, the timing models of an ECO'd slice, the equivalence of the ECO netlist with the changed RTL and the hand-off of ECO layouts are not part of it. Release 1.2 had them at its own commit, 5cf0746.
 
 Sign-off
 ~~~~~~~~
@@ -172,24 +115,12 @@ Each level's trial ECO has a sign-off configuration of its own, signoff/LEVEL_ec
    keep = ["base_layers", "pins", "outline"]
    layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
-``base_layers`` holds every cell and fill in place, ``pins`` and ``outline`` the abstract that the top placed, and ``layers`` every layer above the highest that the ECO may change: those above the slice's M6, and at the top the power mesh (V7 to M9). ``make signoff-1.1`` runs a trial ECO at both levels that changes no function: one input of a spare NAND2 moves from its group's tie-low net to its tie-high net. Its sign-off runs the checks that a metal-only change can break (frozen, placement, routing, DRC, LVS, timing and the goals, and at the top the bench), and the record of release 1.1 gives the result.
-
-A release made by ECOs is signed off whole, with every check. Release 1.2 has the configurations signoff/epc_slice_1_2.toml and signoff/epc_top_1_2.toml, with the same ``[frozen]`` tables and goals. Their design files (designs/epc_slice_1_2.json and designs/epc_top_1_2.json, written by ``scripts/design_json.py --release 1.2``) are the levels' own with every RTL and bench path in the release's tree and the bench runs of the release. ``files.synth`` names the ECO's reference synthesis, so that sign-off's equivalence compares the ECO's layout with the release's RTL. The top's ``[[macro]]`` entry for ``epc_slice`` names the slice ECO's GDS, timing models and sign-off report, which the levels check reads, and the released LEF.
-
-A release run (``RELEASE=1``) records nothing and holds its figures to runs/signoff.csv. Both configurations are therefore run whole once with ``--record`` on the same layouts before the release run, which writes their rows (``epc_slice_1_2``, ``epc_top_1_2``), and the top's run follows a passed run of the slice, whose report it reads.
-
-``make signoff`` makes release 1.2 in this order, and signs off only the two ECO layouts:
-
-#. The slice's 1.1 layout and views are built and checked against eco/released.sha256, and the release's tree is built.
-#. The slice's ECO synthesis, ECO and views are made, and its sign-off runs beside its own checks.
-#. Beside the slice, the top's 1.1 layout is built and checked, its ECO synthesis is made and, once the slice's views exist, its ECO. The top's own checks, the flat timing with the ECO'd slice and the reset x-check on the release's tree follow.
-#. The top's sign-off starts once the slice's has passed.
-#. ``make handoff-1.2`` gathers the views.
+``base_layers`` holds every cell and fill in place, ``pins`` and ``outline`` the abstract that the top placed, and ``layers`` every layer above the highest that the ECO may change: those above the slice's M6, and at the top the power mesh (V7 to M9). ``make signoff`` runs the trial ECO at both levels, which changes no function: one input of a spare NAND2 moves from its group's tie-low net to its tie-high net. Its sign-off runs the checks that a metal-only change can break (frozen, placement, routing, DRC, LVS, timing and the goals, and at the top the bench). The spare check runs on the ECO's own map.
 
 Instantiating the block
 -----------------------
 
-The block is instantiated as ``epc_top`` without parameters. Its outline is 369.36 x 436.86 um (161,358 um2), as derived in Lakelet-EPC specification, Floorplan, and is fixed at RTL freeze.
+The block is instantiated as ``epc_top`` without parameters. Its outline is 369.36 x 410.94 um (151,785 um2), as derived in Lakelet-EPC specification, Floorplan (369.36 x 436.86 um in releases 1.0 to 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +134,7 @@ The block is instantiated as ``epc_top`` without parameters. Its outline is 369.
    * - East
      - ``ring_in_*`` and ``ring_out_*``, near the north end
    * - West
-     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``, ``scan_en``, ``scan_in``, ``scan_out``, level with the channel between the north and south slices
 
 The block routes signals on M1 to M7 and its power grid on M8 and M9, and chip signals cannot cross it. The chip's power connects at the block's M9 bump positions.
 
@@ -225,7 +156,7 @@ Clocks and resets
 
 Port budgets count from the mean clock arrival at the block's port registers. The chip's tree must deliver ``clk_core`` to the block so that the fabric's and the interaction unit's registers meet those budgets against that mean, and the block keeps its own port registers within 30 ps of it.
 
-The block's clock trees start at its clock pins. The table gives the arrival of each clock's rising edge at the registers after the pin, midway between the early and late arrival with the 5% derate, as the hand-off's clock files give it for ``func`` (``shift`` is the same within 0.1 ps). At the top it counts the top's own registers, and in the slice the slice's registers from the slice's pin. A slice's registers see the top's tree to the slice pin plus the slice's own.
+The block's clock trees start at its clock pins. The table gives the arrival of each clock's rising edge at the registers after the pin, midway between the early and late arrival with the 5% derate, as the hand-off's clock files give it for ``func`` (``shift`` is the same within 0.1 ps). At the top it counts the top's own registers, and in the slice the slice's registers from the slice's pin. A slice's registers see the top's tree to the slice pin plus the slice's own. The figures of this section were measured on release 1.0, and the hand-off's clock files and constraints give those of the release that they come with.
 
 .. list-table:: Clock arrival at the registers, release 1.0 (mean, with the earliest and latest register)
    :header-rows: 1
@@ -249,7 +180,7 @@ The block's clock trees start at its clock pins. The table gives the arrival of 
 
 The port budgets of Lakelet-EPC interface count from the top's register whose arrival is nearest the mean, at its late arrival for setup and its early arrival for hold. At SS that register's arrivals are 469.9 ps and 410.3 ps, so a receive input with its budget of 430 ps must be at the pin 899.9 ps after the clock edge at the block's ``clk_core`` pin at the latest, and may change from 410.3 ps after it. The hand-off's constraints give these numbers for each corner and mode.
 
-Each clock, reset and scan-enable pin drives one buffer next to the pin. The table gives the load that the chip sees at each pin, from ``make port-caps`` on the released layout.
+Each clock, reset and scan-enable pin drives one buffer next to the pin. The table gives the load that the chip sees at each pin, from ``make port-caps`` on the layout of release 1.0.
 
 .. list-table:: Load on the clock and reset pins of the top (pin capacitance, rise to fall, and wire)
    :header-rows: 1
@@ -303,7 +234,7 @@ All accesses go over the register ring (see Lakelet-EPC interface, Register ring
 
 #. Read ``STATUS`` until bit 0 is 1. Until then the core is in reset or sweeping, and writes of ``DESC_HI`` and ``CTRL`` answer ``CORE_RESET`` and are not performed.
 #. Load each table T that will be used: write ``DESC_LO`` (``0x1000 + 2T``), then ``DESC_HI`` (``0x1000 + 2T + 1``). A ring reset between the two clears ``DESC_LO``, so repeat both writes when one answers ``CORE_RESET`` or the ring was reset.
-#. Write ``CTRL`` with the age limit, in ticks of 1,024 core cycles in release 1.2 (``ID`` bits 7:0 read 0x02) and of 256 in releases 1.0 and 1.1 (0x01). A limit of 0 disables it.
+#. Write ``CTRL`` with the age limit, in ticks of 1,024 core cycles in releases 1.2 and 2.0 (``ID`` bits 7:0 read 0x02) and of 256 in releases 1.0 and 1.1 (0x01). A limit of 0 disables it.
 #. Start traffic. The fabric sends on a receive port only while it holds a credit from that port.
 
 Every response should be checked for ``OK``. A core reset also clears every descriptor, and software loads them again after each core reset.
@@ -323,9 +254,9 @@ The block has 45 scan chains, numbered as in Lakelet-EPC interface, Scan: chains
 Power
 -----
 
-The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at SS), and ground ``VSS``. The chip connects both at the block's M9 bump positions. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, and the VSS array is offset from the VDD array by 20 um in both directions. Each bump lands on an M9 strap of its rail over about 12 um. The block's mesh runs on M8 and M9 and reaches the slices' M6 supply pins through M7 straps every 2.7 um. Chip routing and the chip's grid must not enter the block below M9.
+The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at SS), and ground ``VSS``. The chip connects both at the block's M9 bump positions. Each rail has a bump every 40 um in x and y, 90 a rail in 10 rows over the outline (99 in 11 rows in releases 1.0 to 1.2), and the VSS array is offset from the VDD array by 20 um in both directions. The array's height was chosen from a static drop solve of the placed top of release 2.0 (Lakelet-EPC specification, Layers and power grid), and flow/epc_top.bumps.toml lists every position. Each bump lands on an M9 strap of its rail over about 12 um. The block's mesh runs on M8 and M9 and reaches the slices' M6 supply pins through M7 straps every 2.7 um. Chip routing and the chip's grid must not enter the block below M9.
 
-The block's static IR-drop limit is 3% for each rail, counted from the bump positions: 1.5% at the top, from the bumps to the slices' pins and the top's cells, and 1.5% inside each slice, from its M6 pins down. The drop of the chip's grid and package above the bumps comes on top of this 3% and belongs to the chip's own budget. The slice's abstract gives each M6 supply stripe as abutting pieces of 2.7 um, one under each M7 strap of its rail, because the drop analysis feeds a block's current in at the centre of each supply pin shape. An integrator who places the slice elsewhere must put a strap of the rail over each piece and none over a joint between two pieces. The measured drop and power are in Lakelet-EPC release 1.0.
+The block's static IR-drop limit is 3% for each rail, counted from the bump positions: 1.5% at the top, from the bumps to the slices' pins and the top's cells, and 1.5% inside each slice, from its M6 pins down. The drop of the chip's grid and package above the bumps comes on top of this 3% and belongs to the chip's own budget. The slice's abstract gives each M6 supply stripe as abutting pieces of 2.7 um, one under each M7 strap of its rail, because the drop analysis feeds a block's current in at the centre of each supply pin shape. An integrator who places the slice elsewhere must put a strap of the rail over each piece and none over a joint between two pieces. The measured drop and power of the earlier releases are in Lakelet-EPC releases.
 
 Estimates
 ---------

@@ -1,7 +1,7 @@
 Lakelet-EPC interface
 =====================
 
-Lakelet-EPC receives partial pooled embedding vectors from column shards on four receive ports, combines the contributions of each embedding in one of four slices, and sends each completed embedding, rounded to BF16, on one of two egress ports. Software loads a descriptor for each table and reads the block's counters over a register ring. This document states everything that is seen at the ports and registers of release 1.2. It is the reference for verification. Releases, at its end, gives what differs in the earlier releases.
+Lakelet-EPC receives partial pooled embedding vectors from column shards on four receive ports, combines the contributions of each embedding in one of four slices, and sends each completed embedding, rounded to BF16, on one of two egress ports. Software loads a descriptor for each table and reads the block's counters over a register ring. This document states everything that is seen at the ports and registers of release 2.0, which are those of release 1.2. It is the reference for verification. Releases, at its end, gives what differs in the earlier releases.
 
 All signals are active high unless their name ends in ``_n``. A transfer on a receive or egress port happens at a rising edge of ``clk_core``. Ring words are sampled at a rising edge of ``clk_ring``.
 
@@ -397,7 +397,7 @@ A descriptor is loaded by writing ``DESC_LO`` and then ``DESC_HI`` of the same t
 Identifier
 ~~~~~~~~~~
 
-``ID`` is a constant. Its revision field tells the layouts apart, and software reads it to learn the unit of ``age_limit`` (see `Releases`_).
+``ID`` is a constant. Its revision field changes with the function that software sees, and software reads it to learn the unit of ``age_limit`` (see `Releases`_).
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ Identifier
      - Block code, ``EPC`` in ASCII
    * - 7:0
      - ``0x02``
-     - Revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2
+     - Revision: 0x01 in releases 1.0 and 1.1, 0x02 in releases 1.2 and 2.0
 
 Where requests meet
 -------------------
@@ -502,7 +502,7 @@ Scan
 Releases
 --------
 
-The ports, the formats, the rates, the latency and every register other than ``ID`` and the unit of ``age_limit`` are the same in all three releases. A limit that gave a context a certain time in release 1.1 gives it four times as long in release 1.2, so software that wants the same time writes a quarter of the 1.1 limit, rounded up.
+The ports, the formats, the rates, the latency and every register other than ``ID`` and the unit of ``age_limit`` are the same in every release. A limit that gave a context a certain time in release 1.1 gives it four times as long in release 1.2, so software that wants the same time writes a quarter of the 1.1 limit, rounded up. Release 2.0 has new layouts with exactly the function of release 1.2: its ``ID``, its tick and every register are those of release 1.2, and software treats the two alike.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +523,11 @@ The ports, the formats, the rates, the latency and every register other than ``I
      - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
      - at least 65,280 cycles (56.8 us)
    * - 1.2
+     - ``0x0000_0000_4550_4302``
+     - 1,024 core cycles
+     - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
+     - at least 261,120 cycles (227 us)
+   * - 2.0
      - ``0x0000_0000_4550_4302``
      - 1,024 core cycles
      - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles

@@ -3,7 +3,7 @@ Lakelet-EPC specification
 
 Lakelet-EPC is the column-shard pooling combiner of one quadrant of the recommendation training chip. Column shards return partial pooled vectors as flits of one granule (16 FP32 columns) in any order. The block steers each flit by its sample to one of four identical slices, where the granules of an embedding are summed or placed in a staging memory. When every expected contribution has arrived, the slice rounds the embedding to BF16 and the block sends it on one of two egress ports. The block is built on ASAP7 with RVT and LVT cells only, at 1.15 GHz at the SS corner (0.63 V, 100 C).
 
-What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how release 1.2 meets it and derives its sizes and budgets, and Releases, at its end, gives what differs in the earlier releases. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/).
+What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how release 2.0 meets it and derives its sizes and budgets. Release 2.0 has the function of release 1.2 on new layouts of both levels, and Releases, at its end, gives what differs in the earlier releases. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/), and each names its run or release.
 
 Levels
 ------
@@ -449,7 +449,7 @@ A build-time script (scripts/techview.py) derives from the installed ASAP7 kit a
 Floorplan
 ---------
 
-The outlines were first derived from estimates and are fixed at RTL freeze from the synthesized cell areas. The slice is 134.51 x 156.06 um (20,992 um2) and the top 369.36 x 436.86 um (161,358 um2).
+The outlines were first derived from estimates and fixed at RTL freeze from the synthesized cell areas. The slice has kept its outline of 134.51 x 156.06 um (20,992 um2) in every release. Release 2.0 takes the south band out of the top, whose outline becomes 369.36 x 410.94 um (151,785 um2) against 369.36 x 436.86 um (161,359 um2) in release 1.x.
 
 Slice
 ~~~~~
@@ -458,16 +458,20 @@ The slice holds about 13,000 flops, at 0.36 um2 for a scan flop (``SDFHx1``) abo
 
 The macros stand in four columns of four, each column as tall as the core, which leaves no short rows above, below or between them. A channel of 17.28 um across the core after the second macro row gives the wires between the lanes and the control channel M2 and M4. The core is 562 rows of 0.27 um (151.74 um) tall, for 4 x 33.6 + 17.28 = 151.68 um of macros and channel, and its width follows from the area.
 
-The floorplan script computes the outline by this rule from the synthesized netlist. At RTL freeze synthesis gives 6,709 um2 of cells, the scan swap adds 959 um2 (13,158 flops, counted exactly), and the allowance of 13% for repair, the clock tree, taps and port buffers adds 872 um2. With the 4,494 um2 of macros at 66% the core is 130.19 x 151.74 um (19,755 um2), and with a margin of 2.16 um on each side the slice is 134.51 x 156.06 um, 20,992 um2. The routed slice uses 65.1% of its core (run slice-11).
+At RTL freeze the floorplan script sized the core by this rule from the synthesized netlist. Synthesis gave 6,709 um2 of cells, the scan swap added 959 um2 (13,158 flops, counted exactly), and the allowance of 13% for repair, the clock tree, taps and port buffers added 872 um2. With the 4,494 um2 of macros at 66% the core came to 2,411 sites by 562 rows, 130.19 x 151.74 um (19,755 um2), and with a margin of 2.16 um on each side the slice is 134.51 x 156.06 um, 20,992 um2. The routed slice used 65.1% of its core (run slice-11).
+
+The core is now fixed at 2,411 sites by 562 rows. The floorplan script takes it as given and prints the utilization that the netlist gives on it, with scan and with the growth allowance, and it stops if the macro columns need more rows. It never sizes the core again, because the rule rounded 2,410.2 sites up to 2,411, and about 4 um2 more of synthesized cells would add a site and put the slice and the top over their die-area goals. On the first netlist of release 2.0 (49,235 cells) the slice's floorplan printed 61.6% with scan and 66.1% with the allowance.
 
 From the edge opposite the pins, the columns hold bank 0 of macros 0 to 3, bank 1 of macros 0 to 3, bank 0 of macros 4 to 7 and bank 1 of macros 4 to 7. Lanes 0 to 7 (the adders, forwarding multiplexers and side-queue bits of macros 0 to 3) sit between the first two columns, and lanes 8 to 15 between the last two. Macro k of each bank sits beside lanes ``2k`` and ``2k + 1``, in the same row, and each 64-bit part of a granule stays within its row. The bank-0 columns are mirrored so that the pins of both columns (on one edge, on M4) face the lanes between them. The two lane channels hold the accumulate unit's cells, and the control channel between the last column and the pins holds the input FIFO, the matcher and the readout.
 
 All slice pins are on the edge that faces the spine (the east edge in the slice's own orientation), on M4 and M6. Seen from the north end of that edge, the input flit pins come first, then the clock, reset, scan, configuration and counter pins, then the egress pins, each group in a stretch in proportion to its pin count. Within a group the data bits follow the rows of their lanes, so each bit's pin lies level with the lanes that use it.
 
+The pins were first placed by these rules. They now come from the slice's released interface, the outline and pins of release 1.1's LEF, kept as a table in flow/epc_slice.interface.txt. The floorplan places every signal pin at its rectangle in the table and stops unless the table places all of them, because the pin placer moves a group along its stretch whenever the netlist changes, and the top's floorplan stands on the released pins. The slice's LEF is therefore byte for byte that of release 1.1, and ``make abstract`` stops on any difference (Lakelet-EPC design checks, Slice interface).
+
 Top
 ~~~
 
-The top's logic forms an I: an ingress band along the north edge, a vertical spine through the middle and an egress band along the south edge. The slices sit 2x2 around the spine, ``u_slice0`` (NW) and ``u_slice2`` (SW) in R0, ``u_slice1`` (NE) and ``u_slice3`` (SE) mirrored (MY), so that every slice's pins face the spine. The plain channel between the north and south slices is at most 10 um.
+The top's logic forms a T: an ingress band along the north edge and a vertical spine through the middle, whose south end holds the merger. The slices sit 2x2 around the spine, ``u_slice0`` (NW) and ``u_slice2`` (SW) in R0, ``u_slice1`` (NE) and ``u_slice3`` (SE) mirrored (MY), so that every slice's pins face the spine. The south slices stand on the core's south edge. The plain channel between the north and south slices is at most 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -477,17 +481,17 @@ The top's logic forms an I: an ingress band along the north edge, a vertical spi
    * - North
      - Receive ports in the fabric's lane order, ``rx0`` at the west end to ``rx3`` at the east end, over their buffers, beside their descriptor SRAMs
    * - South
-     - Egress ports centred on the spine, ``tx0`` west and ``tx1`` east of the centre line, under the merger
+     - Egress ports centred on the spine, ``tx0`` west and ``tx1`` east of the centre line, under the merger's output stages
    * - East
      - Register ring, in the north band beside the ring node
    * - West
-     - Clocks, resets and scan
+     - Clocks, resets and scan, level with the channel
 
-The four descriptor SRAMs (16.72 x 84 um each) stand upright in the north band, flush with the north edge, with their address and enable pins at their north ends. They stand in pairs near the band's ends, ``rx0`` and ``rx1`` in the west and ``rx2`` and ``rx3`` in the east, each pair with its pins toward a channel of 20 um between them, and the outer SRAM of each pair 10 um in from the core's edge. The band's middle and the spine's top, where the receive buses turn down beside the north slices, hold no macro, and no receive bus crosses an SRAM on its way into the spine. Below the band the spine holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the slice outputs to the merger.
+The four descriptor SRAMs (16.72 x 84 um each) stand upright in the north band, flush with the north edge, with their address and enable pins at their north ends. They stand in pairs near the band's ends, ``rx0`` and ``rx1`` in the west and ``rx2`` and ``rx3`` in the east, each pair with its pins toward a channel of 20 um between them, and the outer SRAM of each pair 10 um in from the core's edge. The band's middle and the spine's top, where the receive buses turn down beside the north slices, hold no macro, and no receive bus crosses an SRAM on its way into the spine. Below the band the spine holds the rest of the credit buffers, the crossbar, the crossbar outputs to the slices and the north slices' outputs on their way to the merger, and between the south slices it holds the merger.
 
 Three earlier floorplans failed at routing. With the SRAMs in the spine beside the north slices, in two columns of two, only M6 ran east and west over them, so every pin of a north slice had to cross a column on M6, and global routing overflowed by 6,347 tracks, 4,576 of them over the columns. Turned on their side in a row under the north edge, the SRAMs' M4 pins lay along a horizontal edge inside their own obstruction, and the router reached them only with shorts. With ``rx1`` and ``rx2`` back to back at the spine's centre line, the 31 um on either side of them had to take the receive buses, those SRAMs' pins and the north slices' input pins at once, and detailed routing stalled there. The run records give all three (see runs/).
 
-Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the bands and the channel.
+Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the north band, the channel and the spine.
 
 Spine width. Beside the north slices the spine carries the four receive buses on their way to the crossbar (4 x 574 wires with requests and grants) and the north slices' outputs to the merger (2 x 546 wires). The vertical layers have these pitches in the kit's technology LEF:
 
@@ -511,11 +515,11 @@ M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about
 
 North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and placement spreads them over the band at a target density of 0.65 rather than packing them into the spine's top.
 
-South band. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate), which fit in 25 um over the middle 180 um of the band. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there.
+Merger and egress. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate). It stands in the spine's south end between the south slices, 96.01 x 156.06 um, with its input stages level with the slices' egress pins at the south end of each slice's spine edge and its output stages on the south edge under the egress pins. The north slices' outputs run down the spine to it, and the crossbar's outputs to the south slices still enter at the north end of their edges. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there, and stay within the spine's 96.01 um. Release 1.x had a south band of 25.92 um along the whole south edge for the merger, and in the placed top of release 1.1 the band held little besides the merger's output stages and the stems of the egress pins, so release 2.0 removes it.
 
-Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm), so each slice stands on a row boundary that is also an M4 track of the top, every 2.16 um, the least common multiple of the row height and the M4 pitch. The south band becomes 25.92 um and the channel between the north and south slices 8.10 um, the largest such channel within 10 um. The channel carries the 95 clock, reset and scan wires from the west edge to the spine on 294 tracks of M4 and M6.
+Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm), so each slice stands on a row boundary that is also an M4 track of the top, every 2.16 um, the least common multiple of the row height and the M4 pitch. The core's south edge lies on this grid, and the channel between the north and south slices becomes 8.10 um, the largest such channel within 10 um. The channel carries the 95 clock, reset and scan wires from the west edge to the spine on 294 tracks of M4 and M6. In release 1.x the south band became 25.92 um on the same grid.
 
-Outline. The slice's LEF view is 134.51 x 156.06 um. The top's core is 134.51 + 96.01 + 134.51 = 365.04 um wide and 25.92 + 156.06 + 8.10 + 156.06 + 86.40 = 432.54 um tall, and with its margins of 2.16 um the die is 369.36 x 436.86 um (161,358 um2), 1.18 times as tall as it is wide. The top's floorplan script takes the slice outline from the slice's LEF view and adds the bands, the spine and the channel.
+Outline. The slice's LEF view is 134.51 x 156.06 um. From the core's south edge the top holds the south slices (156.06 um), the channel (8.10 um), the north slices (156.06 um) and the north band (86.40 um), so the core is 134.51 + 96.01 + 134.51 = 365.04 um wide and 156.06 + 8.10 + 156.06 + 86.40 = 406.62 um tall. With its margins of 2.16 um the die is 369.36 x 410.94 um (151,785 um2), 1.11 times as tall as it is wide, against a die-area goal of 151,790 um2. Everything from the channel north keeps its 1.x place relative to the slices. The core of release 1.x was 25.92 um taller for the south band (432.54 um), and its die of 369.36 x 436.86 um (161,359 um2) was reduced by 5.9% in release 2.0. The top's floorplan script takes the slice outline from the slice's LEF view and adds the band, the spine and the channel.
 
 Spare cells
 -----------
@@ -564,9 +568,9 @@ Both levels carry spare cells, so that a functional fix found after the base mas
 
 No scan flop of the kit has a reset, so a register with a synchronous reset takes its D through a gate with the reset synchronizer's output (``D = next AND rst_sync_n``), and each group holds one ``AND2x2`` of each flavour for it. A metal-only ECO cannot change a threshold implant or a cell size. At SS a spare gate 20 um from its loads costs about 65 ps and its source net 10 to 50 ps more, while the slice's worst next-state paths have about 30 ps of slack at sign-off (+27.5 ps in release 1.0), so every logic spare is offered in LVT as well as RVT and the drivers are strong. SLVT cells are never used.
 
-Places. Groups are placed by the place stage after the first global placement (flow/spares.tcl). Their sites cover every row of the level, whatever region it lies in, so the lane channels, the control channel and the channel between the macro rows in the slice, and at the top the north band, the spine, the south band, the channel between the north and south slices and the strips beside the descriptor SRAMs all get groups of their own. A greedy cover (scripts/spare_sites.py) chooses sites until every sampled point of every row lies within 15 um (slice) or 25 um (top), Manhattan, of a site. Each cell of a group is then placed on the nearest free sites around its site and fixed. The rest of the bound covers the group's own spread (about 2.5 um) and the sampling of the rows, so no logic cell lies farther than 20 um (slice) or 30 um (top) from the nearest spare of each cell type. The matcher's 32 contexts sit together in the slice's control channel, and groups within reach of the context registers hold one more two-input NAND and NOR gate of each flavour, so that a fix of one gate in each context, or of two gates in each of the 16 lanes, finds spares of its own within the bound. At the top, groups within reach of the registers on ``clk_ring`` hold a ``clk_ring`` flop as well.
+Places. Groups are placed by the place stage after the first global placement (flow/spares.tcl). Their sites cover every row of the level, whatever region it lies in, so the lane channels, the control channel and the channel between the macro rows in the slice, and at the top the north band, the spine, the channel between the north and south slices and the strips beside the descriptor SRAMs (and in release 1.x the south band) all get groups of their own. A greedy cover (scripts/spare_sites.py) chooses sites until every sampled point of every row lies within 15 um (slice) or 25 um (top), Manhattan, of a site. Each cell of a group is then placed on the nearest free sites around its site and fixed. The rest of the bound covers the group's own spread (about 2.5 um) and the sampling of the rows, so no logic cell lies farther than 20 um (slice) or 30 um (top) from the nearest spare of each cell type. The matcher's 32 contexts sit together in the slice's control channel, and groups within reach of the context registers hold one more two-input NAND and NOR gate of each flavour, so that a fix of one gate in each context, or of two gates in each of the 16 lanes, finds spares of its own within the bound. At the top, groups within reach of the registers on ``clk_ring`` hold a ``clk_ring`` flop as well. Each base-layer release makes its spares anew on its own rows.
 
-.. list-table::
+.. list-table:: Spare cells of release 1.1 (release 1.1 run)
    :header-rows: 1
 
    * - Level
@@ -591,7 +595,7 @@ Flops. A spare flop is connected to the clock port's net when it is made, so the
 
 Made once. Spare cells are fixed where they are made, their inputs are tied and their outputs are open. Gates and tie cells are dont_touch from the start; flops get dont_touch at the end of the clock-tree stage, because the tree builder must connect their clock pins. Spare instance names begin with ``spare_g`` and the group number. The place stage writes a spare map of each level (instance, cell, group, place, what each input is tied to, and the ECO that used it), which joins the hand-off set. The spare check (``make spare-check``, scripts/spare_check.py) reads the map, so a spare that an ECO has used is checked as logic. It fails if a spare of the map has moved, changed or gone since the place stage, if an unused spare has an input off its tie net or a loaded output, if a logic cell lies beyond the bound from the nearest spare of a cell type, if the contexts and lanes (slice) or the receive ports, egress ports and crossbar outputs (top) cannot each find distinct two-input spares within the bound, or if a register on ``clk_ring`` lies beyond the bound from a ``clk_ring`` spare flop.
 
-Outline. Spares are made after the floorplan has sized the core from the synthesized netlist, so both outlines, pins and grids are unchanged. The slice uses 66.1% of its core with spares and 65.2% without them.
+Outline. Spares are made in the place stage, after the floorplan, so they take no part in the outlines, pins and grids. In release 1.1 the slice used 66.1% of its core with spares and 65.2% without them (release 1.1 run).
 
 Slack. The spare check also counts the next-state endpoints with under 100 ps of setup slack at SS in the finished layout, by unit and by region: 1,606 in the slice (``u_accum`` 1,094, ``u_readout`` 336, ``u_match`` 172, ``u_in`` 4), spread over both lane channels and the control channel, and 1,638 at the top (the receive ports 1,587, the merger 33, the crossbar 18), 1,605 of them in the north half. The figures are those of the release 1.1 run (Lakelet-EPC releases). An ECO's added delay is least affordable there, and LVT spares serve those paths first.
 
@@ -611,7 +615,7 @@ Layers and power grid
      - M1 to M7 (M7 vertical only over the slices)
      - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
 
-The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, 99 a rail over the outline, with the VSS array offset by 20 um in both directions from the VDD array. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.5% inside a slice, from its M6 pins down, and 1.5% at the top, from the bumps to the slices' pins and the top's cells. The first split gave the slice 1.0% and the top 2.0%. Once the top's grid met the slices' pins along their whole length, both levels measured near 1.0% (the slice 0.99%, the top 1.02% on VSS), so the slice had no margin and the top half its share unused. The equal split leaves each level about a third of its share, and the sum is unchanged. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, with the VSS array offset by 20 um in both directions from the VDD array. Over the outline of release 2.0 each rail has 10 rows, 90 bumps (11 rows and 99 bumps over the taller outline of release 1.x). Centred on the outline, the lowest VSS row would lie 33 um north of the south slices' south edge, where release 1.x had one on the edge, so the array's height is chosen from a static drop solve of the placed top of release 2.0 (``make drop-solve LEVEL=epc_top``, every 1 um of height), as the one with the lowest worst drop of both rails. scripts/bumps.py writes the array for that height into flow/epc_top.bumps.toml, which the floorplan and sign-off read. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.5% inside a slice, from its M6 pins down, and 1.5% at the top, from the bumps to the slices' pins and the top's cells. The first split gave the slice 1.0% and the top 2.0%. Once the top's grid met the slices' pins along their whole length, both levels measured near 1.0% (the slice 0.99%, the top 1.02% on VSS), so the slice had no margin and the top half its share unused. The equal split leaves each level about a third of its share, and the sum is unchanged. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
 
 The drop analysis at the top takes a slice's current in at the centre of each shape of its supply pins. The slice's abstract therefore gives each M6 supply stripe as abutting pieces of 2.7 um, one for each M7 strap of its rail above, so that the current enters along the stripes as the slice's cells draw it and not on one line down the slice's middle. The metal is the same as in the slice's layout. No M7 strap of a rail may cover a joint between two pieces of that rail's pins, because its via would be cut in two, and the top's floorplan script stops if one does.
 
@@ -683,7 +687,7 @@ The two clocks are asynchronous. Every path between them ends at the first stage
 Releases
 --------
 
-Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, function, outlines, pins and power grid and adds the spare cells. Release 1.2 changes two functions of the 1.1 layouts by a metal-only ECO at each level. Every cell, fill included, keeps its master and place, the pins and outlines stay, and only the wires and vias that the change needs are drawn again.
+Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, function, outlines, pins and power grid and adds the spare cells. Release 1.2 changes two functions of the 1.1 layouts by a metal-only ECO at each level. Every cell, fill included, keeps its master and place, the pins and outlines stay, and only the wires and vias that the change needs are drawn again. Release 2.0 has exactly the function of release 1.2 and is a new base-layer release of both levels, made to recover the top's area.
 
 .. list-table::
    :header-rows: 1
@@ -692,33 +696,57 @@ Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, fu
      - 1.0
      - 1.1
      - 1.2
+     - 2.0
    * - Matcher's tick
      - 256 cycles
      - 256 cycles
+     - 1,024 cycles
      - 1,024 cycles
    * - Tick counter (``tick_count``)
      - 8 bits
      - 8 bits
      - 10 bits, bits 9:8 on spare flops
+     - 10 bits, in the RTL
    * - Abandonment after the last contribution
      - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
      - as 1.0
      - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
+     - as 1.2
    * - ``ID``, revision in bits 7:0
      - ``0x0000_0000_4550_4301``
      - ``0x0000_0000_4550_4301``
+     - ``0x0000_0000_4550_4302``
      - ``0x0000_0000_4550_4302``
    * - Spare cells
      - none
      - 1,831 in each slice, 3,086 at the top
      - the same cells, 14 of each slice's and 4 of the top's in use
+     - made anew at both levels, none in use
    * - Layout
      - built from the RTL
      - built from the RTL
      - ECOs ``age_tick`` (slice) and ``revision`` (top) on the 1.1 layouts
+     - built from the RTL, new base layers at both levels
+   * - Slice outline and pins
+     - 134.51 x 156.06 um
+     - as 1.0
+     - as 1.0
+     - as 1.0, the LEF byte for byte that of 1.1
+   * - Top outline
+     - 369.36 x 436.86 um, south band of 25.92 um
+     - as 1.0
+     - as 1.0
+     - 369.36 x 410.94 um, no south band
+   * - Bumps of each rail
+     - 99
+     - 99
+     - 99
+     - 90
 
-``age_limit`` keeps its eight bits and its place in ``CTRL``, and the ages stay 8 bits wide. The slice's pins, ``CTRL`` and every other rule of this document are the same in all three releases.
+``age_limit`` keeps its eight bits and its place in ``CTRL``, and the ages stay 8 bits wide. The slice's pins, ``CTRL`` and every other rule of this document are the same in every release.
 
-Slice. The ECO ``age_tick`` is made once in the slice's layout, so all four copies carry it. Bits 8 and 9 of ``tick_count`` are two spare ``SDFHx1`` flops. Like every spare flop they are on the ungated ``clk_core`` tree and in the scan chains, so the chains keep their lengths, and their D inputs take the synchronous clear by ``core_rst`` from the counter's own buffered reset nets. Bit 8 toggles when bits 7:0 are all ones, and bit 9 when bits 8:0 are. The tick register loads its released next state (``tick_count[7:0]`` = 0xFE) only while bits 9:8 are both set. The all-ones decode of bits 7:0 is built again from the counter's flops and the tick's own decode of bits 4:1, because the released carry into bit 7 ripples through seven gates and is too slow at SS to carry one stage further.
+Release 1.2, slice. The ECO ``age_tick`` is made once in the slice's layout, so all four copies carry it. Bits 8 and 9 of ``tick_count`` are two spare ``SDFHx1`` flops. Like every spare flop they are on the ungated ``clk_core`` tree and in the scan chains, so the chains keep their lengths, and their D inputs take the synchronous clear by ``core_rst`` from the counter's own buffered reset nets. Bit 8 toggles when bits 7:0 are all ones, and bit 9 when bits 8:0 are. The tick register loads its released next state (``tick_count[7:0]`` = 0xFE) only while bits 9:8 are both set. The all-ones decode of bits 7:0 is built again from the counter's flops and the tick's own decode of bits 4:1, because the released carry into bit 7 ripples through seven gates and is too slow at SS to carry one stage further.
 
-Top. The ECO ``revision`` changes the ring node's read data register (``clk_ring``). When the released decode of a read of address 0 selects ``ID``, bit 0 of the register's next state is forced low and bit 1 high, so ``ID`` reads ``0x0000_0000_4550_4302``. Every other load of the register is as released.
+Release 1.2, top. The ECO ``revision`` changes the ring node's read data register (``clk_ring``). When the released decode of a read of address 0 selects ``ID``, bit 0 of the register's next state is forced low and bit 1 high, so ``ID`` reads ``0x0000_0000_4550_4302``. Every other load of the register is as released.
+
+Release 2.0. The RTL holds both changes of release 1.2: the tick comes from a 10-bit ``tick_count`` every 1,024 core cycles, and ``ID`` reads revision 0x02, which stays because the function is that of release 1.2. Both levels are synthesized, placed and routed again, and their spare cells are made anew. The slice keeps its outline and takes its pins from its released interface (Floorplan, Slice), so its LEF is that of release 1.1. The top loses its south band. The merger stands in the spine's south end, and the die shrinks to 369.36 x 410.94 um (Floorplan, Top). Every pin of the top keeps its edge, its order and its layers, but the pin coordinates, the bump array (90 bumps a rail) and the top's LEF and GDS change.

@@ -3,8 +3,8 @@ Metal-only ECOs
 
 An ECO changes the released layout of a level through its spare cells and upper layers
 alone. The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the
-released database, and each ECO is a patch script on that database with its own sign-off
-configuration.
+released database, and each ECO is a patch script on that database. The trial ECO of each
+level, which changes no function, has a sign-off configuration of its own.
 
 Running an ECO
 --------------
@@ -39,11 +39,21 @@ global route alone does not keep the old nets down. The sign-off configuration h
 layers above the ECO's instead.
 
 ``released.sha256`` is in the format of ``sha256sum``, with the paths of the build. Its
-figures are taken from the signed-off build of the release, and every ECO fails until
-they are filled in.
+figures are taken from the build of the release, at the thread counts of ``make signoff``
+(8 for the slice's layout, 4 for the top's), because the layout depends on them. It holds
+the figures of release 1.1, the start of release 1.2's ECOs. For release 2.0 it is renewed
+from the 2.0 build before the release run, and until then every ECO on a 2.0 layout stops
+at the first step.
 
 Functional ECOs
 ---------------
+
+The make flow makes, routes and checks a functional patch like the trial one. It has no
+steps for the rest of a functional ECO: the changed RTL beside the released one, its
+reference synthesis, the timing models of an ECO'd slice under the top, the equivalence of
+the ECO netlist with the changed RTL, and a sign-off configuration and hand-off of the ECO
+layouts. Release 1.2 had them at its own commit, 5cf0746 (Lakelet-EPC releases, Release
+1.2).
 
 Writing a functional patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,7 +81,8 @@ cones from spares. A functional patch sources ``eco/spares.tcl`` for these proce
      - makes the net ``NET`` and puts the spare's output on it
    * - ``eco_register INSTANCE REGISTER``
      - records that the spare flop becomes the RTL register, in
-       ``build/L/eco/NAME/registers.tsv``
+       ``build/L/eco/NAME/registers.tsv``. An equivalence check pairs registers by name,
+       and a spare flop keeps its spare name in the layout, so the proof needs this list.
 
 Name every new net ``eco_NAME_...``: ``make eco-report`` finds the ECO's paths by that
 prefix. A flop keeps QN only, so a register's value comes inverted from its QN net.
@@ -97,7 +108,8 @@ cells). Take a carry or a decode that the released netlist builds deep from the 
 again, rather than extend the released chain by another stage. In release 1.2 the slice's
 first patch of the tick counter took the carry into bit 8 from the end of the counter's
 ripple chain and missed setup at SS. The released patch decoded all ones of bits 7:0 from
-the flops and from the tick's own decode of bits 4:1.
+the flops and from the tick's own decode of bits 4:1 (run record Release 1.2: ECOs and
+record runs).
 
 Checks of an ECO
 ~~~~~~~~~~~~~~~~
