@@ -323,6 +323,7 @@ handoff:
 	for level in epc_slice epc_top; do for mode in func shift; do for corner in ss tt ff; do \
 	    $(call clock_arrival,$${level},$${mode},$${corner},$(SIGNOFF_OUT)/$${level}/parasitics/$$(echo $${corner} | tr a-z A-Z).spef) || exit 1; \
 	done; done; done
+	$(MAKE) LEVEL=epc_top THREADS=$(THREADS) abstract
 	python3 scripts/handoff.py --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
 
 designs:

@@ -152,10 +152,11 @@ def main():
             corners = "_".join(corner for corner, _ in files)
             take(level, files[0][1], f"{level}.{corners}.spef", f"parasitics, {', '.join(c for c, _ in files)}")
 
-    take("epc_slice", os.path.join(build, "epc_slice", "epc_slice.lef"), "epc_slice.lef", "LEF abstract")
-    for corner in CORNERS:
-        take("epc_slice", os.path.join(build, "epc_slice", f"epc_slice_{corner}.lib"), f"epc_slice_{corner}.lib",
-             f"timing model, {corner}")
+    for level in LEVELS:
+        take(level, os.path.join(build, level, f"{level}.lef"), f"{level}.lef", "LEF abstract")
+        for corner in CORNERS:
+            take(level, os.path.join(build, level, f"{level}_{corner}.lib"), f"{level}_{corner}.lib",
+                 f"timing model, {corner}")
 
     # constraints that stand alone, one file a mode and corner
     for level in LEVELS:
