@@ -113,8 +113,8 @@ top_checks() {
 }
 
 # Function of both levels, from start to end. The slice is tested where it stands,
-# through the top's bench. Coverage joins the list at RTL freeze.
-function_checks=lock,design,bench,mutants
+# through the top's bench. Coverage is in the list since RTL freeze.
+function_checks=lock,design,bench,coverage,mutants
 step function_epc_top signoff_run build/ci/function_epc_top signoff/epc_top.toml --only "$function_checks" \
     -j "$top_function_cores" &
 step function_epc_slice signoff_run build/ci/function_epc_slice signoff/epc_slice.toml --only "$function_checks" \
