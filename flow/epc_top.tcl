@@ -48,6 +48,12 @@ set slice_pin_pitch 0.048
 set slice_pin in_valid
 set slice_halo 2.16
 
+# The ring's reset synchronizer stands in a fence on the spine's west side where the
+# channel meets it, the way its reset comes in from the west edge. Left free, the timed
+# placement took its first stages 46 um from their first place, and so 68 um from the
+# spare flop on clk_ring that the spare step had put beside them (bound 30 um).
+set reset_fences {u_ring_rst_sync.* {width 21.6 height 27.0}}
+
 # slices by instance name; the east pair is mirrored so that every slice's pins face the spine
 set slice_name {^u_slice(\d)$}
 set slice_places {

@@ -120,6 +120,30 @@ foreach {west east} [list $core_margin $spine_west $spine_east $core_east] {
     create_blockage -soft -region [list $west $channel_bottom $east $channel_top]
 }
 
+# fences of the reset synchronizers, on the spine's west side level with the channel
+foreach {pattern size} $reset_fences {
+    set x0 [expr {$spine_west + $slice_halo}]
+    set y0 [expr {($channel_bottom + $channel_top - [dict get $size height]) / 2}]
+    set x1 [expr {$x0 + [dict get $size width]}]
+    set y1 [expr {$y0 + [dict get $size height]}]
+    set name [string map {* {} . {}} $pattern]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "floorplan: no instance matches the fence pattern $pattern"
+    }
+    puts [format "floorplan: %d instances of %s fenced in %.2f %.2f %.2f %.2f" $members $pattern $x0 $y0 $x1 $y1]
+}
+
 # descriptor SRAMs, upright in the north band, each moved onto the M4 tracks and its pins to
 # the set phase between M5 tracks
 set placed {}
