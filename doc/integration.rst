@@ -71,7 +71,7 @@ Release 2.0 rebuilds both levels on new base layers with exactly the function of
    * - Outline of the block
      - 369.36 x 410.94 um (151,785 um2) instead of 369.36 x 436.86 um (161,359 um2), 25.92 um less in y
    * - Pin coordinates
-     - New. Every pin keeps its edge and its order, and the egress pins stay centred on the spine.
+     - New. Every pin keeps its edge and its order. Receive pins move 25.92 um south, 189 of them also up to 7.18 um along the edge. Ring, clock, reset and scan pins move 18.3 to 33.1 um south. Egress pins keep their height and stay centred on the spine, 910 of them moved up to 26.8 um along the edge (final DEFs of release 1.1 and of run top-2.0-3). Take the coordinates from the 2.0 LEF or DEF.
    * - Pin names, order and layers, port budgets, clocks, resets, modes
      - Unchanged
    * - Function, ``ID``, registers
@@ -97,7 +97,7 @@ The stage
 
 The RTL and the flow's scripts stay as released, so that ``make`` rebuilds the released database. An ECO is a patch script ``eco/LEVEL/NAME.tcl`` on that database, and ``make eco LEVEL=LEVEL ECO=NAME`` applies it to a copy in build/LEVEL/eco/NAME/. Before it starts, the stage compares the SHA-256 of the rebuilt GDS and final netlist with the released figures in eco/released.sha256 and stops on any difference, because a comparison with a start that is not the released layout proves nothing. The GDS is written without time stamps, and every layout stage runs at a fixed thread count (8 for the slice, 4 for the top), so that a rebuild of the release's commit gives the released layout. The stage then sources the patch, which reconnects spare pins through ``eco_connect`` (spares and their tie nets are dont_touch), removes the wires of every net whose connections changed, routes them on the level's signal layers around the existing wires, and routes the nets of any marker that the router leaves again, at most four rounds. It never moves, adds or resizes a cell and never places filler again. The route stage's own repair of markers pads and moves cells, which a metal-only change cannot use. The stage fails if any cell changed, if the patch changed no connection, if markers remain, and if a slew, load or fanout is over its limit. It writes the ECO's layout, extraction, GDS and its own spare map, in which the spares that it used carry its name. The patch interface is described in Metal-only ECOs, Writing a patch.
 
-eco/released.sha256 holds the figures of the layouts from which the next ECO starts. For release 2.0 it is renewed from the 2.0 build at the thread counts of ``make signoff``. Until then it holds the figures of release 1.1, and the stage stops on a 2.0 layout.
+eco/released.sha256 holds the figures of the layouts from which the next ECO starts, for release 2.0 those of the 2.0 build at the thread counts of ``make signoff``.
 
 A net whose connections change is routed again whole, including old nets that only gain or lose a load, such as a reset buffer's net. Routing the ECO on fewer layers than the level's signal layers does not keep those nets low and makes the router rework every net with wire above its bound, so the layers above the highest one that the ECO may change are held by the sign-off configuration instead (below).
 

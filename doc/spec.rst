@@ -511,9 +511,9 @@ Spine width. Beside the north slices the spine carries the four receive buses on
      - 64 nm
      - 15.6
 
-M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about half its tracks, because its lower tracks are shared with the cells' pin access. The spine's 96 um therefore hold about 4,700 vertical tracks for about 3,400 wires at the busiest height (72%), and a north slice's 1,135 pins leave its edge onto 156 x (20.8 + 15.6) = 5,680 tracks of M4 and M6. A spine of 76 um would hold about 3,700 tracks; the extra width also keeps the outline near square beside the tall north band.
+M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about half its tracks, because its lower tracks are shared with the cells' pin access. The spine's 96 um therefore hold about 4,700 vertical tracks for about 3,400 wires at the busiest height (72%), and a north slice's 1,135 pins leave its edge onto 156 x (20.8 + 15.6) = 5,680 tracks of M4 and M6. A spine of 76 um would hold about 3,700 tracks; the extra width also keeps the outline near square beside the tall north band. In the 2.0 layout (run top-2.0-3, scripts/track_cut.py on its final DEF) the busiest cut lies beside the north slices' upper half, at y = 300 um, where 3,092 signal wires cross the spine: 1,153 on M3, 1,170 on M5 and 769 on M7. That is 66% of the 4,700 tracks counted above and 58% of M5. The spine's south half, between the south slices, holds the merger's 9,886 cells of 1,414 um2, 9% of its area, so the wires beside the north slices alone set the spine's width. A spine of 80 um would hold about 3,900 counted tracks at 79% use. A narrower one would need fewer wires past the north slices, which the present split of the crossbar and merger between the band and the spine does not allow.
 
-North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and placement spreads them over the band at a target density of 0.65 rather than packing them into the spine's top.
+North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and placement spreads them over the band at a target density of 0.65 rather than packing them into the spine's top. In the 2.0 layout (run top-2.0-3, scripts/region_area.py on its final DEF) the band holds 38,072 cells of 6,365 um2, 25% of the 25,900 um2 beside the SRAMs, so the SRAMs' height alone sets the band. A lower band would need the descriptor table in SRAMs of another shape, since on their side the SRAMs' pins fall inside their own obstruction and in the spine they block the north slices' pins (the three earlier floorplans above).
 
 Merger and egress. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate). It stands in the spine's south end between the south slices, 96.01 x 156.06 um, with its input stages level with the slices' egress pins at the south end of each slice's spine edge and its output stages on the south edge under the egress pins. The north slices' outputs run down the spine to it, and the crossbar's outputs to the south slices still enter at the north end of their edges. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there, and stay within the spine's 96.01 um. Release 1.x had a south band of 25.92 um along the whole south edge for the merger, and in the placed top of release 1.1 the band held little besides the merger's output stages and the stems of the egress pins, so release 2.0 removes it.
 
