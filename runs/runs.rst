@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the slice flow that decided something; the records beside this
+Each row is one run of a level's flow that decided something; the records beside this
 table give cause, fix and report lines. Slack is in ps at the slow corner (setup) and the
-fast corner (hold), with 5% OCV and 26 ps / 8 ps uncertainty. Before the last two rows
-routed timing was read on global-route estimates; from then on on extracted wires.
+fast corner (hold), with 5% OCV and 26 ps / 8 ps uncertainty. Up to slice-5
+routed timing was read on global-route estimates; from then on on extracted wires. The rows of
+release 2.0 give the flow's own final report on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +378,63 @@ the slow corner (setup) and the fast corner (hold).
      - 0
      - 103,727 um2 final (66%)
      - spare_cells.rst, release 1.1
+   * - slice-2.0-1
+     - c553ba2
+     - GDS
+     - +46.4 / 0
+     - +6.7 / 0
+     - -1.3
+     - none reported
+     - 0
+     - 13,125 um2 final (66%)
+     - release_2_0_build.rst
+   * - slice-2.0-2
+     - c553ba2
+     - GDS
+     - +46.4 / 0
+     - +6.8 / 0
+     - +11.8
+     - none reported
+     - 0
+     - not kept
+     - release_2_0_build.rst
+   * - slice-2.0-3
+     - c553ba2
+     - GDS
+     - +37.9 / 0
+     - +18.6 / 0
+     - +11.5
+     - none reported
+     - 0
+     - 13,042 um2 final (66%)
+     - release_2_0_build.rst, release 2.0
+   * - top-2.0-1
+     - c553ba2
+     - GDS
+     - +71.9 / 0
+     - +24.9 / 0
+     - +12.2
+     - none reported
+     - 0
+     - 103,830 um2 final (70%)
+     - release_2_0_build.rst
+   * - top-2.0-2
+     - c553ba2
+     - GDS
+     - not kept
+     - +50.3 / 0
+     - +12.3
+     - none reported
+     - 0
+     - not kept
+     - release_2_0_build.rst
+   * - top-2.0-3
+     - c553ba2
+     - GDS
+     - +44.4 / 0
+     - +50.2 / 0
+     - +12.2
+     - none reported
+     - 0
+     - 103,798 um2 final (70%)
+     - release_2_0_build.rst, release 2.0
