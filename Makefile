@@ -202,6 +202,16 @@ picture: $(OUT)/$(PICTURE_STAGE).odb
 	    $(if $(filter epc_top,$(LEVEL)),PICTURE_LEFS=$(SLICE)/epc_slice.lef PICTURE_RESOLUTION=0.18) \
 	    openroad -exit -no_splash -no_init scripts/picture.tcl
 
+# global-route congestion map of the placed design
+.PHONY: congestion
+congestion: $(OUT)/place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(OUT)/place.def PICTURE=$(OUT)/reports/congestion.png PICTURE_RESOLUTION=0.5 \
+	    CONGESTION_REPORT=$(OUT)/reports/congestion.rpt FLOW_SETTINGS=$(SETTINGS) \
+	    $(if $(filter epc_top,$(LEVEL)),PICTURE_LEFS=$(SLICE)/epc_slice.lef) \
+	    openroad -exit -no_splash -no_init scripts/congestion.tcl > $(OUT)/logs/congestion.log 2>&1 \
+	    || { tail -20 $(OUT)/logs/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(OUT)/logs/congestion.log
+
 # load on the clock, reset and scan-enable pins, for the integration notes
 port-caps:
 	FLOW_LEVEL=$(LEVEL) FLOW_OUT=$(OUT) PORT_CAPS_SPEF=$(or $(SIGNOFF_OUT),build/signoff)/$(LEVEL)/parasitics/SS.spef \
