@@ -493,6 +493,8 @@ Three earlier floorplans failed at routing. With the SRAMs in the spine beside t
 
 Over a slice the top has no horizontal signal layer (the slices own M1 to M6, M7 is vertical, and M8 and M9 carry power), so all east-west wiring of the top stays in the north band, the channel and the spine.
 
+The ring's reset synchronizer (``u_ring_rst_sync``) stands in a fence of 21.6 x 27 um on the spine's west side, level with the channel through which its reset comes in from the west edge. Left free, the timed placement moved it 46 um from its first place, away from the spare flop on ``clk_ring`` that the spare step had put beside it (run record Release 2.0: build and record runs).
+
 Spine width. Beside the north slices the spine carries the four receive buses on their way to the crossbar (4 x 574 wires with requests and grants) and the north slices' outputs to the merger (2 x 546 wires). The vertical layers have these pitches in the kit's technology LEF:
 
 .. list-table::
@@ -721,7 +723,7 @@ Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, fu
      - none
      - 1,831 in each slice, 3,086 at the top
      - the same cells, 14 of each slice's and 4 of the top's in use
-     - made anew at both levels, none in use
+     - made anew, 1,835 in each slice and 2,690 at the top, none in use
    * - Layout
      - built from the RTL
      - built from the RTL

@@ -133,6 +133,17 @@ passed.
      - pass
      - ring reset synchronizer fenced
 
+The floorplan was judged on the third top before its sign-off. ``make congestion`` routes
+the placed top globally on M2 to M7 with no overflow on any layer (M3 39% used, the others
+22% or less over the whole die), and its map (runs/epc_top_congestion.png) shows the spine
+beside the north slices at 50 to 70%, the slices' pin edges highest, and the merger's end
+of the spine and the egress escape below that. On the routed top the egress output paths
+keep +94.9 ps of their 350 ps budget and the merger's input stages +60.1 ps at SS (the
+flow's final report). At the busiest cut of the spine, beside the north slices' upper half,
+3,092 signal wires cross (scripts/track_cut.py), and the spine's south half holds 9,886
+cells of 1,414 um2 (scripts/region_area.py), so the spine's width is still set by the wires
+beside the north slices (Lakelet-EPC specification, Floorplan).
+
 Record runs
 -----------
 
