@@ -60,7 +60,7 @@ The plan estimated 65,000 cells for each slice and 30,000 for the top, about 290
      - 303,696
      - 68
 
-The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run). Release 1.2 adds, removes and moves no cell, so these counts hold for it too.
+The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run). Release 1.2 adds, removes and moves no cell, so these counts hold for it too. In release 2.0 (record runs) the slice has 49,219 cells synthesized and 58,576 placed with its 1,835 spares, and the top 55,124 and 81,214 with its 2,690 spares, 315,518 placed in the whole design.
 
 Data flow
 ---------
@@ -572,7 +572,7 @@ No scan flop of the kit has a reset, so a register with a synchronous reset take
 
 Places. Groups are placed by the place stage after the first global placement (flow/spares.tcl). Their sites cover every row of the level, whatever region it lies in, so the lane channels, the control channel and the channel between the macro rows in the slice, and at the top the north band, the spine, the channel between the north and south slices and the strips beside the descriptor SRAMs (and in release 1.x the south band) all get groups of their own. A greedy cover (scripts/spare_sites.py) chooses sites until every sampled point of every row lies within 15 um (slice) or 25 um (top), Manhattan, of a site. Each cell of a group is then placed on the nearest free sites around its site and fixed. The rest of the bound covers the group's own spread (about 2.5 um) and the sampling of the rows, so no logic cell lies farther than 20 um (slice) or 30 um (top) from the nearest spare of each cell type. The matcher's 32 contexts sit together in the slice's control channel, and groups within reach of the context registers hold one more two-input NAND and NOR gate of each flavour, so that a fix of one gate in each context, or of two gates in each of the 16 lanes, finds spares of its own within the bound. At the top, groups within reach of the registers on ``clk_ring`` hold a ``clk_ring`` flop as well. Each base-layer release makes its spares anew on its own rows.
 
-.. list-table:: Spare cells of release 1.1 (release 1.1 run)
+.. list-table:: Spare cells of releases 1.1 (release 1.1 run) and 2.0 (record runs of release 2.0)
    :header-rows: 1
 
    * - Level
@@ -580,16 +580,26 @@ Places. Groups are placed by the place stage after the first global placement (f
      - Cells
      - Area
      - Share of standard-cell area
-   * - Slice
+   * - Slice, 1.1
      - 71
      - 1,831
      - 167.9 um2
      - 1.99% of 8,452 um2
-   * - Top
+   * - Top, 1.1
      - 123 (11 with a ``clk_ring`` flop)
      - 3,086
      - 289.2 um2
      - 2.09% of 13,859 um2
+   * - Slice, 2.0
+     - 71
+     - 1,835
+     - 168.1 um2
+     - 1.99% of 8,444 um2
+   * - Top, 2.0
+     - 107 (15 with a ``clk_ring`` flop)
+     - 2,690
+     - 253.5 um2
+     - 1.82% of 13,955 um2
 
 The share stays near 2%, the most that the slice's fixed outline leaves room for, and is set by the distance bound and the group's content rather than chosen.
 

@@ -154,3 +154,50 @@ Record runs
 Setup +28.2 ps at SS, hold +11.2 ps at FF, static drop 0.99% (6.96 mV), 189.6 mW on the
 workload, 97.3% of lines and 100% of branches, mutants 96.7% and 100%, 49,219 cells
 synthesized and 58,576 placed.
+
+``signoff run signoff/epc_top.toml -j 11 --record`` on the third top, 9,529 s, its levels
+check on the slice's run::
+
+    PASS  drc          3 of 3 items passed, 5200 s
+    PASS  exceptions   3 of 3 items passed, 9343 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS epc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +53.3 ps at SS, hold +11.2 ps at FF, die 151,785 um2 (goal 151,790), static drop
+0.99% VDD and 1.06% VSS (7.44 mV, both at the north edge above the last rows of their
+rails), 837.0 mW on the workload with the slices, 97.6% of lines and 98.9% of branches,
+mutants 96.7% and 90.0% (survivors 4, 103 and 106, as in release 1.2), 55,124 cells
+synthesized and 81,214 placed.
+
+Own checks and trial ECOs
+-------------------------
+
+On the same layouts, in make signoff's order and thread counts: Vt reports (no SLVT cell),
+hold share 1.24% (slice) and 0.96% (top), scan shift, floorplan check, flow gate,
+equivalence of the synthesized and routed netlists with the RTL, spare check (farthest
+logic cell 16.7 um of 20 in the slice, 26.7 um of 30 at the top), flat timing of the top
+with the routed slices (+18.6 ps setup at SS, +8.6 ps hold at FF) and the reset x-check all
+passed. The trial ECO of each level was made on the released 2.0 layout and its spare map
+passed the spare check. The slice's trial ECO sign-off (``--only
+frozen,placement,routing,drc,lvs,timing,goals -j 2``, 4,085 s) ended ``SIGNOFF PARTIAL
+epc_slice_eco: 14 passed``, none failed (frozen 9 of 9, DRC, LVS, routing and timing among them). The top's trial ECO
+sign-off (``--only frozen,placement,routing,drc,lvs,timing,goals,bench -j 5``) started once
+the top's record run had passed DRC and LVS.
+
+``make handoff`` wrote 49 files with a manifest, the top's LEF abstract (369.36 x 410.94 um,
+3,503 pins) and timing models among them.
+
+Rebuild and CI
+--------------
+
+A clean clone of dd8f160 built both levels with ``make THREADS=8 LEVEL=epc_slice finish``,
+``make THREADS=8 LEVEL=epc_slice abstract`` and ``make THREADS=4 LEVEL=epc_top finish``, and
+``sha256sum --check`` of eco/released.sha256 passed for all four files. The release run will
+do the same from a fresh clone.
+
+CI (``.ci/run`` with ``CI_CORES=4``, an empty environment and no home folder) passed 12 of
+12 steps in 3,554 s in a clean clone of fcddb7c, beside the top's record run.
+
+Not run in this session: the release run (``make signoff RELEASE=1`` from a fresh clone),
+which holds both levels to the release bars and the record above.
