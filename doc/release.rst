@@ -1,6 +1,105 @@
 Lakelet-EPC releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer release of both levels with exactly the function of release 1.2 (Lakelet-EPC specification, Releases). Its purpose is the top's area: the south band of release 1.x, which held little besides the merger's output stages, is gone, and the merger stands in the spine's south end between the south slices. The top's die falls from 369.36 x 436.86 um (161,359 um2) to 369.36 x 410.94 um (151,785 um2), 5.9% less, within the goal of 151,790 um2. The slice keeps its outline, pins and grid, and its LEF is byte for byte that of release 1.1.
+
+Status. Both levels passed whole sign-off runs with ``--record`` on the 2.0 layouts of the working build, made from the design inputs of commit 96e0118 at ``make signoff``'s thread counts: ``SIGNOFF PASS epc_slice: 28 passed`` and ``SIGNOFF PASS epc_top: 29 passed`` (rows in runs/signoff.csv since 3f0a3ff). Every check of the project's own passed on the same layouts, the slice's trial ECO passed its own sign-off (the top's was still running at this commit), and ``make handoff`` gathered 49 files. eco/released.sha256 holds the layouts' SHA-256, and a clean clone of dd8f160 rebuilt both levels to exactly those figures. The release run, one clean ``make signoff RELEASE=1`` from a fresh clone, has not been made yet, so release 2.0 is not signed off.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- rtl/ holds release 1.2's two RTL changes (the matcher's tick of 1,024 cycles, ``ID`` revision 0x02) and tb/ its test changes. The 1.2 source tree, its diffs, patch scripts, configurations, ECO views and hand-off are gone from the build (Lakelet-EPC design review, A2).
+- The slice's floorplan takes its core as given (2,411 sites by 562 rows) and places every signal pin from the released interface, and ``make abstract`` compares the LEF with that interface (A1, A6).
+- The route stage repairs hold once more after its slew repair (A7).
+- The top has no south band. The merger stands in the spine's south end, and the ring's reset synchronizer in a fence on the spine's west side level with the channel.
+- The bump array has 10 rows a rail (90 bumps), at the height that a static drop solve of the placed top chose (``make drop-solve``, scripts/bumps.py) (A3).
+- The hand-off carries the top's LEF abstract and timing models.
+- eco/released.sha256 holds the 2.0 layouts (A4).
+
+Figures of releases 1.2 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.2
+     - Slice 2.0
+     - Top 1.2
+     - Top 2.0
+   * - Die area
+     - 20,992 um2
+     - 20,992 um2
+     - 161,359 um2
+     - 151,785 um2
+   * - Core area
+     - 19,756 um2
+     - 19,756 um2
+     - 157,894 um2
+     - 148,433 um2
+   * - The top's own cells and SRAMs over its core outside the slices
+     -
+     -
+     - 26.3% (19,477 of 73,925 um2)
+     - 30.4% (19,573 of 64,463 um2)
+   * - Setup slack at SS
+     - +34.9 ps
+     - +28.2 ps
+     - +69.2 ps
+     - +53.3 ps
+   * - Hold slack at FF
+     - +11.3 ps
+     - +11.2 ps
+     - +10.8 ps
+     - +11.2 ps
+   * - Flat timing of the top, setup and hold
+     -
+     -
+     - +27.8 ps, +8.3 ps
+     - +18.6 ps, +8.6 ps
+   * - Static IR drop, VDD and VSS
+     - 0.99%, 0.83%
+     - 0.99%, 0.83%
+     - 1.05%, 1.02%
+     - 0.99%, 1.06%
+   * - Power, workload at TT (estimate)
+     - 190.1 mW
+     - 189.6 mW
+     - 838.0 mW
+     - 837.0 mW
+   * - Hold buffers, share of cell area
+     - 1.17%
+     - 1.24%
+     - 1.50%
+     - 0.96%
+   * - Farthest logic cell from a spare of each type
+     - 19.74 um
+     - 16.7 um
+     - 29.21 um
+     - 26.7 um
+   * - Spare cells (groups)
+     - 1,831 (71), 14 in use
+     - 1,835 (71)
+     - 3,086 (123), 4 in use
+     - 2,690 (107)
+   * - Cells, synthesized and placed
+     - 49,219 and 57,966
+     - 49,219 and 58,576
+     - 54,926 and 83,029
+     - 55,124 and 81,214
+
+The 1.2 figures come from its record runs and own checks (run record Release 1.2: ECOs and record runs), and its timing, drop and power equal those of the 1.1 layouts, which its ECOs left in place. The 2.0 figures come from the record runs and own checks of the working build (run record Release 2.0: build and record runs).
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- The release run has not been made, so release 2.0 is not signed off, and its hand-off has no manifest from a release run yet.
+- The descriptor SRAMs and staging macros have typical-only timing views and planning power figures, so their paths, the power and the drop rest on estimates.
+- Releases 1.0, 1.1 and 1.2 cannot be signed off again from their commits, because the sign-off command compares every checkout with the limits and testbench of release 2.0. Their sign-off stands from their run records (Lakelet-EPC design review, A5).
+
 Release 1.2
 -----------
 
