@@ -269,8 +269,8 @@ failed the ECO's sign-off in ``frozen`` (base layers) and in the goal on cells m
 ``scripts/def2gds.py`` now ends with an error when it lacks a cell's layout or a LEF, and
 writes the GDS without time stamps: two writes of one DEF give the same SHA-256.
 
-eco/released.sha256 holds the figures of release 1.1 until it is renewed from the 2.0
-build, and until then the stage stops on a 2.0 layout at its first test.
+eco/released.sha256 holds the figures of the 2.0 layouts, which a clean clone rebuilt
+exactly at ``make signoff``'s thread counts (run record Release 2.0: build and record runs).
 
 ECO report
 ----------

@@ -23,6 +23,12 @@ Hand-off views
    * - ``epc_slice/epc_slice_CORNER.lib``
      - Slice
      - Timing model at SS, TT and FF, each written in a session with its corner alone
+   * - ``epc_top/epc_top.lef``
+     - Top
+     - The block's abstract for the chip: outline 369.36 x 410.94 um, its signal pins and its M9 supply pins, every layer that it uses closed over the die
+   * - ``epc_top/epc_top_CORNER.lib``
+     - Top
+     - The block's timing model at SS, TT and FF, each written in a session with its corner alone, from an SDC without ``set_driving_cell``
    * - ``LEVEL/LEVEL.final.v``
      - Both
      - Netlist after routing, with the scan chains, the clock tree and the repair buffers
@@ -47,8 +53,6 @@ Hand-off views
    * - ``technology/``
      - Both
      - ``techview.py``, which derives the RVT and LVT view from the installed ASAP7 kit, the list of barred cells (``dont_use.txt`` and its expansion), the view's files with their sources and hashes (``kit_manifest.tsv``), and every cell of the kit that the view leaves out (``removed_cells.tsv``, the SLVT and SRAM flavours)
-
-The set holds no LEF of the top. The block's outline and pin shapes are those of its GDS.
 
 The kit has one set of extraction rules, so sign-off times SS, TT and FF on one extraction, and the SPEF is given once for the three corners. For timing at SS, read the SS Liberty of the kit's RVT and LVT cells and of the SRAM views (typical only, with the derate that the SDC sets on them), the final netlist, the SPEF and ``LEVEL.func.ss.sdc``. At the top, read the slice's SS timing model, or for flat timing the slice's final netlist with its SPEF under each instance path (``u_slice0`` to ``u_slice3``). Hold is read the same way at FF.
 

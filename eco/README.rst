@@ -41,9 +41,8 @@ layers above the ECO's instead.
 ``released.sha256`` is in the format of ``sha256sum``, with the paths of the build. Its
 figures are taken from the build of the release, at the thread counts of ``make signoff``
 (8 for the slice's layout, 4 for the top's), because the layout depends on them. It holds
-the figures of release 1.1, the start of release 1.2's ECOs. For release 2.0 it is renewed
-from the 2.0 build before the release run, and until then every ECO on a 2.0 layout stops
-at the first step.
+the figures of release 2.0, from its build at those thread counts, which a clean clone
+rebuilt exactly. Releases 1.1 and 1.2 kept the figures of release 1.1 here.
 
 Functional ECOs
 ---------------
