@@ -196,6 +196,13 @@ running::
 ``make handoff`` wrote 49 files with a manifest, the top's LEF abstract (369.36 x 410.94 um,
 3,503 pins) and timing models among them.
 
+The slice was also run under the release bars on the same layout (``signoff run
+signoff/epc_slice.toml -j 9 --release``, its own output folder), as the release run will
+run it, and held to the record::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS epc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Rebuild and CI
 --------------
 
