@@ -6,7 +6,7 @@ Release 2.0
 
 Release 2.0 is a new base-layer release of both levels with exactly the function of release 1.2 (Lakelet-EPC specification, Releases). Its purpose is the top's area: the south band of release 1.x, which held little besides the merger's output stages, is gone, and the merger stands in the spine's south end between the south slices. The top's die falls from 369.36 x 436.86 um (161,359 um2) to 369.36 x 410.94 um (151,785 um2), 5.9% less, within the goal of 151,790 um2. The slice keeps its outline, pins and grid, and its LEF is byte for byte that of release 1.1.
 
-Status. Both levels passed whole sign-off runs with ``--record`` on the 2.0 layouts of the working build, made from the design inputs of commit 96e0118 at ``make signoff``'s thread counts: ``SIGNOFF PASS epc_slice: 28 passed`` and ``SIGNOFF PASS epc_top: 29 passed`` (rows in runs/signoff.csv since 3f0a3ff). Every check of the project's own passed on the same layouts, the slice's trial ECO passed its own sign-off, and the top's passed its frozen, placement, routing, LVS and timing-slack checks, while its DRC and exception audits had not ended at this commit, and ``make handoff`` gathered 49 files. eco/released.sha256 holds the layouts' SHA-256, and a clean clone of dd8f160 rebuilt both levels to exactly those figures. The release run, one clean ``make signoff RELEASE=1`` from a fresh clone, has not been made yet, so release 2.0 is not signed off.
+Status. Both levels passed whole sign-off runs with ``--record`` on the 2.0 layouts of the working build, made from the design inputs of commit 96e0118 at ``make signoff``'s thread counts: ``SIGNOFF PASS epc_slice: 28 passed`` and ``SIGNOFF PASS epc_top: 29 passed`` (rows in runs/signoff.csv since 3f0a3ff). Every check of the project's own passed on the same layouts, the slice's trial ECO passed its own sign-off and so did the top's, and ``make handoff`` gathered 49 files. eco/released.sha256 holds the layouts' SHA-256, and a clean clone of dd8f160 rebuilt both levels to exactly those figures. The release run, one clean ``make signoff RELEASE=1`` from a fresh clone, has not been made yet, so release 2.0 is not signed off.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

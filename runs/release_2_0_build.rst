@@ -183,15 +183,16 @@ passed the spare check. The slice's trial ECO sign-off (``--only
 frozen,placement,routing,drc,lvs,timing,goals -j 2``, 4,085 s) ended ``SIGNOFF PARTIAL
 epc_slice_eco: 14 passed``, none failed (frozen 9 of 9, DRC, LVS, routing and timing among them). The top's trial ECO
 sign-off (``--only frozen,placement,routing,drc,lvs,timing,goals,bench -j 5``) started once
-the top's record run had passed DRC and LVS, and had passed these by the time of this
-record, with DRC (135 of 311 windows done after 80 minutes) and the exception audits still
-running::
+the top's record run had passed DRC and LVS, and took 8,465 s::
 
-    PASS  bench        16 of 16 items passed, 166 s
     PASS  frozen       7 of 7 items passed, 527 s
-    PASS  slack        39 of 39 items passed, 948 s
     PASS  lvs          7 of 7 items passed, 1532 s
     PASS  routing      6 of 6 items passed, 3085 s
+    PASS  exceptions   3 of 3 items passed, 8118 s
+    PASS  drc          3 of 3 items passed, 8456 s
+    SIGNOFF PARTIAL epc_top_eco (not signed off): 15 passed
+
+None failed, so the spares of the new base layers are usable at both levels.
 
 ``make handoff`` wrote 49 files with a manifest, the top's LEF abstract (369.36 x 410.94 um,
 3,503 pins) and timing models among them.
