@@ -23,10 +23,12 @@ set outside [at_mean_arrival clk_core]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-# Every slice port meets a spine register of the top just beyond the pin edge. Of the
-# 843.56 ps left after uncertainty, 450 ps belong to the top (the spine register's
-# clock-to-output, its repeaters across the channel and the tree skew between the levels),
-# which leaves the slice about 390 ps to its first or from its last register.
+# of the 843.56 ps left after uncertainty, the top takes 450 ps on each side of a slice port.
+# an input pays the clock-to-output of the top's launching flop (a crossbar output register,
+# a merger ready flop) and the spine's wire and repeaters to the pin. an output pays the wire
+# and repeaters down the spine to the merger's egress registers or another capturing flop of
+# the top. both carry the clock skew between the levels, which leaves the slice about 390 ps
+# to its first or from its last register.
 set_input_delay {*}$outside -max 450 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 450 $outputs

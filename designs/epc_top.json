@@ -70,7 +70,7 @@
       "+test=core_reset+tick_phase",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=contract_edge",
+      "+test=contract_edge+completion_wait",
       "+test=fp_special+fp_align"
     ]
   },

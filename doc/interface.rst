@@ -234,7 +234,7 @@ Egress ports
 
 Slices 0 and 2 send on egress port 0, and slices 1 and 3 on egress port 1, so an embedding leaves on port ``sample[0]``. A flit is transferred in a cycle in which ``txN_valid`` and ``txN_ready`` are both 1. Once ``txN_valid`` is 1 it stays 1, and ``txN_tag`` and ``txN_data`` stay unchanged, until the flit is transferred.
 
-An embedding of ``granules`` = G leaves as ``ceil(G/2)`` flits, in index order and without flits of another embedding between them. Flit ``k`` carries positions ``2k`` (bits 255:0) and ``2k+1`` (bits 511:256). Column ``c`` of a position is at bits ``16*c+15:16*c`` of its half. When G is odd the upper half of the last flit is zero. The order of different embeddings on a port is free.
+An embedding of ``granules`` = G leaves as ``ceil(G/2)`` flits, in index order and without flits of another embedding between them. Flit ``k`` carries positions ``2k`` (bits 255:0) and ``2k+1`` (bits 511:256). Column ``c`` of a position is at bits ``16*c+15:16*c`` of its half. When G is odd the upper half of the last flit is zero. The order of different embeddings on a port is free, within one bound: once a slice has accepted the last contribution of an embedding, or abandoned its context, at most 31 embeddings of that slice whose last contribution it accepted later leave before it.
 
 .. list-table:: Egress tag
    :header-rows: 1
@@ -295,11 +295,11 @@ The ring is a chain of nodes on ``clk_ring``. The block is one node. A ring word
 
 A word that arrives in the cycle after a header is that header's payload. Any other word is a header.
 
-A request packet with ``response`` = 0 and ``hops`` = 0 is addressed to the node. The node performs the access and sends a response packet in place of the request. Its header is the request header with ``response`` = 1 and the status set. Its payload holds the write data for a write, and for a read the read data, or zero when the status is not ``OK``. A request with ``hops`` above 0 is forwarded with ``hops`` decremented by one. A response is forwarded unchanged. A forwarded word leaves on ``ring_out`` one ``clk_ring`` cycle after it arrives, so that the next node samples it one edge after this node.
+A request packet with ``response`` = 0 and ``hops`` = 0 is addressed to the node. The node performs the access and sends a response packet in place of the request. Its header is the request header with ``response`` = 1 and the status set. Its payload holds the write data for a write, whatever the status, and for a read the read data, or zero when the status is not ``OK``. A request with ``hops`` above 0 is forwarded with ``hops`` decremented by one. A response is forwarded unchanged. A forwarded word leaves on ``ring_out`` one ``clk_ring`` cycle after it arrives, so that the next node samples it one edge after this node.
 
 Counted the same way, the response header leaves two cycles after the request header, in the cycle after the request payload arrives, when the node answers by itself: for a ring register, for an address or access type with no register, and for a core register while ``STATUS`` bit 0 is 0. An access that crosses to ``clk_core`` answers seven cycles after the request header, or eight when a synchronizer resolves late. The response payload follows its header in the next cycle.
 
-The ring master sends a packet only after the response to its previous packet has returned. The node holds a request from its header until its response payload has left. A request addressed to the node that arrives in that time is forwarded unchanged and not answered, so the master receives it back with ``response`` = 0. Other words are forwarded as usual. A response header waits for a cycle in which no forwarded word leaves. A word that arrives in the cycle in which the response payload leaves, and every word that follows it without a gap, leaves two cycles after it arrives instead of one. A request header for the node that is not followed by a payload in the next cycle is dropped without an answer.
+The ring master sends a packet only after the response to its previous packet has returned. A request addressed to the node that arrives after a request header, up to and including the cycle in which that request's response header leaves, is forwarded unchanged and not answered, so the master receives it back with ``response`` = 0. Other words are forwarded as usual. A response header waits for a cycle in which no forwarded word leaves. A word that arrives in the cycle in which the response header leaves, and every word that follows it without a gap, leaves two cycles after it arrives instead of one. A request header for the node that is not followed by a payload in the next cycle is dropped without an answer.
 
 .. list-table:: Status
    :header-rows: 1
@@ -447,7 +447,7 @@ Where requests meet
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously inside the block. Each may be asserted alone, and ``clk_core`` and ``clk_ring`` must run while either is asserted.
+Both resets are asserted asynchronously and released synchronously inside the block. Each may be asserted alone, and ``clk_core`` and ``clk_ring`` must run while either is asserted. Outside a reset either clock may stop low and start again, and the block continues where it stopped.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +465,9 @@ Both resets are asserted asynchronously and released synchronously inside the bl
      - Ring node, ``SCRATCH``, ``DESC_LO``, ring side of the crossing
      - Descriptors, ``CTRL``, counters, all traffic
 
-Flits on the receive ports are ignored from the fall of ``rst_core_n``. ``rxN_credit`` and ``txN_valid`` are 0 from the third rising edge of ``clk_core`` after ``rst_core_n`` falls until the release, because the reset passes two synchronizer stages before it acts. Up to and including that edge an egress flit can still be transferred and a credit returned. After its release the core sweeps the 256 rows of each descriptor copy to invalid, one row a cycle, and then each port returns its eight initial credits. The first initial credit is returned at most 272 ``clk_core`` cycles after the first rising edge of ``clk_core`` at which ``rst_core_n`` is high, so the sender's counter may be released up to 256 cycles after ``rst_core_n`` without losing a credit. Ring accesses to core registers answer ``CORE_RESET`` until the sweep has ended, and ``STATUS`` bit 0 shows when it has.
+Flits on the receive ports are ignored from the fall of ``rst_core_n``. ``rxN_credit`` and ``txN_valid`` are 0 from the third rising edge of ``clk_core`` after ``rst_core_n`` falls until the release, because the reset passes two synchronizer stages before it acts. Up to and including that edge an egress flit can still be transferred and a credit returned. After its release the core sweeps the 256 rows of each descriptor copy to invalid, one row a cycle, and then each port returns its eight initial credits. The first initial credit is returned no earlier than 256 and no later than 272 ``clk_core`` cycles after the first rising edge of ``clk_core`` at which ``rst_core_n`` is high, so the sender's counter may be released up to 256 cycles after ``rst_core_n`` without losing a credit. Ring accesses to core registers answer ``CORE_RESET`` until the sweep has ended, and ``STATUS`` bit 0 shows when it has.
 
-From the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls until the release, ``ring_out_valid`` is 0 and ring words are ignored. A ring access in progress when ``rst_ring_n`` falls is abandoned on both sides. It gets no response, unless its response header has already left, and then its payload may be cut. The core keeps running on the descriptors it holds, and an access that had already reached the core may have taken effect, once at most. Counting as edge 1 the first rising edge of ``clk_ring`` that samples ``rst_ring_n`` high, words that arrive up to edge 5 are ignored, and from edge 6 on the node handles every word.
+From the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls until the release, ``ring_out_valid`` is 0 and ring words are ignored. Words that arrive at the first and second edges are handled as usual, and an access that they begin is abandoned like one in progress. A ring access in progress when ``rst_ring_n`` falls is abandoned on both sides. It gets no response, unless its response header has already left, and then its payload may be cut. The core keeps running on the descriptors it holds, and an access that had already reached the core may have taken effect, once at most. Counting as edge 1 the first rising edge of ``clk_ring`` that samples ``rst_ring_n`` high, words that arrive up to edge 5 are ignored, and from edge 6 on the node handles every word.
 
 Contract on the issuing side
 ----------------------------
@@ -490,7 +490,7 @@ Three cases are left to the issuing side, because the block cannot see them:
 Rates and latency
 -----------------
 
-Each slice accepts one granule per cycle. In concatenate mode, with the four shards' sample streams offset so that the ports' oldest flits target different slices, the block completes one 128-column embedding every 2.0 cycles and both egress ports are full. With uniformly random slice targets on all four ports the block accepts about 3.7 granules a cycle. Traffic in which all ports target one slice is limited to one granule a cycle.
+Each slice accepts one granule per cycle. In concatenate mode, with the four shards' sample streams offset so that the ports' oldest flits target different slices, the block completes one 128-column embedding every 2.0 cycles and both egress ports are full. With uniformly random slice targets on all four ports the block accepts at least 3.5 granules a cycle. Traffic in which all ports target one slice is limited to one granule a cycle.
 
 Latency is counted from the ``clk_core`` edge that samples the last contribution of an embedding on a receive port to the edge at which the first flit of the embedding is on the egress pins (``txN_valid`` = 1), when the embedding's earlier contributions have been written back, no other traffic is present and ``txN_ready`` is 1. It is at most 18 cycles. Each further contribution to the same position that is still in the adder when the last one arrives adds three cycles.
 

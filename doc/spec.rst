@@ -250,7 +250,7 @@ The tag of the flit entering the matcher is compared with every context in one c
      - Dropped and counted in ``DROPN``
      - Dropped and counted in ``DROPN``
 
-A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
+A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). The readout takes one completion a cycle at most, and while it is held, closed and drained contexts wait. They are released in turn, starting from the context above the one released last, so a waiting context is passed by each other context at most once. The same-cycle release of the last write-back is taken only when no context waits. Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
 
 A global tick comes every 1,024 cycles. It is decoded from a 10-bit counter that ``core_rst`` clears, so the first tick after a core reset acts 1,024 cycles after the slice leaves reset. Each context's age (8 bits) counts ticks and clears at every accepted contribution. At a tick, a context whose age has already reached ``age_limit`` (``CTRL``, non-zero) before that tick counts, and which is neither closed nor already aged, is marked aged. A context is therefore abandoned between 1,024 x ``age_limit`` + 1 and 1,024 x (``age_limit`` + 1) cycles after its last contribution. The largest limit, 255, holds a context for at least 261,120 cycles, 227 us at 1.15 GHz. An aged context stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
 
@@ -284,7 +284,7 @@ Each slice stages 32 contexts of eight positions, one granule (512 bits) a posit
 
 Each bank has one read port and one write port. Writes come only from the accumulate datapath, at most one a cycle. On the read port the accumulate read has priority, and the readout's request for that bank is granted in the same cycle only when the accumulate datapath does not read it. Read data appears in the next cycle. A row is never read and written in the same cycle. The accumulate datapath ensures this for its own reads, and the readout reads only released contexts, whose write-backs are done.
 
-In sum mode each contribution after the first to a position costs one accumulate read, and each output granule costs one readout read. An embedding of E contributions and G granules costs (E - G) + G = E reads, one for each contribution. At one granule a cycle the two read ports are half loaded, and the readout's lower priority costs latency but not throughput. In concatenate mode the accumulate datapath never reads.
+In sum mode each contribution after the first to a position costs one accumulate read, and each output granule costs one readout read. An embedding of E contributions and G granules costs (E - G) + G = E reads, one for each contribution. At one granule a cycle the two read ports are half loaded, and the readout's lower priority costs latency but not throughput. Its wait is bounded, because a context is freed only by the readout, so the accumulate reads that can pass it belong to the other 31 contexts, at most 254 each. In concatenate mode the accumulate datapath never reads.
 
 Readout
 ~~~~~~~
@@ -307,7 +307,7 @@ Sum mode. The crossbar grants each slice to one port a cycle without holding a g
 
 Uniformly random slice targets. Every cycle the allocator can grant each slice once, and the rate is the average size of the match between the ports' requests and the slices. A port's eight credits are shared between flits it offers and credits in its five-cycle loop. At x granules a cycle a port has 8 - 5x flits on offer, about 3.4 at x = 0.91. With that many flits of random target a port requests a given slice with probability 1 - (3/4)^3.4 = 0.62. The allocator takes a perfect match whenever the requests hold one and a wavefront match otherwise. For comparison, one FIFO per port with head-of-line blocking saturates at 0.655 of each port for a 4x4 switch, 2.62 granules a cycle.
 
-Lakelet-EPC interface, Rates and latency, states about 3.7 granules a cycle. Each cycle added to the loop takes one flit off the offer of every port at full rate, which costs 0.06 to 0.1 granules a cycle in that run. The random_targets run measures the rate.
+Lakelet-EPC interface, Rates and latency, states at least 3.5 granules a cycle. Each cycle added to the loop takes one flit off the offer of every port at full rate, which costs 0.06 to 0.1 granules a cycle in that run. The random_targets run measures the rate.
 
 Clocks, resets and modes
 ------------------------
@@ -651,7 +651,7 @@ The functional clock is 869.56 ps with an uncertainty of 26 ps for setup and 8 p
 
 A stage that starts at an SRAM's read data (the staging read into the first adder stage, the descriptor read into the checks) has about 869.56 - 26 - 240 - 25 = 580 ps for its logic, taking 25 ps for the capturing flop's setup. Every other stage is budgeted at about 22 LVT gate levels.
 
-Port budgets count from the mean clock arrival at the port registers. The top's clock tree keeps the registers on port paths within 30 ps of their mean at every corner, and is balanced to the slices' insertion delay, because the spine registers talk to the slices' boundary flops over short wires.
+Port budgets count from the mean clock arrival at the port registers. The top's clock tree keeps the registers on port paths within 30 ps of their mean at every corner, and is balanced to the slices' insertion delay, because the top's port registers toward the slices (the crossbar's output registers and the merger's registers) meet the slices' boundary flops in single-cycle paths.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +692,7 @@ Port budgets count from the mean clock arrival at the port registers. The top's 
      - 3 ns
      - 10 ns
 
-The receive credit has the same flight across the die as the flits and takes the receive ports' budget. Every slice port meets a register of the top in the spine, just outside the slice's pin edge. Of the 843.56 ps left after uncertainty, 450 ps on each side belong to the top (the spine register's clock-to-output, its wire and repeaters to the pin, and the clock skew between the two levels), which leaves the slice about 390 ps from its pin to its first register or from its last register to its pin. Every slice output comes from a flop and every slice input goes to a flop after at most a little logic, which makes 390 ps ample.
+The receive credit has the same flight across the die as the flits and takes the receive ports' budget. Of the 843.56 ps left after uncertainty at a slice port, 450 ps on each side belong to the top. For a slice input they cover the clock-to-output of the top's launching flop (a crossbar output register or a merger ready flop) and the wire and repeaters in the spine to the pin. For a slice output they cover the wire and repeaters from the pin down the spine to the merger's egress registers or another capturing flop of the top. Both include the clock skew between the two levels, which leaves the slice about 390 ps from its pin to its first register or from its last register to its pin. Every slice output comes from a flop and every slice input goes to a flop after at most a little logic, which makes 390 ps ample.
 
 The two clocks are asynchronous. Every path between them ends at the first stage of a synchronizer or carries the held data of the handshake crossing, which is stable for at least two cycles of the capturing clock before it is captured. These paths are bounded by a maximum delay of one ``clk_core`` period, with clock latency ignored, in both directions, and hold is not checked across the clocks. Each reset pin is bounded by one period of its own clock to its synchronizer, and hold is not checked on it.
 

@@ -183,13 +183,18 @@ module epc_ctx_match
 
   // release to the readout
 
-  // Contexts that are already drained are picked by priority. A write-back that
-  // drains a closed context releases it in the same cycle when none of those is
-  // waiting, which keeps the decoded write-back off the priority pick.
+  // Contexts that are already drained are picked in turn, starting above the one
+  // released last, so that a context waiting while the readout is held is passed over
+  // at most once by each other context. A write-back that drains a closed context
+  // releases it in the same cycle when none of those is waiting, which keeps the
+  // decoded write-back off the pick.
   logic [CONTEXTS-1:0] finished;
   logic [CONTEXTS-1:0] release_ready;
   logic [CONTEXTS-1:0] last_write;
   logic [CONTEXTS-1:0] release_pick;
+  logic [CONTEXTS-1:0] after_last;
+  logic [CONTEXTS-1:0] ready_after_last;
+  logic [4:0]          release_last;
   logic                ready_any;
   logic                drain_now;
   logic                done_load;
@@ -200,13 +205,32 @@ module epc_ctx_match
     for (int i = 0; i < CONTEXTS; i++) begin
       release_ready[i] = finished[i] & (ctx_outstanding[i] == 5'd0);
       last_write[i] = finished[i] & (ctx_outstanding[i] == 5'd1);
+      after_last[i] = 5'(i) > release_last;
     end
   end
 
   assign ready_any = release_ready != '0;
   assign drain_now = wb_valid & last_write[wb_ctx];
-  assign release_pick = ready_any ? lowest(release_ready) : write_back;
+  assign ready_after_last = release_ready & after_last;
   assign done_load = (ready_any | drain_now) & (~done_valid | done_ready);
+
+  always_comb begin
+    if (ready_after_last != '0) begin
+      release_pick = lowest(ready_after_last);
+    end else if (ready_any) begin
+      release_pick = lowest(release_ready);
+    end else begin
+      release_pick = write_back;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_last <= 5'd31;
+    end else if (done_load) begin
+      release_last <= encode(release_pick);
+    end
+  end
 
   // context registers
 

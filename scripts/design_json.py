@@ -31,8 +31,8 @@ LEVELS = {
 # several tests with "+", and they share one reset of the block.
 BENCH_RUNS = ["+test=workload", "+test=latency", "+test=sum_lockstep", "+test=random_targets+age_window",
               "+test=egress_stall+age_ctrl", "+test=errors+rx_count", "+test=ring+lookup_queue+id",
-              "+test=core_reset+tick_phase", "+test=ring_reset", "+test=both_resets", "+test=contract_edge",
-              "+test=fp_special+fp_align"]
+              "+test=core_reset+tick_phase", "+test=ring_reset", "+test=both_resets",
+              "+test=contract_edge+completion_wait", "+test=fp_special+fp_align"]
 
 DEFAULTS = {"inc": [], "bench": None, "spec": "doc/spec.rst", "model": None,
             "goal": None, "lineage": {"kind": "own", "documents": []}}

@@ -20,6 +20,9 @@ package epc_bench_pkg;
   localparam int DECISION_EDGES = 8;
   localparam int AGE_FLIT_EDGES = 4;
 
+  // the longest a completed embedding may wait for its egress in the completion_wait run
+  localparam int COMPLETION_WAIT_MAX = 2000;
+
   // outputs are quiet from this rising edge after a reset falls
   localparam int CORE_RESET_ACT_EDGES = 3;
   localparam int RING_RESET_ACT_EDGES = 3;
@@ -84,6 +87,8 @@ package epc_bench_pkg;
     int model_ctrl = 0;
     logic [63:0] model_scratch = '0;
     int completions = 0;
+    int wait_limit = 0;
+    int wait_longest = 0;
     int slice_completions[4];
     int latency_of[int];
     int age_earliest[int];
@@ -112,6 +117,7 @@ package epc_bench_pkg;
     // egress monitor
     int ready_percent[2];
     bit ready_hold[2];
+    bit ready_alternate[2];
     bit hold_pending[2];
     logic [31:0] held_tag[2];
     logic [511:0] held_data[2];
@@ -183,6 +189,7 @@ package epc_bench_pkg;
       for (int q = 0; q < 2; q++) begin
         ready_percent[q] = 100;
         ready_hold[q] = 1'b0;
+        ready_alternate[q] = 1'b0;
         hold_pending[q] = 1'b0;
         held_tag[q] = '0;
         held_data[q] = '0;
@@ -373,6 +380,12 @@ package epc_bench_pkg;
                        e.next_index, data, e.flit_data(e.next_index)));
       e.next_index++;
       if (e.next_index >= e.flits()) begin
+        elapsed = cycle - e.complete_edge;
+        if (elapsed > wait_longest)
+          wait_longest = elapsed;
+        if (wait_limit > 0 && elapsed > wait_limit)
+          fail($sformatf("tx%0d table %0d sample %0d left %0d cycles after its last contribution, limit %0d", q,
+                         table_id, sample, elapsed, wait_limit));
         completions++;
         slice_completions[e.slice()]++;
         latency_of[key] = e.first_valid_cycle - e.complete_edge;
@@ -386,6 +399,8 @@ package epc_bench_pkg;
     function bit next_ready(int q);
       if (ready_hold[q])
         return 1'b0;
+      if (ready_alternate[q])
+        return 1'(cycle % 2);
       if (ready_percent[q] >= 100)
         return 1'b1;
       return $urandom_range(0, 99) < ready_percent[q];
@@ -846,6 +861,8 @@ package epc_bench_pkg;
         ready_hold[q] = 1'b0;
         ready_percent[q] = 100;
       end
+      for (int q = 0; q < 2; q++)
+        ready_alternate[q] = 1'b0;
       for (int p = 0; p < 4; p++)
         send_percent[p] = 100;
     endfunction

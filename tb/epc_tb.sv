@@ -739,9 +739,8 @@ module epc_tb;
     load_table(13, wide);
     scatter_rate(12, 400, 2000, rate);
     $display("RATE random_targets granules_per_cycle %0.3f", rate);
-    // about 3.7 granules a cycle is the stated rate; more than 5% below it fails
     if (rate < 3.5)
-      b.fail($sformatf("random-target traffic accepted %0.3f granules a cycle, about 3.7 expected", rate));
+      b.fail($sformatf("random-target traffic accepted %0.3f granules a cycle, at least 3.5 expected", rate));
     scatter_rate(13, 400, 1500, rate);
     $display("RATE random_targets_concatenate granules_per_cycle %0.3f", rate);
     check_counters();
@@ -808,6 +807,48 @@ module epc_tb;
       wait_gone(b.key_of(14, samples[0]), 400);
       wait_gone(b.key_of(14, samples[1]), 400);
     end
+    b.release_ports();
+    check_counters();
+  endtask
+
+  // Slices 0 and 2 share tx0, which takes a flit every other cycle, so completions queue in
+  // both slices while new embeddings keep arriving. Every completed embedding must still
+  // leave within COMPLETION_WAIT_MAX cycles of its last contribution.
+  task automatic test_completion_wait();
+    table_config wide = b.new_table(1'b1, 8, '{0, 1, 2, 3, 4, 5, 6, 7}, '{1});
+    table_config pair = b.new_table(1'b0, 2, '{0, 1}, '{1});
+    int choices[$];
+    int slice;
+    int table_id;
+    int start_cycle;
+    int start_count;
+
+    start_block();
+    load_table(150, wide);
+    load_table(151, pair);
+    b.ready_alternate = '{1'b1, 1'b1};
+    b.wait_longest = 0;
+    b.wait_limit = COMPLETION_WAIT_MAX;
+    start_cycle = cycle;
+    start_count = b.completions;
+    while (cycle - start_cycle < 8000) begin
+      if (b.queued_total() < 25) begin
+        choices.delete();
+        for (int s = 0; s < 4; s += 2)
+          if (b.planned[s] < 30)
+            choices.push_back(s);
+        if (choices.size() != 0) begin
+          slice = choices[$urandom_range(0, choices.size() - 1)];
+          table_id = 150 + $urandom_range(0, 1);
+          b.send_embedding(table_id, b.free_sample(table_id, slice), PORTS_RANDOM, VALUES_NORMAL, 1'b1, -1);
+        end
+      end
+      @(negedge clk_core);
+    end
+    drain(4000);
+    b.note($sformatf("%0d embeddings, the longest wait from the last contribution to the last egress flit %0d cycles",
+                     b.completions - start_count, b.wait_longest));
+    b.wait_limit = 0;
     b.release_ports();
     check_counters();
   endtask
@@ -2106,7 +2147,7 @@ module epc_tb;
     string tests[$];
     tests = '{"workload", "latency", "sum_lockstep", "random_targets", "egress_stall", "errors", "ring",
               "core_reset", "ring_reset", "both_resets", "contract_edge", "fp_special", "rx_count",
-              "lookup_queue", "fp_align", "smoke", "age_window", "tick_phase", "age_ctrl", "id"};
+              "lookup_queue", "fp_align", "smoke", "age_window", "tick_phase", "age_ctrl", "id", "completion_wait"};
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", b.test_name))
@@ -2383,6 +2424,18 @@ module epc_tb;
       wait (tests_finished == turn);
       b.part = "id";
       test_id();
+      tests_finished++;
+    end
+  end
+
+  initial begin
+    int turn;
+    #0;
+    turn = order_of("completion_wait");
+    if (turn >= 0) begin
+      wait (tests_finished == turn);
+      b.part = "completion_wait";
+      test_completion_wait();
       tests_finished++;
     end
   end
