@@ -811,9 +811,10 @@ module epc_tb;
     check_counters();
   endtask
 
-  // Slices 0 and 2 share tx0, which takes a flit every other cycle, so completions queue in
-  // both slices while new embeddings keep arriving. Every completed embedding must still
-  // leave within COMPLETION_WAIT_MAX cycles of its last contribution.
+  // The two slices of an egress port share it while it takes a flit every other cycle, so
+  // completions queue in both while new embeddings keep arriving. Every completed embedding
+  // must still leave within COMPLETION_WAIT_MAX cycles of its last contribution. Slices 0
+  // and 2 are loaded first, then slices 1 and 3.
   task automatic test_completion_wait();
     table_config wide = b.new_table(1'b1, 8, '{0, 1, 2, 3, 4, 5, 6, 7}, '{1});
     table_config pair = b.new_table(1'b0, 2, '{0, 1}, '{1});
@@ -822,33 +823,64 @@ module epc_tb;
     int table_id;
     int start_cycle;
     int start_count;
+    int samples[32];
+    flit_t closing[32];
 
     start_block();
     load_table(150, wide);
     load_table(151, pair);
     b.ready_alternate = '{1'b1, 1'b1};
-    b.wait_longest = 0;
     b.wait_limit = COMPLETION_WAIT_MAX;
-    start_cycle = cycle;
-    start_count = b.completions;
-    while (cycle - start_cycle < 8000) begin
-      if (b.queued_total() < 25) begin
-        choices.delete();
-        for (int s = 0; s < 4; s += 2)
-          if (b.planned[s] < 30)
-            choices.push_back(s);
-        if (choices.size() != 0) begin
-          slice = choices[$urandom_range(0, choices.size() - 1)];
-          table_id = 150 + $urandom_range(0, 1);
-          b.send_embedding(table_id, b.free_sample(table_id, slice), PORTS_RANDOM, VALUES_NORMAL, 1'b1, -1);
+    for (int port = 0; port < 2; port++) begin
+      b.wait_longest = 0;
+      start_cycle = cycle;
+      start_count = b.completions;
+      while (cycle - start_cycle < 8000) begin
+        if (b.queued_total() < 25) begin
+          choices.delete();
+          for (int s = port; s < 4; s += 2)
+            if (b.planned[s] < 30)
+              choices.push_back(s);
+          if (choices.size() != 0) begin
+            slice = choices[$urandom_range(0, choices.size() - 1)];
+            table_id = 150 + $urandom_range(0, 1);
+            b.send_embedding(table_id, b.free_sample(table_id, slice), PORTS_RANDOM, VALUES_NORMAL, 1'b1, -1);
+          end
         end
+        @(negedge clk_core);
       end
-      @(negedge clk_core);
+      drain(4000);
+      b.note($sformatf("slices %0d and %0d: %0d embeddings, the longest wait from the last contribution to the last egress flit %0d cycles",
+                       port, port + 2, b.completions - start_count, b.wait_longest));
     end
-    drain(4000);
-    b.note($sformatf("%0d embeddings, the longest wait from the last contribution to the last egress flit %0d cycles",
-                     b.completions - start_count, b.wait_longest));
     b.wait_limit = 0;
+    b.ready_alternate = '{1'b0, 1'b0};
+
+    // A drained context numbered below the one released last waits until the pick wraps.
+    // Slice 3 opens 32 embeddings on contexts 0 to 31 with tx1 held. Those on 24 to 31
+    // complete and fill the readout and its queue, so that the last of them wait, and then
+    // the one on 23 completes and waits too. tx1 is let go, and the rest complete once
+    // every completed one has left.
+    b.ready_hold[1] = 1'b1;
+    for (int k = 0; k < 32; k++) begin
+      samples[k] = b.free_sample(150, 3);
+      b.make_contributions(wide, VALUES_NORMAL);
+      b.reserve(150, samples[k], 1'b0);
+      for (int m = 0; m < 7; m++)
+        b.queue_flit(0, 150, samples[k], b.made[m]);
+      closing[k] = b.flit_of(150, samples[k], b.made[7]);
+    end
+    wait_cycles(400);
+    for (int k = 24; k < 32; k++)
+      b.port_queue[0].push_back(closing[k]);
+    wait_cycles(200);
+    b.port_queue[0].push_back(closing[23]);
+    wait_cycles(200);
+    b.ready_hold[1] = 1'b0;
+    wait_cycles(200);
+    for (int k = 0; k < 23; k++)
+      b.port_queue[0].push_back(closing[k]);
+    drain(4000);
     b.release_ports();
     check_counters();
   endtask
