@@ -248,7 +248,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - eco/released.sha256 is renewed from the 2.0 build at the thread counts of ``make signoff``, together with the record rows, in a session before the release run.
      - The ECO stage's released-layout check of both levels in ``make signoff``, the record runs of both levels
    * - A5
-     - An older release cannot be signed off again from its commit. A sign-off run at e0e6156, 9082f0b or 5cf0746 compares the checkout with the locked limits and testbench of release 2.0, and the die goal of 151,790 um2 and the 1.2 testbench fail its lock check. With them copied in, the top fails its die goal (161,359 um2), and releases 1.0 and 1.1 fail the bench as well (tick and ``ID``).
+     - An older release cannot be signed off again from its commit. A sign-off run at e0e6156, 9082f0b or 5cf0746 compares the checkout with the locked limits of release 2.0, and the die goal of 151,790 um2 fails its lock check. With the limits copied in, the top fails its die goal (161,359 um2), and releases 1.0 and 1.1 fail the bench as well (tick and ``ID``).
      - moderate
      - An older release is rebuilt from its commit as layouts and hand-off, checked against that commit's SHA-256 figures and hand-off manifest. Its sign-off stands from its run record.
      - The README's rebuild commands, the run records of releases 1.0, 1.1 and 1.2

@@ -1,7 +1,7 @@
 Lakelet-EPC integration notes
 =============================
 
-Lakelet-EPC is delivered as the hardened block ``epc_top``, which contains four placed copies of the hardened slice ``epc_slice``. The chip carries four blocks, one for each quadrant of the collective fabric. Each block connects to its quadrant's fabric through four receive ports, to the interaction unit through two egress ports, and to the register ring. Its ports, formats, registers, resets and rates are specified in Lakelet-EPC interface, and its design in Lakelet-EPC specification. These notes describe release 2.0, new layouts of both levels with the function of release 1.2 and a smaller top (see `Release 2.0`_).
+Lakelet-EPC is delivered as the hardened block ``epc_top``, which contains four placed copies of the hardened slice ``epc_slice``. The chip carries four blocks, one for each quadrant of the collective fabric. Each block connects to its quadrant's fabric through four receive ports, to the interaction unit through two egress ports, and to the register ring. Its ports, formats, registers, resets and rates are specified in Lakelet-EPC interface, and its design in Lakelet-EPC specification. These notes describe release 2.0, new layouts of both levels with the function of release 1.2, a bounded order of completed embeddings and a smaller top (see `Release 2.0`_).
 
 Hand-off views
 --------------
@@ -60,12 +60,12 @@ The constraints are the committed ones with each port budget written as a number
 
 To rebuild the set, clone the repository, make ``build`` an empty folder (or a link to one) and run ``make signoff``. It builds both levels from the RTL, signs each off whole with every check of the sign-off command and of the project's own, makes the trial metal-only ECO of each level and signs it off, and ends with ``make handoff``. With ``RELEASE=1`` it holds the sign-off runs to the release bars. The release run of release 1.1, which made the same steps, took 4 hours 8 minutes on 15 cores (Lakelet-EPC releases).
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (e0e6156, 9082f0b and 5cf0746) as layouts and hand-off, checked against the SHA-256 figures and the hand-off manifest of that release, with the commands that the README gives. Their sign-off stands from their run records. A sign-off run at one of those commits fails, because the sign-off command holds every run to the limits and testbench of release 2.0, whose die goal and bench differ.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (e0e6156, 9082f0b and 5cf0746) as layouts and hand-off, checked against the SHA-256 figures and the hand-off manifest of that release, with the commands that the README gives. Their sign-off stands from their run records. A sign-off run at one of those commits fails, because the sign-off command holds every run to the limits of release 2.0, whose die goal differs.
 
 Release 2.0
 -----------
 
-Release 2.0 rebuilds both levels on new base layers with exactly the function of release 1.2 (Lakelet-EPC interface, Releases), to take the south band out of the top (Lakelet-EPC specification, Floorplan). The slice keeps its outline and its pins, and its LEF is byte for byte that of release 1.1. For the chip:
+Release 2.0 rebuilds both levels on new base layers with the function of release 1.2 and a bound on how long a completed embedding waits behind later ones of its slice (Lakelet-EPC interface, Egress ports and Releases), to take the south band out of the top (Lakelet-EPC specification, Floorplan). The slice keeps its outline and its pins, and its LEF is byte for byte that of release 1.1. For the chip:
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ Release 2.0 rebuilds both levels on new base layers with exactly the function of
    * - Pin names, order and layers, port budgets, clocks, resets, modes
      - Unchanged
    * - Function, ``ID``, registers
-     - Unchanged, ``ID`` reads revision 0x02
+     - Unchanged, ``ID`` reads revision 0x02, except that at most 31 later completions of a slice leave before a completed embedding
    * - Bump positions
      - New, 90 a rail (10 rows) instead of 99, with the same 40 um pitch and 20 um offset between the rails
    * - GDS of both levels, all masks
@@ -89,7 +89,7 @@ Release 2.0 rebuilds both levels on new base layers with exactly the function of
    * - Netlists, spare maps, slice timing models, parasitics, constraints and clock files
      - New, from the 2.0 layouts
 
-A chip that takes release 2.0 in place of 1.2 gives the block the new outline, moves its connections to the new pin coordinates and its power to the new bump positions, and reads the new timing views. Software sees no change.
+A chip that takes release 2.0 in place of 1.2 gives the block the new outline, moves its connections to the new pin coordinates and its power to the new bump positions, and reads the new timing views. Software sees no change of registers or formats.
 
 Metal-only ECO
 --------------

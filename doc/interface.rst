@@ -502,7 +502,7 @@ Scan
 Releases
 --------
 
-The ports, the formats, the rates, the latency and every register other than ``ID`` and the unit of ``age_limit`` are the same in every release. A limit that gave a context a certain time in release 1.1 gives it four times as long in release 1.2, so software that wants the same time writes a quarter of the 1.1 limit, rounded up. Release 2.0 has new layouts with exactly the function of release 1.2: its ``ID``, its tick and every register are those of release 1.2, and software treats the two alike.
+The ports, the formats, the rates, the latency and every register other than ``ID`` and the unit of ``age_limit`` are the same in every release. A limit that gave a context a certain time in release 1.1 gives it four times as long in release 1.2, so software that wants the same time writes a quarter of the 1.1 limit, rounded up. Release 2.0 has new layouts with the function of release 1.2 and keeps its ``ID``, its tick and every register, so software treats the two alike. Only release 2.0 keeps the bound on the order of embeddings in Egress ports. In releases 1.0 to 1.2, while an egress port is back-pressured and its slices keep completing embeddings, a completed embedding can wait for as long as that traffic lasts.
 
 .. list-table::
    :header-rows: 1
@@ -512,23 +512,28 @@ The ports, the formats, the rates, the latency and every register other than ``I
      - Tick of ``age_limit``
      - Abandonment after the last contribution
      - Longest hold, ``age_limit`` = 255
+     - Order of completed embeddings of a slice
    * - 1.0
      - ``0x0000_0000_4550_4301``
      - 256 core cycles
      - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
      - at least 65,280 cycles (56.8 us)
+     - no bound under back-pressure
    * - 1.1
      - ``0x0000_0000_4550_4301``
      - 256 core cycles
      - 256 x ``age_limit`` + 1 to 256 x (``age_limit`` + 1) cycles
      - at least 65,280 cycles (56.8 us)
+     - no bound under back-pressure
    * - 1.2
      - ``0x0000_0000_4550_4302``
      - 1,024 core cycles
      - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
      - at least 261,120 cycles (227 us)
+     - no bound under back-pressure
    * - 2.0
      - ``0x0000_0000_4550_4302``
      - 1,024 core cycles
      - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
      - at least 261,120 cycles (227 us)
+     - at most 31 later completions leave before it

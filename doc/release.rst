@@ -98,7 +98,7 @@ Open and unchecked
 
 - The release run has not been made, so release 2.0 is not signed off, and its hand-off has no manifest from a release run yet.
 - The descriptor SRAMs and staging macros have typical-only timing views and planning power figures, so their paths, the power and the drop rest on estimates.
-- Releases 1.0, 1.1 and 1.2 cannot be signed off again from their commits, because the sign-off command compares every checkout with the limits and testbench of release 2.0. Their sign-off stands from their run records (Lakelet-EPC design review, A5).
+- Releases 1.0, 1.1 and 1.2 cannot be signed off again from their commits, because the sign-off command compares every checkout with the limits of release 2.0. Their sign-off stands from their run records (Lakelet-EPC design review, A5).
 
 Release 1.2
 -----------

@@ -3,7 +3,7 @@ Lakelet-EPC specification
 
 Lakelet-EPC is the column-shard pooling combiner of one quadrant of the recommendation training chip. Column shards return partial pooled vectors as flits of one granule (16 FP32 columns) in any order. The block steers each flit by its sample to one of four identical slices, where the granules of an embedding are summed or placed in a staging memory. When every expected contribution has arrived, the slice rounds the embedding to BF16 and the block sends it on one of two egress ports. The block is built on ASAP7 with RVT and LVT cells only, at 1.15 GHz at the SS corner (0.63 V, 100 C).
 
-What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how release 2.0 meets it and derives its sizes and budgets. Release 2.0 has the function of release 1.2 on new layouts of both levels, and Releases, at its end, gives what differs in the earlier releases. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/), and each names its run or release.
+What is seen at the ports and registers, including the flit and descriptor formats, the number formats, the register map, the resets and the contract on the issuing side, is specified in Lakelet-EPC interface. This document describes how release 2.0 meets it and derives its sizes and budgets. Release 2.0 has the function of release 1.2, with the order of release in Contexts, on new layouts of both levels, and Releases, at its end, gives what differs in the earlier releases. Figures that rest on the abstract, typical-only SRAM models are marked as estimates. Measured figures are kept in the run records (see runs/), and each names its run or release.
 
 Levels
 ------
@@ -699,7 +699,7 @@ The two clocks are asynchronous. Every path between them ends at the first stage
 Releases
 --------
 
-Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, function, outlines, pins and power grid and adds the spare cells. Release 1.2 changes two functions of the 1.1 layouts by a metal-only ECO at each level. Every cell, fill included, keeps its master and place, the pins and outlines stay, and only the wires and vias that the change needs are drawn again. Release 2.0 has exactly the function of release 1.2 and is a new base-layer release of both levels, made to recover the top's area.
+Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, function, outlines, pins and power grid and adds the spare cells. Release 1.2 changes two functions of the 1.1 layouts by a metal-only ECO at each level. Every cell, fill included, keeps its master and place, the pins and outlines stay, and only the wires and vias that the change needs are drawn again. Release 2.0 is a new base-layer release of both levels, made to recover the top's area, with the function of release 1.2 except the matcher's order of release to the readout.
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +729,11 @@ Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, fu
      - ``0x0000_0000_4550_4301``
      - ``0x0000_0000_4550_4302``
      - ``0x0000_0000_4550_4302``
+   * - Release of drained contexts to the readout
+     - lowest context first
+     - as 1.0
+     - as 1.0
+     - in turn, from the context above the one released last
    * - Spare cells
      - none
      - 1,831 in each slice, 3,086 at the top
