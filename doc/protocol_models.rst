@@ -3,7 +3,7 @@ Protocol models
 
 The ordering and replay rules of Lakelet-EPC are checked by two Murphi models in model/. ``epc_protocol.m`` follows the messages between the issuing side, the receive ports, the crossbar, the slices, the merger and the register ring, one message at a time. ``epc_pipeline.m`` follows one slice cycle by cycle, from the matcher through the accumulate loop and the staging memory to the readout. Both run at the smallest size at which requests collide, and every state that either reaches is checked for ownership, data, order and deadlock.
 
-``make model`` (``make -C model``) translates each model with Rumur, compiles the verifier with ``-O2 -mcx16`` and runs it with four threads. The target fails when a verifier reports an error, when a cover is never hit, or when a run takes more than 300 s. ``make -C model fault`` applies each fault of the table in `Fault runs`_ to a copy of its model with sed and fails unless the verifier reports the expected violation. Generated verifiers, logs and counterexample traces go to build/model/.
+``make model`` (``make -C model``) translates each model with Rumur, compiles the verifier with ``-O2 -mcx16`` and runs it with four threads (``THREADS`` sets another count). The target fails when a verifier reports an error, when a cover is never hit, or when a run takes more than 300 s. ``make -C model fault`` applies each fault of the table in `Fault runs`_ to a copy of its model with sed and fails unless the verifier reports the expected violation. Generated verifiers, logs and counterexample traces go to build/model/.
 
 Properties
 ----------
@@ -90,7 +90,7 @@ One rule firing is one clock cycle. In each cycle the slice input may offer a fl
 - Tag compare, registered, with the decision in the next cycle. The decision allocates the lowest free context on a miss, and a flit that follows the allocating flit of its embedding names the new context through the bypass. The decision updates the count, the written bits and the outstanding count and writes the op register.
 - Accumulate issue. The oldest ready side-queue entry goes first. An arriving operation issues when no queue entry issues, no queue entry is for its row and its row is free, and otherwise steps into the queue. An add is ready when its row is not in the first or second adder stage and not in the write-back stage alone. An add whose row is in the third adder stage issues without a read and takes the result forwarded from the write-back register. A write is always ready. The op register is held only when the queue is full.
 - Staging read at issue, three adder stages, write-back. Each write-back decrements the outstanding count of its context.
-- Completion release in the cycle of the last write-back, when the context is closed and its outstanding count is zero, into a completion queue.
+- Completion release into a completion queue, when the context is closed and its outstanding count is zero. Waiting contexts are released in turn, from the first one numbered above the context released last (the highest context after reset). A context whose last write-back arrives in the cycle is released in that cycle only when no other context waits.
 - Readout. It reads positions 0 and 1 from banks 0 and 1 when it holds a free flit slot. The accumulate read of a bank goes first. An unwritten position reads as zero without an access. The flit goes to the two-entry skid buffer in the next cycle, and the context is freed in the cycle after the last read.
 - Egress transfer when the ready is 1, which retires the embedding.
 
@@ -119,12 +119,12 @@ One rule firing is one clock cycle. In each cycle the slice input may offer a fl
      - 2
      - 2
 
-With two contexts of up to four contributions the four-entry side queue never fills (`Results`_), so the checked model has two entries, at which the full queue and the held op register occur. The run with four entries and four contributions passes too, but takes longer than the five minutes allowed for ``make model``. The model leaves out concatenate mode and the drops, the age limit, the slice input FIFO and its credits (all in the protocol model), granule counts other than two, the rounding and packing of the data, and the wait of the matcher for a free context, which the contract rules out.
+With two contexts of up to four contributions the four-entry side queue never fills (`Results`_), so the checked model has two entries, at which the full queue and the held op register occur. The run with four entries and four contributions passes too, but takes longer than the five minutes allowed for ``make model``. The model leaves out concatenate mode and the drops, the age limit, the slice input FIFO and its credits (all in the protocol model), granule counts other than two, the rounding and packing of the data, and the wait of the matcher for a free context, which the contract rules out. At this size no more than one context is a candidate for release in any cycle, so the release order never makes a choice and is not checked.
 
 Results
 -------
 
-The figures are from ``make model`` on the 15-core build machine, shared with other jobs, with four verifier threads. Repeated runs took 83 to 90 s and 32 to 38 s. Translating and compiling each verifier takes about 15 s more. The last row is a run outside ``make model``.
+The figures are from the 15-core build machine, shared with other jobs. The protocol model ran in ``make model`` with four verifier threads, and repeated runs took 83 to 90 s. The pipeline model ran in ``make -C model THREADS=2 epc_pipeline``. Translating and compiling a verifier takes 4 to 6 s more. The last row is a run outside ``make model``, also with two threads, of a copy of the pipeline model with ``QUEUE`` and ``EXPECTED`` set to 4.
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +140,14 @@ The figures are from ``make model`` on the 15-core build machine, shared with ot
      - 90 s
      - No error, every cover hit
    * - epc_pipeline
-     - 319,888
-     - 1,850,244
-     - 38 s
+     - 522,204
+     - 3,024,804
+     - 57 s
      - No error, every cover hit
    * - epc_pipeline with a four-entry side queue and four contributions
-     - 2,960,846
-     - 19,531,052
-     - 542 s
+     - 5,065,100
+     - 33,245,100
+     - 709 s
      - No error. The full-queue cover was never hit, and was left out for this run.
 
 Decisions
@@ -235,7 +235,7 @@ Three further counterexamples came from the first version of the protocol model 
 - A concatenate duplicate reached the matcher after its embedding had left egress, and would have opened a context for an embedding no longer in flight.
 - An embedding that lost both contributions never allocated a context, and its slot at the issuing side was never released.
 
-The pipeline model also showed that the rule that an arriving operation joins the side queue when its row has a queue entry changes nothing at this size, because a ready queue entry always issues first and a waiting entry's row hazard holds for the arriving operation too. With the rule removed the model explored the same 319,888 states without an error. The rule stays, because it states the order directly.
+The pipeline model also showed that the rule that an arriving operation joins the side queue when its row has a queue entry changes nothing at this size, because a ready queue entry always issues first and a waiting entry's row hazard holds for the arriving operation too. With the rule removed the model explored the same 522,204 states without an error. The rule stays, because it states the order directly.
 
 Fault runs
 ----------

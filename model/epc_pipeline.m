@@ -76,6 +76,7 @@ var
 
   completion_count: 0..COMPLETIONS;
   completion: array [0..COMPLETIONS - 1] of context_t;
+  release_last: context_t;
   reading: boolean;
   readout_context: context_t;
   readout_pending: array [position_t] of boolean;
@@ -178,16 +179,35 @@ begin
 end;
 
 -- a closed context goes to the readout once every write-back is done
-function releasable(): 0..CONTEXTS;
+function release_ready(x: context_t): boolean;
+begin
+  if context[x].valid then
+    if context[x].closed & !context[x].released & context[x].outstanding = 0 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- waiting contexts go in turn, from the one above the last release. the context
+-- drained by this cycle's write-back goes only when none waits, as in the matcher.
+function releasable(drained: 0..CONTEXTS): 0..CONTEXTS;
 begin
   for x: context_t do
-    if context[x].valid then
-      if context[x].closed & !context[x].released & context[x].outstanding = 0 then
+    if x > release_last & x != drained then
+      if release_ready(x) then
         return x;
       end;
     end;
   end;
-  return CONTEXTS;
+  for x: context_t do
+    if x != drained then
+      if release_ready(x) then
+        return x;
+      end;
+    end;
+  end;
+  return drained;
 end;
 
 function in_pipeline(x: context_t): 0..QUEUE + 5;
@@ -299,6 +319,7 @@ begin
   undefine row;
   completion_count := 0;
   undefine completion;
+  release_last := CONTEXTS - 1;
   reading := false;
   undefine readout_context;
   undefine readout_pending;
@@ -333,6 +354,7 @@ ruleset next_valid: boolean; next_owner: embedding_t; next_position: position_t;
       allocated: 0..CONTEXTS;
       decided: boolean;
       next_op: op_t;
+      drained: 0..CONTEXTS;
       released: 0..CONTEXTS;
       pending: boolean;
       space: boolean;
@@ -437,6 +459,7 @@ ruleset next_valid: boolean; next_owner: embedding_t; next_position: position_t;
     end;
 
     -- write-back
+    drained := CONTEXTS;
     if write.valid then
       assert context[write.context].valid & context[write.context].owner = write.owner
              "write-back into a freed or reallocated context";
@@ -444,6 +467,9 @@ ruleset next_valid: boolean; next_owner: embedding_t; next_position: position_t;
       context[write.context].outstanding := context[write.context].outstanding - 1;
       if write.closing then
         context[write.context].closing_written := true;
+      end;
+      if release_ready(write.context) then
+        drained := write.context;
       end;
     end;
 
@@ -472,7 +498,7 @@ ruleset next_valid: boolean; next_owner: embedding_t; next_position: position_t;
       undefine op;
     end;
 
-    -- completion released in the cycle of the last write-back, readout takes the oldest
+    -- readout takes the oldest completion
     if !reading & !pack_valid & completion_count > 0 then
       reading := true;
       readout_context := completion[0];
@@ -487,9 +513,12 @@ ruleset next_valid: boolean; next_owner: embedding_t; next_position: position_t;
       completion_count := completion_count - 1;
       undefine completion[completion_count];
     end;
-    released := releasable();
+
+    -- release, as early as the cycle of the last write-back
+    released := releasable(drained);
     if released < CONTEXTS & completion_count < COMPLETIONS then
       context[released].released := true;
+      release_last := released;
       completion[completion_count] := released;
       completion_count := completion_count + 1;
     end;
