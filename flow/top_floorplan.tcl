@@ -365,6 +365,96 @@ if {[llength $covered]} {
 }
 puts "floorplan: $joints joints of the slices' supply pins, none under an M7 strap of their rail"
 
+# Row ends at the macros. In the open core each rail is fed every 10.8 um, where an M7 strap
+# of its net has a via stack down to it, so no cell is farther than 5.4 um from a feed. Where
+# a macro's halo cuts a row, the strap nearest the cut may overhang the row's end and get no
+# via, and the end hangs on one feed up to a whole pitch away, where a cluster of input
+# buffers drops several times the interior's voltage. Cells are kept within half a pitch of
+# the last feed of both rails. The end caps stay where they are.
+set reach [expr {round([dict get $pdn_m7 pitch] / 2 * $dbu)}]
+set rail_feeds {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getTopLayer] getName] ne "M7"} {
+                continue
+            }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend rail_feeds $net_name,$y [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set core_box [$block getCoreArea]
+set end_cap [[[ord::get_db] findMaster $tap_cell] getWidth]
+set kept 0
+set kept_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set low $x0
+    set high $x1
+    foreach y [list [$box yMin] [$box yMax]] {
+        set xs {}
+        foreach net_name {VDD VSS} {
+            if {![dict exists $rail_feeds $net_name,$y]} {
+                continue
+            }
+            foreach x [dict get $rail_feeds $net_name,$y] {
+                if {$x >= $x0 && $x <= $x1} {
+                    lappend xs $x
+                }
+            }
+        }
+        if {![llength $xs]} {
+            error "floorplan: row [$row getName] has no feed on its rail at [um $y]"
+        }
+        set xs [lsort -integer $xs]
+        set low [expr {max($low, [lindex $xs 0] - $reach)}]
+        set high [expr {min($high, [lindex $xs end] + $reach)}]
+    }
+    set stretches {}
+    if {$x0 != [$core_box xMin] && $low > $x0 + $end_cap} {
+        lappend stretches [list [expr {$x0 + $end_cap}] $low]
+    }
+    if {$x1 != [$core_box xMax] && $high < $x1 - $end_cap} {
+        lappend stretches [list $high [expr {$x1 - $end_cap}]]
+    }
+    foreach stretch $stretches {
+        lassign $stretch from to
+        create_blockage -region [list [um $from] [um [$box yMin]] [um $to] [um [$box yMax]]]
+        incr kept
+        set kept_area [expr {$kept_area + [um [expr {$to - $from}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+}
+puts [format "floorplan: %d row ends at the macros kept clear beyond half a strap pitch from their last feed, %.1f um2" \
+    $kept $kept_area]
+
+# The receive pins' buffers crowd the rows along the north edge, where each rail carries the
+# cells of two full rows between its feeds. Every other row of that band is soft-blocked, so
+# the placer fills it to about half and the buffers spread over twice the height. The blockage
+# is soft because the rows hold taps and end caps.
+set pin_band [expr {round(5.4 * $dbu)}]
+set band_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$core_box yMax] - $pin_band} {
+        continue
+    }
+    if {(([$core_box yMax] - [$box yMax]) / ([$box yMax] - [$box yMin])) % 2 == 0} {
+        create_blockage -soft -region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        incr band_rows
+    }
+}
+puts "floorplan: $band_rows row pieces of the north pin band soft-blocked"
+
 # scan flops in place of the plain ones
 source flow/scan_swap.tcl
 
