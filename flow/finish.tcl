@@ -8,6 +8,18 @@ if {[info exists eco_lvt_ports]} {
     source flow/eco_vt.tcl
 }
 
+# The floorplan's one-row blockages (row ends beyond the feeds, the north pin band) only
+# steer the placer. Fill must close every row, or the wells beyond a bare stretch lose
+# their taps, so they go before the fill.
+set row_height [[lindex [[ord::get_db_block] getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMax] - [$box yMin] == $row_height} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # fill and supplies
 filler_placement $fill_cells
 global_connect
