@@ -269,8 +269,9 @@ failed the ECO's sign-off in ``frozen`` (base layers) and in the goal on cells m
 ``scripts/def2gds.py`` now ends with an error when it lacks a cell's layout or a LEF, and
 writes the GDS without time stamps: two writes of one DEF give the same SHA-256.
 
-eco/released.sha256 holds the figures of the 2.0 layouts, which a clean clone rebuilt
-exactly at ``make signoff``'s thread counts (run record Release 2.0: build and record runs).
+eco/released.sha256 holds the figures of the 2.0 layouts, which the record run, from a
+fresh clone, rebuilt exactly at ``make signoff``'s thread counts (run record Release 2.0:
+matcher release order and record runs).
 
 ECO report
 ----------
@@ -344,7 +345,7 @@ counted as caught.
    * - 103 (control draw)
      - ``rtl/epc_accum.sv``: ``op_add`` stuck at 1 in slice 2's ``incoming_ready``
      - Only a write whose row still has an older operation in the adder could differ, which
-       the matcher never creates (as for mutant 4). In the twelve bench runs 156,929 writes
+       the matcher never creates (as for mutant 4). In the twelve bench runs of the release 1.2 testbench 156,929 writes
        entered the four datapaths and none met an older operation of its row.
      - ``a_write_alone``, as for mutant 4
    * - 106 (control draw)

@@ -4,9 +4,9 @@ Lakelet-EPC releases
 Release 2.0
 -----------
 
-Release 2.0 is a new base-layer release of both levels with exactly the function of release 1.2 (Lakelet-EPC specification, Releases). Its purpose is the top's area: the south band of release 1.x, which held little besides the merger's output stages, is gone, and the merger stands in the spine's south end between the south slices. The top's die falls from 369.36 x 436.86 um (161,359 um2) to 369.36 x 410.94 um (151,785 um2), 5.9% less, within the goal of 151,790 um2. The slice keeps its outline, pins and grid, and its LEF is byte for byte that of release 1.1.
+Release 2.0 is a new base-layer release of both levels with the function of release 1.2, except that the matcher releases drained contexts in turn, so that a completed embedding leaves within the bound of Lakelet-EPC interface, Egress ports (Lakelet-EPC specification, Releases). Its purpose is the top's area: the south band of release 1.x, which held little besides the merger's output stages, is gone, and the merger stands in the spine's south end between the south slices. The top's die falls from 369.36 x 436.86 um (161,359 um2) to 369.36 x 410.94 um (151,785 um2), 5.9% less, within the goal of 151,790 um2. The slice keeps its outline, pins and grid, and its LEF is byte for byte that of release 1.1.
 
-Status. Both levels passed whole sign-off runs with ``--record`` on the 2.0 layouts of the working build, made from the design inputs of commit 96e0118 at ``make signoff``'s thread counts: ``SIGNOFF PASS epc_slice: 28 passed`` and ``SIGNOFF PASS epc_top: 29 passed`` (rows in runs/signoff.csv since 3f0a3ff). Every check of the project's own passed on the same layouts, the slice's trial ECO passed its own sign-off and so did the top's, and ``make handoff`` gathered 49 files. eco/released.sha256 holds the layouts' SHA-256, and a clean clone of dd8f160 rebuilt both levels to exactly those figures. The release run, one clean ``make signoff RELEASE=1`` from a fresh clone, has not been made yet, so release 2.0 is not signed off.
+Status. One clean ``make signoff`` from a fresh clone of c7c51e7 (empty build folder, no home folder, 27 December 2026 from 18:47 UTC) built both levels at its fixed thread counts to the SHA-256 in eco/released.sha256, signed each off whole with ``--record``, ``SIGNOFF PASS epc_slice: 28 passed`` and ``SIGNOFF PASS epc_top: 29 passed`` (their rows in runs/signoff.csv), passed every check of the project's own, made both trial ECOs and passed their own sign-offs, and wrote the hand-off (49 files), in 6,446 s with 28 of 28 steps passed. Its record is the run record Release 2.0: matcher release order and record runs. The release run, one clean ``make signoff RELEASE=1`` from a fresh clone, has not been made yet, so release 2.0 is not signed off.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -18,6 +18,8 @@ Changes from release 1.2
 - The bump array has 10 rows a rail (90 bumps), at the height that a static drop solve of the placed top chose (``make drop-solve``, scripts/bumps.py) (A3).
 - The hand-off carries the top's LEF abstract and timing models.
 - eco/released.sha256 holds the 2.0 layouts (A4).
+- The matcher releases drained contexts to the readout in turn, from the context above the one released last, instead of lowest first (Lakelet-EPC specification, Contexts). The testbench's ``completion_wait`` test checks that no completed embedding waits more than 2,000 cycles for its egress under sustained back-pressure, and that the pick wraps to a context below the last one released.
+- Outside the slices the top's floorplan blocks every row end that lies more than 5.4 um beyond the last M7 feed of either rail, and soft-blocks every other row of the 5.4 um along the north edge, where the receive pins' buffers crowd. The finish stage removes those blockages before the fill.
 
 Figures of releases 1.2 and 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -44,59 +46,61 @@ Figures of releases 1.2 and 2.0
      -
      -
      - 26.3% (19,477 of 73,925 um2)
-     - 30.4% (19,573 of 64,463 um2)
+     - 30.4% (19,621 of 64,463 um2)
    * - Setup slack at SS
      - +34.9 ps
-     - +28.2 ps
+     - +14.6 ps
      - +69.2 ps
-     - +53.3 ps
+     - +60.0 ps
    * - Hold slack at FF
      - +11.3 ps
-     - +11.2 ps
+     - +8.7 ps
      - +10.8 ps
-     - +11.2 ps
+     - +10.1 ps
    * - Flat timing of the top, setup and hold
      -
      -
      - +27.8 ps, +8.3 ps
-     - +18.6 ps, +8.6 ps
+     - +5.2 ps, +8.9 ps
    * - Static IR drop, VDD and VSS
      - 0.99%, 0.83%
      - 0.99%, 0.83%
      - 1.05%, 1.02%
-     - 0.99%, 1.06%
+     - 1.42%, 1.07%
    * - Power, workload at TT (estimate)
      - 190.1 mW
-     - 189.6 mW
+     - 190.3 mW
      - 838.0 mW
-     - 837.0 mW
+     - 840.3 mW
    * - Hold buffers, share of cell area
      - 1.17%
-     - 1.24%
+     - 1.45%
      - 1.50%
-     - 0.96%
+     - 1.36%
    * - Farthest logic cell from a spare of each type
      - 19.74 um
-     - 16.7 um
+     - 16.4 um
      - 29.21 um
-     - 26.7 um
+     - 27.1 um
    * - Spare cells (groups)
      - 1,831 (71), 14 in use
-     - 1,835 (71)
+     - 1,823 (71)
      - 3,086 (123), 4 in use
-     - 2,690 (107)
+     - 2,587 (103)
    * - Cells, synthesized and placed
      - 49,219 and 57,966
-     - 49,219 and 58,576
+     - 49,027 and 59,084
      - 54,926 and 83,029
-     - 55,124 and 81,214
+     - 55,179 and 81,185
 
-The 1.2 figures come from its record runs and own checks (run record Release 1.2: ECOs and record runs), and its timing, drop and power equal those of the 1.1 layouts, which its ECOs left in place. The 2.0 figures come from the record runs and own checks of the working build (run record Release 2.0: build and record runs).
+The 1.2 figures come from its record runs and own checks (run record Release 1.2: ECOs and record runs), and its timing, drop and power equal those of the 1.1 layouts, which its ECOs left in place. The 2.0 figures come from the record run of c7c51e7 and its own checks (run record Release 2.0: matcher release order and record runs). The slice's setup slack fell from +28.2 to +14.6 ps and the flat timing's from +18.6 to +5.2 ps on a path inside the slice's FP32 adders, which the matcher's change does not touch, so it is the spread of a new placement.
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
 - The release run has not been made, so release 2.0 is not signed off, and its hand-off has no manifest from a release run yet.
+- The top's VDD drop (1.42%) leaves 0.08% of its limit. The worst point lies in the rows along the north edge, where the receive pins' buffers stand.
+- The pipeline model carries the matcher's release order, but with two contexts it never has two waiting at once, so the order itself is checked only by the testbench.
 - The descriptor SRAMs and staging macros have typical-only timing views and planning power figures, so their paths, the power and the drop rest on estimates.
 - Releases 1.0, 1.1 and 1.2 cannot be signed off again from their commits, because the sign-off command compares every checkout with the limits of release 2.0. Their sign-off stands from their run records (Lakelet-EPC design review, A5).
 

@@ -60,7 +60,7 @@ The plan estimated 65,000 cells for each slice and 30,000 for the top, about 290
      - 303,696
      - 68
 
-The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run). Release 1.2 adds, removes and moves no cell, so these counts hold for it too. In release 2.0 (record runs) the slice has 49,219 cells synthesized and 58,576 placed with its 1,835 spares, and the top 55,124 and 81,214 with its 2,690 spares, 315,518 placed in the whole design.
+The slice is smaller than estimated and the top larger, and the whole design as placed is within 5% of the plan. In the slice, the accumulate datapath with its 16 FP32 adders and side queue holds 24,513 cells, the context matcher 11,383, the slice input 6,184 and the readout 6,016. At the top, the four receive ports hold 34,432 cells, most of them the 4,500 flit bits of each port's eight slots kept in flops, and the crossbar 7,759. Scan, the clock trees, repair and hold buffers add 15% in the slice and 45% at the top. ``LANES`` = 16 is the top of the accepted range, and nothing was added to the RTL or the layout to reach a size. The figures come from the sign-off runs of the release run (see runs/). Release 1.1 adds 1,831 spare cells to each slice and 3,086 to the top (Spare cells below): as placed the slice then holds 57,966 cells, the top 83,029 and the whole design 314,893, of which 10,410 are spares (release 1.1 run). Release 1.2 adds, removes and moves no cell, so these counts hold for it too. In release 2.0 (record run of c7c51e7) the slice has 49,027 cells synthesized and 59,084 placed with its 1,823 spares, and the top 55,179 and 81,185 with its 2,587 spares, 317,521 placed in the whole design.
 
 Data flow
 ---------
@@ -592,14 +592,14 @@ Places. Groups are placed by the place stage after the first global placement (f
      - 2.09% of 13,859 um2
    * - Slice, 2.0
      - 71
-     - 1,835
-     - 168.1 um2
-     - 1.99% of 8,444 um2
+     - 1,823
+     - 167.4 um2
+     - 1.97% of 8,512 um2
    * - Top, 2.0
-     - 107 (15 with a ``clk_ring`` flop)
-     - 2,690
-     - 253.5 um2
-     - 1.82% of 13,955 um2
+     - 103 (12 with a ``clk_ring`` flop)
+     - 2,587
+     - 243.2 um2
+     - 1.74% of 14,003 um2
 
 The share stays near 2%, the most that the slice's fixed outline leaves room for, and is set by the distance bound and the group's content rather than chosen.
 
@@ -627,7 +627,7 @@ Layers and power grid
      - M1 to M7 (M7 vertical only over the slices)
      - Mesh on M8 and M9, M7 straps down to the slices' M6 pins and the top logic
 
-The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, with the VSS array offset by 20 um in both directions from the VDD array. Over the outline of release 2.0 each rail has 10 rows, 90 bumps (11 rows and 99 bumps over the taller outline of release 1.x). Centred on the outline, the lowest VSS row would lie 33 um north of the south slices' south edge, where release 1.x had one on the edge, so the array's height is chosen from a static drop solve of the placed top of release 2.0 (``make drop-solve LEVEL=epc_top``, every 1 um of height), as the one with the lowest worst drop of both rails. scripts/bumps.py writes the array for that height into flow/epc_top.bumps.toml, which the floorplan and sign-off read. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.5% inside a slice, from its M6 pins down, and 1.5% at the top, from the bumps to the slices' pins and the top's cells. The first split gave the slice 1.0% and the top 2.0%. Once the top's grid met the slices' pins along their whole length, both levels measured near 1.0% (the slice 0.99%, the top 1.02% on VSS), so the slice had no margin and the top half its share unused. The equal split leaves each level about a third of its share, and the sum is unchanged. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
+The top grid is fed at bump positions on M9. Each rail has a bump every 40 um in x and y, with the VSS array offset by 20 um in both directions from the VDD array. Over the outline of release 2.0 each rail has 10 rows, 90 bumps (11 rows and 99 bumps over the taller outline of release 1.x). Centred on the outline, the lowest VSS row would lie 33 um north of the south slices' south edge, where release 1.x had one on the edge, so the array's height is chosen from a static drop solve of the placed top of release 2.0 (``make drop-solve LEVEL=epc_top``, every 1 um of height), as the one with the lowest worst drop of both rails. scripts/bumps.py writes the array for that height into flow/epc_top.bumps.toml, which the floorplan and sign-off read. An M9 strap runs through every bump column, with a second one 10 um east of it, and a bump's pad lands on its strap over about 12 um. M8 straps stand every 5.4 um for each rail, and over the slices M7 straps every 2.7 um, because the slices draw about 190 mW each, over 9 uW/um2. Elsewhere an M7 strap of each rail stands every 10.8 um and feeds the rows through a via stack at each crossing, so no cell in the open core is more than 5.4 um from a feed of either rail. Where a macro's halo cuts a row, the strap nearest the cut can overhang the row's end and get no via. The floorplan therefore blocks every row end that lies more than 5.4 um beyond the last feed of either rail (about 4,400 ends, 2,900 um2). Along the north edge the receive pins' input, hold and repair buffers crowd the top rows, so every other row of the 5.4 um below the edge carries a soft blockage, and the placer fills that band to about half. The static IR-drop limit of 3% for each rail is shared between the levels, because their drops add: 1.5% inside a slice, from its M6 pins down, and 1.5% at the top, from the bumps to the slices' pins and the top's cells. The first split gave the slice 1.0% and the top 2.0%. Once the top's grid met the slices' pins along their whole length, both levels measured near 1.0% (the slice 0.99%, the top 1.02% on VSS), so the slice had no margin and the top half its share unused. The equal split leaves each level about a third of its share, and the sum is unchanged. The planning figures for the macros are 4 mW for each ``fakeregfile_128x64`` (64 mW a slice) and 6 mW for each ``fakeram_256x128`` (24 mW at the top). The cells' power comes from the activity of the workload run, and the drop figures are in the run records (see runs/).
 
 The drop analysis at the top takes a slice's current in at the centre of each shape of its supply pins. The slice's abstract therefore gives each M6 supply stripe as abutting pieces of 2.7 um, one for each M7 strap of its rail above, so that the current enters along the stripes as the slice's cells draw it and not on one line down the slice's middle. The metal is the same as in the slice's layout. No M7 strap of a rail may cover a joint between two pieces of that rail's pins, because its via would be cut in two, and the top's floorplan script stops if one does.
 
@@ -738,7 +738,7 @@ Release 1.0 is the first layout of the frozen RTL. Release 1.1 keeps its RTL, fu
      - none
      - 1,831 in each slice, 3,086 at the top
      - the same cells, 14 of each slice's and 4 of the top's in use
-     - made anew, 1,835 in each slice and 2,690 at the top, none in use
+     - made anew, 1,823 in each slice and 2,587 at the top, none in use
    * - Layout
      - built from the RTL
      - built from the RTL

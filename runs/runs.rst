@@ -407,7 +407,7 @@ the slow corner (setup) and the fast corner (hold).
      - none reported
      - 0
      - 13,042 um2 final (66%)
-     - release_2_0_build.rst, release 2.0
+     - release_2_0_build.rst
    * - top-2.0-1
      - c553ba2
      - GDS
@@ -437,4 +437,44 @@ the slow corner (setup) and the fast corner (hold).
      - none reported
      - 0
      - 103,798 um2 final (70%)
-     - release_2_0_build.rst, release 2.0
+     - release_2_0_build.rst
+   * - slice-2.0-4
+     - a4d421c
+     - GDS
+     - +12.7 / 0
+     - +5.2 / 0
+     - +11.2
+     - none reported
+     - 0
+     - 13,110 um2 final (66%)
+     - release_2_0_matcher.rst
+   * - top-2.0-4
+     - a4d421c
+     - GDS
+     - +48.0 / 0
+     - +19.0 / 0
+     - +12.8
+     - none reported
+     - 0
+     - 103,851 um2 final (70%)
+     - release_2_0_matcher.rst
+   * - top-2.0-5
+     - a4d421c
+     - GDS
+     - not kept
+     - +18.4 / 0
+     - +12.9
+     - none reported
+     - 0
+     - 103,594 um2 final (70%)
+     - release_2_0_matcher.rst
+   * - top-2.0-6
+     - a4d421c
+     - GDS
+     - +53.8 / 0
+     - +62.6 / 0
+     - +12.9
+     - none reported
+     - 0
+     - 103,846 um2 final (70%)
+     - release_2_0_matcher.rst, release 2.0
