@@ -79,7 +79,7 @@ Release 2.0 rebuilds both levels on new base layers with the function of release
    * - Pin names, order and layers, port budgets, clocks, resets, modes
      - Unchanged
    * - Function, ``ID``, registers
-     - Unchanged, ``ID`` reads revision 0x02, except that at most 31 later completions of a slice leave before a completed embedding
+     - Unchanged, ``ID`` reads revision 0x02, except that at most 36 later completions of a slice leave before a completed embedding
    * - Bump positions
      - New, 90 a rail (10 rows) instead of 99, with the same 40 um pitch and 20 um offset between the rails
    * - GDS of both levels, all masks

@@ -234,7 +234,7 @@ Egress ports
 
 Slices 0 and 2 send on egress port 0, and slices 1 and 3 on egress port 1, so an embedding leaves on port ``sample[0]``. A flit is transferred in a cycle in which ``txN_valid`` and ``txN_ready`` are both 1. Once ``txN_valid`` is 1 it stays 1, and ``txN_tag`` and ``txN_data`` stay unchanged, until the flit is transferred.
 
-An embedding of ``granules`` = G leaves as ``ceil(G/2)`` flits, in index order and without flits of another embedding between them. Flit ``k`` carries positions ``2k`` (bits 255:0) and ``2k+1`` (bits 511:256). Column ``c`` of a position is at bits ``16*c+15:16*c`` of its half. When G is odd the upper half of the last flit is zero. The order of different embeddings on a port is free, within one bound: once a slice has accepted the last contribution of an embedding, or abandoned its context, at most 31 embeddings of that slice whose last contribution it accepted later leave before it.
+An embedding of ``granules`` = G leaves as ``ceil(G/2)`` flits, in index order and without flits of another embedding between them. Flit ``k`` carries positions ``2k`` (bits 255:0) and ``2k+1`` (bits 511:256). Column ``c`` of a position is at bits ``16*c+15:16*c`` of its half. When G is odd the upper half of the last flit is zero. The order of different embeddings on a port is free, within one bound: once a slice has accepted the last contribution of an embedding, or abandoned its context, at most 36 embeddings of that slice whose last contribution it accepted later leave before it.
 
 .. list-table:: Egress tag
    :header-rows: 1
@@ -536,4 +536,4 @@ The ports, the formats, the rates, the latency and every register other than ``I
      - 1,024 core cycles
      - 1,024 x ``age_limit`` + 1 to 1,024 x (``age_limit`` + 1) cycles
      - at least 261,120 cycles (227 us)
-     - at most 31 later completions leave before it
+     - at most 36 later completions leave before it

@@ -92,7 +92,7 @@ Units
    * - ``epc_merger``
      - ``u_merger``
      - top
-     - Two slices to each egress port, switched between embeddings, skid buffers at every stage
+     - Two slices to each egress port through a 2:1 select, switched between embeddings, output and skid register for each port
    * - ``epc_ring_node``
      - ``u_ring_node``
      - top (``clk_ring``)
@@ -250,7 +250,7 @@ The tag of the flit entering the matcher is compared with every context in one c
      - Dropped and counted in ``DROPN``
      - Dropped and counted in ``DROPN``
 
-A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). The readout takes one completion a cycle at most, and while it is held, closed and drained contexts wait. They are released in turn, starting from the context above the one released last, so a waiting context is passed by each other context at most once. The same-cycle release of the last write-back is taken only when no context waits. Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
+A context is closed when its count reaches the expected count. The matcher increments the outstanding count at each issued operation and decrements it at each write-back of that context, and it releases a closed context to the readout only when the outstanding count is zero (or the last write-back arrives in that cycle). The readout takes one completion a cycle at most, and while it is held, closed and drained contexts wait. They are released in turn, starting from the context above the one released last, so a waiting context is passed by each other context at most once. Counted from the acceptance of its last contribution, more can pass it: that contribution's add may wait in the accumulate side queue behind three older adds to its row, which issue three cycles apart, and in the two free issue cycles of each of the three gaps six later one-operation embeddings issue, are written back and are released before it drains. The last of them sets where the turn starts, so the turn then passes up to 30 other contexts, which gives the bound of 36 in Lakelet-EPC interface, Egress ports. An abandoned context has nothing outstanding and is passed by at most 31. The same-cycle release of the last write-back is taken only when no context waits. Because a context in the readout still matches its tag, a late flit is dropped as matching a closed context. The readout frees the context after its last read, and the next flit of the same table and sample allocates a new context. Within the contract on the issuing side no context is ever lacking (see Lakelet-EPC interface, Contract on the issuing side).
 
 A global tick comes every 1,024 cycles. It is decoded from a 10-bit counter that ``core_rst`` clears, so the first tick after a core reset acts 1,024 cycles after the slice leaves reset. Each context's age (8 bits) counts ticks and clears at every accepted contribution. At a tick, a context whose age has already reached ``age_limit`` (``CTRL``, non-zero) before that tick counts, and which is neither closed nor already aged, is marked aged. A context is therefore abandoned between 1,024 x ``age_limit`` + 1 and 1,024 x (``age_limit`` + 1) cycles after its last contribution. The largest limit, 255, holds a context for at least 261,120 cycles, 227 us at 1.15 GHz. An aged context stops matching and is released to the readout as soon as its outstanding count is zero. The readout sends the single error flit described in Lakelet-EPC interface, Egress ports, and frees the context, and the slice counts it in ``AGEDN``. A context that the flit in the decision cycle hits is not aged at that tick, so a contribution and the abandonment of its context never meet. A later flit of the same table and sample allocates a new context.
 
@@ -294,7 +294,7 @@ Completions wait in a queue of four. For each completion the readout reads the p
 Merger and egress
 ~~~~~~~~~~~~~~~~~
 
-The merger has a two-entry input stage for each slice and a two-entry output stage for each egress port. Every ready comes from a flop, and ``txN_ready`` reaches only flops and a little logic. Each egress port serves its two slices round-robin and switches only after a flit with the last flag, which keeps the flits of an embedding together.
+The merger has a two-entry output stage for each egress port, an output register and a skid register, which takes its two slices' flits through a 2:1 select. Every ready comes from a flop, and ``txN_ready`` reaches only flops and a little logic. Each egress port serves its two slices round-robin and switches only after a flit with the last flag, which keeps the flits of an embedding together.
 
 Throughput
 ----------
@@ -517,7 +517,7 @@ M5 and M7 give 36.4 tracks per um, less about 5% for the M7 straps, and M3 about
 
 North band. The band is as tall as an upright SRAM and its halo, 84 + 2.16 um, 86.4 um in whole rows. The four receive ports hold about 18,000 flops (eight slots of about 560 bits each, and the check and queue registers), about 6,600 um2 as scan flops, and with their read multiplexers, checks and input registers about 9,000 um2 of cells (estimate). They take 37% of the 24,000 um2 that the SRAMs and their halos leave in the band, and placement spreads them over the band at a target density of 0.65 rather than packing them into the spine's top. In the 2.0 layout (run top-2.0-3, scripts/region_area.py on its final DEF) the band holds 38,072 cells of 6,365 um2, 25% of the 25,900 um2 beside the SRAMs, so the SRAMs' height alone sets the band. A lower band would need the descriptor table in SRAMs of another shape, since on their side the SRAMs' pins fall inside their own obstruction and in the spine they block the north slices' pins (the three earlier floorplans above).
 
-Merger and egress. The merger holds about 6,500 flops in its input and output skid buffers, about 2,900 um2 of cells (estimate). It stands in the spine's south end between the south slices, 96.01 x 156.06 um, with its input stages level with the slices' egress pins at the south end of each slice's spine edge and its output stages on the south edge under the egress pins. The north slices' outputs run down the spine to it, and the crossbar's outputs to the south slices still enter at the north end of their edges. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there, and stay within the spine's 96.01 um. Release 1.x had a south band of 25.92 um along the whole south edge for the merger, and in the placed top of release 1.1 the band held little besides the merger's output stages and the stems of the egress pins, so release 2.0 removes it.
+Merger and egress. The merger holds 2,174 flops of 795 um2 in the layout of run top-2.0-6: for each egress port an output register and a skid register of 540 bits each (28 tag bits and 512 data bits), and seven control flops. It stands in the spine's south end between the south slices, 96.01 x 156.06 um. Each port's 2:1 select stands along the spine's edge beside its south slice's egress pins, at the south end of that slice's spine edge: port 0's on the west side beside ``u_slice2``, port 1's on the east side beside ``u_slice3``. Each port's output stage stands between its select and the spine's centre line, from 16 to 78 um above the south edge, over the outer part of the port's egress pins. The north slices' outputs run down the spine to it, and the crossbar's outputs to the south slices still enter at the north end of their edges. The 1,092 egress pins take 40 um of the south edge for each port on M5 and M7, about 37% of the tracks there, and stay within the spine's 96.01 um. Release 1.x had a south band of 25.92 um along the whole south edge for the merger, and in the placed top of release 1.1 the band held little besides the merger's output stages and the stems of the egress pins, so release 2.0 removes it.
 
 Channel and grid. The slices' pins lie on the slice's own M4 tracks (pitch 48 nm), so each slice stands on a row boundary that is also an M4 track of the top, every 2.16 um, the least common multiple of the row height and the M4 pitch. The core's south edge lies on this grid, and the channel between the north and south slices becomes 8.10 um, the largest such channel within 10 um. The channel carries the 95 clock, reset and scan wires from the west edge to the spine on 294 tracks of M4 and M6. In release 1.x the south band became 25.92 um on the same grid.
 

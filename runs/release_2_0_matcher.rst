@@ -298,3 +298,41 @@ Unchecked
 - The staging banks' accumulate-first pick was left as it is, with its bound argued above
   and not measured.
 - The top's VDD drop leaves 0.08% of its limit.
+
+Order bound and merger stages corrected
+---------------------------------------
+
+Two statements of the documents written with this change were false; the design was left
+as it is and only the documents changed.
+
+The bound of Lakelet-EPC interface, Egress ports, was stated as 31 later completions. The
+release turn passes a drained context at most once for each other context, but the bound
+counts from the acceptance of the embedding's last contribution, and that contribution's
+add can wait in the accumulate side queue. The side queue has four entries and issues the
+oldest ready entry first, and an add to a row issues no sooner than three cycles after the
+one before it (forwarded from the last adder stage). When the last add enters the queue
+behind three older adds to its row, the queue is full until the first of them issues; then
+each of the three gaps of three cycles leaves two issue cycles, which later operations for
+other rows take, since an older entry is never ready in them. Six later one-operation
+embeddings are therefore written back and released before the waiting context drains. An
+older entry for another row could take a gap's cycle only in place of one of the three
+same-row adds, which gives fewer (five). The last of the six stands on some context other
+than the waiting one, so the turn from there passes at most the other 30 contexts, and the
+contexts of the six can come round again with new embeddings: 30 + 6 = 36. An abandoned
+context has nothing outstanding when it is marked, so at most 31 pass it. The case that
+shows 36 is given with the correction as input, cycle by cycle (three sum-mode tables, one
+embedding X whose seven contributions all go to position 0, 31 other embeddings on port 0
+with ``tx0`` held, then single-flit embeddings opened as the readout frees contexts); with a
+chain of three adds instead, 32 left first. Neither case is in the testbench. The interface,
+its Releases table and the integration notes now state 36, and the specification's
+Contexts section gives the reasoning above.
+
+The specification spoke of merger input stages for each slice (Merger and egress; Floorplan,
+Merger and egress, with "about 6,500 flops in its input and output skid buffers"). The RTL
+has none: each egress port has an output register and a skid register fed from its two
+slices through a 2:1 select, as the specification's pipeline table already showed (cycle 15
+the slice output register, cycle 16 the egress output register). The specification now
+says so and gives the merger's 2,174 flops (795 um2) and where the selects and output
+stages stand, read from the final DEF and netlist of run top-2.0-6: each port's select along
+the spine's edge beside its south slice's egress pins, each output stage between its select
+and the spine's centre line, 16 to 78 um above the south edge.
