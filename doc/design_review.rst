@@ -246,7 +246,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The trial ECOs stop at the old released figures. ``make eco ECO=trial`` compares each level's GDS and final netlist with eco/released.sha256, which holds release 1.1's figures, so both trial ECOs stop on the 2.0 layouts and ``make signoff RELEASE=1`` fails.
      - serious
      - eco/released.sha256 is renewed from the 2.0 build at the thread counts of ``make signoff``, together with the record rows, in a session before the release run.
-     - The ECO stage's released-layout check of both levels in ``make signoff``, the record runs of both levels
+     - The ECO stage's released-layout check of both levels in ``make signoff``, the record runs of both levels, the release run of e9aa469 (run record Release 2.0: release run)
    * - A5
      - An older release cannot be signed off again from its commit. A sign-off run at e0e6156, 9082f0b or 5cf0746 compares the checkout with the locked limits of release 2.0, and the die goal of 151,790 um2 fails its lock check. With the limits copied in, the top fails its die goal (161,359 um2), and releases 1.0 and 1.1 fail the bench as well (tick and ``ID``).
      - moderate

@@ -6,7 +6,7 @@ Release 2.0
 
 Release 2.0 is a new base-layer release of both levels with the function of release 1.2, except that the matcher releases drained contexts in turn, so that a completed embedding leaves within the bound of Lakelet-EPC interface, Egress ports (Lakelet-EPC specification, Releases). Its purpose is the top's area: the south band of release 1.x, which held little besides the merger's output stages, is gone, and the merger stands in the spine's south end between the south slices. The top's die falls from 369.36 x 436.86 um (161,359 um2) to 369.36 x 410.94 um (151,785 um2), 5.9% less, within the goal of 151,790 um2. The slice keeps its outline, pins and grid, and its LEF is byte for byte that of release 1.1.
 
-Status. One clean ``make signoff`` from a fresh clone of c7c51e7 (empty build folder, no home folder, 27 December 2026 from 18:47 UTC) built both levels at its fixed thread counts to the SHA-256 in eco/released.sha256, signed each off whole with ``--record``, ``SIGNOFF PASS epc_slice: 28 passed`` and ``SIGNOFF PASS epc_top: 29 passed`` (their rows in runs/signoff.csv), passed every check of the project's own, made both trial ECOs and passed their own sign-offs, and wrote the hand-off (49 files), in 6,446 s with 28 of 28 steps passed. Its record is the run record Release 2.0: matcher release order and record runs. The release run, one clean ``make signoff RELEASE=1`` from a fresh clone, has not been made yet, so release 2.0 is not signed off.
+Status. Release 2.0 is signed off. One clean ``make signoff RELEASE=1`` from a fresh clone of e9aa469 (empty build folder, empty environment, no home folder, clone untouched until the end, 27 December 2026 from 21:23 UTC) ended in 7,680 s with 28 of 28 steps passed: both levels rebuilt to the SHA-256 in eco/released.sha256, ``SIGNOFF PASS epc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS epc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` under the release bars, held to runs/signoff.csv, every check of the project's own passed, both trial ECOs were made and passed their own sign-offs (PARTIAL 14 and 15 passed, the checks of a metal-only change), and the hand-off was written (49 files, Hand-off below). Its record is the run record Release 2.0: release run. Commit e9aa469 holds the design inputs of c7c51e7, whose record run (one clean ``make signoff``, 27 December 2026 from 18:47 UTC, 28 of 28 steps in 6,446 s, ``--record``) wrote runs/signoff.csv and eco/released.sha256 from the same layouts (run record Release 2.0: matcher release order and record runs). CI passed 12 of 12 steps on e9aa469.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,12 +93,222 @@ Figures of releases 1.2 and 2.0
      - 54,926 and 83,029
      - 55,179 and 81,185
 
-The 1.2 figures come from its record runs and own checks (run record Release 1.2: ECOs and record runs), and its timing, drop and power equal those of the 1.1 layouts, which its ECOs left in place. The 2.0 figures come from the record run of c7c51e7 and its own checks (run record Release 2.0: matcher release order and record runs). The slice's setup slack fell from +28.2 to +14.6 ps and the flat timing's from +18.6 to +5.2 ps on a path inside the slice's FP32 adders, which the matcher's change does not touch, so it is the spread of a new placement.
+The 1.2 figures come from its record runs and own checks (run record Release 1.2: ECOs and record runs), and its timing, drop and power equal those of the 1.1 layouts, which its ECOs left in place. The 2.0 figures come from the release run of e9aa469 and its own checks (run record Release 2.0: release run), and equal those of the record run of c7c51e7. The slice's setup slack fell from +28.2 to +14.6 ps and the flat timing's from +18.6 to +5.2 ps on a path inside the slice's FP32 adders, which the matcher's change does not touch, so it is the spread of a new placement.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` in the release run wrote 49 files to build/handoff/ with a manifest (build/handoff/manifest.tsv) whose every row names commit e9aa469. The table lists the views, with the first 16 digits of each SHA-256 from that manifest; the GDS and final netlist of each level have the SHA-256 of eco/released.sha256. Lakelet-EPC integration notes, Hand-off views, says how each view is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Bytes
+     - SHA-256 (first 16)
+   * - ``epc_slice/epc_slice.gds``
+     - GDS, cells merged
+     - 78,858,136
+     - ``3ee9d2fd63e9b7e6``
+   * - ``epc_slice/epc_slice.final.v``
+     - netlist after routing
+     - 9,950,251
+     - ``e40fae03602f1a23``
+   * - ``epc_slice/epc_slice.synth.v``
+     - netlist after synthesis
+     - 6,609,862
+     - ``32dcdd4f4f6c6a58``
+   * - ``epc_slice/epc_slice.spares.tsv``
+     - spare map
+     - 180,993
+     - ``8fd3bab6886386c6``
+   * - ``epc_top/epc_top.gds``
+     - GDS, cells merged
+     - 237,002,106
+     - ``41b7cedf847b8e80``
+   * - ``epc_top/epc_top.final.v``
+     - netlist after routing
+     - 19,591,889
+     - ``1d3806ccd3f9566a``
+   * - ``epc_top/epc_top.synth.v``
+     - netlist after synthesis
+     - 7,950,052
+     - ``c9b42ac89966147b``
+   * - ``epc_top/epc_top.spares.tsv``
+     - spare map
+     - 260,682
+     - ``2e59062c4abdafa3``
+   * - ``epc_slice/epc_slice.ss_tt_ff.spef``
+     - parasitics, ss, tt, ff
+     - 101,415,933
+     - ``b8962a7e3a6d077b``
+   * - ``epc_top/epc_top.ss_tt_ff.spef``
+     - parasitics, ss, tt, ff
+     - 199,940,708
+     - ``697bfce6bfe6a579``
+   * - ``epc_slice/epc_slice.lef``
+     - LEF abstract
+     - 303,326
+     - ``46052d0f87ef4abb``
+   * - ``epc_slice/epc_slice_ss.lib``
+     - timing model, ss
+     - 2,856,818
+     - ``12ad443b3e8abb18``
+   * - ``epc_slice/epc_slice_tt.lib``
+     - timing model, tt
+     - 2,868,399
+     - ``ef2144a44724c74a``
+   * - ``epc_slice/epc_slice_ff.lib``
+     - timing model, ff
+     - 2,881,875
+     - ``2e2c5fb02e7a183d``
+   * - ``epc_top/epc_top.lef``
+     - LEF abstract
+     - 551,774
+     - ``78acf89d0dea3559``
+   * - ``epc_top/epc_top_ss.lib``
+     - timing model, ss
+     - 9,627,431
+     - ``de9d0f845cfd74ad``
+   * - ``epc_top/epc_top_tt.lib``
+     - timing model, tt
+     - 9,582,873
+     - ``2293bf96ecd6d884``
+   * - ``epc_top/epc_top_ff.lib``
+     - timing model, ff
+     - 9,508,452
+     - ``3bb894006ea86dc5``
+   * - ``epc_slice/clock/func_ss.txt``
+     - clock arrival, func, ss
+     - 190
+     - ``10ab4b832eda60ba``
+   * - ``epc_slice/epc_slice.func.ss.sdc``
+     - constraints, func, ss
+     - 2,343
+     - ``ccb11473b91cd75e``
+   * - ``epc_slice/clock/func_tt.txt``
+     - clock arrival, func, tt
+     - 183
+     - ``89afad62e048ccec``
+   * - ``epc_slice/epc_slice.func.tt.sdc``
+     - constraints, func, tt
+     - 2,315
+     - ``af013490df504f65``
+   * - ``epc_slice/clock/func_ff.txt``
+     - clock arrival, func, ff
+     - 199
+     - ``68284ca548c68140``
+   * - ``epc_slice/epc_slice.func.ff.sdc``
+     - constraints, func, ff
+     - 2,379
+     - ``c53d3bf536a5e2dd``
+   * - ``epc_slice/clock/shift_ss.txt``
+     - clock arrival, shift, ss
+     - 190
+     - ``10ab4b832eda60ba``
+   * - ``epc_slice/epc_slice.shift.ss.sdc``
+     - constraints, shift, ss
+     - 2,082
+     - ``957108bdd61ff11e``
+   * - ``epc_slice/clock/shift_tt.txt``
+     - clock arrival, shift, tt
+     - 183
+     - ``89afad62e048ccec``
+   * - ``epc_slice/epc_slice.shift.tt.sdc``
+     - constraints, shift, tt
+     - 2,054
+     - ``c71e5f4f54c9d1b3``
+   * - ``epc_slice/clock/shift_ff.txt``
+     - clock arrival, shift, ff
+     - 199
+     - ``68284ca548c68140``
+   * - ``epc_slice/epc_slice.shift.ff.sdc``
+     - constraints, shift, ff
+     - 2,118
+     - ``693a383cf4b6cf15``
+   * - ``epc_top/clock/func_ss.txt``
+     - clock arrival, func, ss
+     - 285
+     - ``40e187301a1c2be6``
+   * - ``epc_top/epc_top.func.ss.sdc``
+     - constraints, func, ss
+     - 7,750
+     - ``94770c3c4278ba1f``
+   * - ``epc_top/clock/func_tt.txt``
+     - clock arrival, func, tt
+     - 276
+     - ``f054af41f87ce76b``
+   * - ``epc_top/epc_top.func.tt.sdc``
+     - constraints, func, tt
+     - 7,687
+     - ``fdf6ef1402a2ac44``
+   * - ``epc_top/clock/func_ff.txt``
+     - clock arrival, func, ff
+     - 283
+     - ``e47a596ffbc8f5aa``
+   * - ``epc_top/epc_top.func.ff.sdc``
+     - constraints, func, ff
+     - 7,763
+     - ``683c8dd9e1eb715c``
+   * - ``epc_top/clock/shift_ss.txt``
+     - clock arrival, shift, ss
+     - 285
+     - ``40e187301a1c2be6``
+   * - ``epc_top/epc_top.shift.ss.sdc``
+     - constraints, shift, ss
+     - 3,842
+     - ``2bce9566da0ce729``
+   * - ``epc_top/clock/shift_tt.txt``
+     - clock arrival, shift, tt
+     - 276
+     - ``f054af41f87ce76b``
+   * - ``epc_top/epc_top.shift.tt.sdc``
+     - constraints, shift, tt
+     - 3,806
+     - ``1c6949a236769ee9``
+   * - ``epc_top/clock/shift_ff.txt``
+     - clock arrival, shift, ff
+     - 283
+     - ``e47a596ffbc8f5aa``
+   * - ``epc_top/epc_top.shift.ff.sdc``
+     - constraints, shift, ff
+     - 3,834
+     - ``2de19940a797e0d6``
+   * - ``epc_slice/vt_report.txt``
+     - Vt report
+     - 217
+     - ``05e0fa6379f6b80c``
+   * - ``epc_top/vt_report.txt``
+     - Vt report
+     - 245
+     - ``730e5eac76bb0986``
+   * - ``technology/techview.py``
+     - technology set-up
+     - 10,875
+     - ``ca85f14323814c7c``
+   * - ``technology/dont_use.txt``
+     - technology set-up
+     - 809
+     - ``9a6d28aed7ac678f``
+   * - ``technology/kit_manifest.tsv``
+     - technology view's files
+     - 8,534
+     - ``6811f1f05451823c``
+   * - ``technology/dont_use_expanded.txt``
+     - cells barred in the flow
+     - 4,738
+     - ``031f42e0994969c3``
+   * - ``technology/removed_cells.tsv``
+     - cells left out of the view
+     - 29,294
+     - ``7209745c0e2e5fe7``
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-- The release run has not been made, so release 2.0 is not signed off, and its hand-off has no manifest from a release run yet.
+- The order bound of Lakelet-EPC interface, Egress ports (36 later completions) is argued from the RTL (Lakelet-EPC specification, Contexts) and not measured by a test.
+- ``ID`` reads revision 0x02 in releases 1.2 and 2.0 alike, so software cannot tell them apart by ``ID``.
 - The top's VDD drop (1.42%) leaves 0.08% of its limit. The worst point lies in the rows along the north edge, where the receive pins' buffers stand.
 - The pipeline model carries the matcher's release order, but with two contexts it never has two waiting at once, so the order itself is checked only by the testbench.
 - The descriptor SRAMs and staging macros have typical-only timing views and planning power figures, so their paths, the power and the drop rest on estimates.

@@ -447,7 +447,7 @@ the slow corner (setup) and the fast corner (hold).
      - none reported
      - 0
      - 13,110 um2 final (66%)
-     - release_2_0_matcher.rst
+     - release_2_0_matcher.rst, release_2_0_run.rst (release 2.0)
    * - top-2.0-4
      - a4d421c
      - GDS
@@ -477,4 +477,4 @@ the slow corner (setup) and the fast corner (hold).
      - none reported
      - 0
      - 103,846 um2 final (70%)
-     - release_2_0_matcher.rst, release 2.0
+     - release_2_0_matcher.rst, release_2_0_run.rst (release 2.0)
